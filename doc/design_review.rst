@@ -1,0 +1,205 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later by reading the plan against the
+requirements. Each finding below has the case that fails, its severity, the
+fix, and the test or run that covers it. Run names are the testbench's
+(tb/README.rst) and the model checks' (model/README.rst).
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fill blocked by pinned ways deadlocks. Write M misses in set S, four
+       younger writes hit the four extents cached in S and pin every way. If
+       M's fill waits for a completion, their descriptors queue behind M's
+       and the in-order map responses stall every later miss.
+     - high
+     - A fill never waits. The fetched entry stays in its fetch slot and goes
+       straight to its command; with all ways pinned the fill is skipped and
+       the command goes on uncached, written through only.
+     - pipeline and message models; run ``miss_storm``
+   * - 2
+     - A fill evicts the way that a lookup just hit. The hit's pin is
+       registered after the fill picks its victim in the same set, so both
+       use one way, and with completions reversed the cache returns one
+       extent's image for another.
+     - high
+     - The fill reads the pins one cycle before it writes, which covers every
+       hit but the one compared in the fill's own cycle. That lookup becomes
+       a miss when it hits the fill's way, and fetches again behind any
+       write-through.
+     - pipeline model; run ``miss_storm`` (fill and hit in one set in
+       adjacent slots, completions reversed)
+   * - 3
+     - Strict command order of descriptors breaks the 10-cycle latency. A hit
+       behind an older miss leaves 11 to 14 cycles after its handshake, and a
+       hit behind a chained write waits for that write's data.
+     - high
+     - A write may pass older waiting writes once all their unstaged sectors,
+       one slot of its own and one spare slot can be reserved. A failed
+       reservation counts as backpressure.
+     - message model (deadlock); runs ``workload`` and ``staging_full``
+       (``FIGURE hit_latency_cycles``)
+   * - 4
+     - Replays through the lookup slot break the rate. At one command per two
+       cycles every slot is used, so a chained command released by a
+       completion has no lookup slot.
+     - medium
+     - Lookup slots carry new commands only. A completion forwards the new
+       entry, set and way to the released successor, and a fill hands its
+       entry to its command.
+     - pipeline model; run ``workload`` (``FIGURE commands_per_kcycle``)
+   * - 5
+     - A reset changes a sensor input at any phase of the running sensor
+       clock, so a start flop cleared 0.45 ns before a sensor edge breaks the
+       2 ns setup, unseen by timing because the multicycle assumes the
+       enable.
+     - medium
+     - The divider is held at zero in reset, half a cycle before the sensor's
+       input flops are reset, so those flops change only in enable cycles or
+       with no sensor edge near. Assertions in the sensor interface check it.
+     - assertions in every run; run ``reset_sensor``
+   * - 6
+     - Tag valid bits are never cleared, so random or all-ones SRAM contents
+       give false hits after reset.
+     - medium
+     - The block clears all 256 sets of the four tag banks before
+       ``host_cmd_ready`` rises.
+     - gate simulation from random and all-ones starts; runs ``reset_alone``
+       and ``reset_traffic`` (access in the first cycle after the sweep)
+   * - 7
+     - Ports still accept transfers after ``rst_n`` falls, because the
+       synchronous reset reaches the port flops only after the pipeline.
+     - medium
+     - The synchronizer's output forces every ready and valid output low at
+       once; they rise after the last reset stage and the tag sweep.
+     - run ``reset_traffic`` (no handshake from the falling edge on)
+   * - 8
+     - Channel rows get no taps and the write ingress has no room: rows under
+       14 um beside a macro get no taps from the stock script, and the west
+       strip beside banks 0 and 1 is 5 to 15 um wide.
+     - high
+     - Taps in every channel row by the floorplan script; every west pin and
+       the write ingress above the staging banks.
+     - early sign-off run and the floorplan check in CI
+   * - 9
+     - The 256-bit buses overflow M6 over the staging macros: about 1,024
+       nets cross banks 1 and 3 against about 850 usable tracks.
+     - medium
+     - Banks 0 and 1 are fed from the port register, banks 2 and 3 from a
+       second stage north of the sensor; read data merge bank to bank.
+     - global-route overflow and congestion map of the trial placement
+   * - 10
+     - Hold cells on the 1,856 SRAM inputs are missing from the budget,
+       about 9,000 cells.
+     - medium
+     - Size counted at synthesis, placed budget of about 62,000 cells, SRAM
+       clock arrival planned on the register tree.
+     - cell counts in the runs table
+   * - 11
+     - The sensor's bump pair does not fit a 40 um window on the planned bump
+       pitch, and digital bumps land in it.
+     - medium
+     - Bump map anchored on the sensor, 44 um window in the digital mesh.
+     - ``ir`` on every rail in the first full sign-off
+   * - 12
+     - Nothing restores command order after resolve: an 8-sector write that
+       misses, then a 1-sector hit; the hit's descriptor leaves first and
+       the egress waits for beats behind 1,024 beats that fill staging.
+     - high
+     - The issue stage releases descriptors in acceptance order, or past
+       waiting writes by the reservation rule of finding 3.
+     - message model; run ``staging_full``
+   * - 13
+     - A fetch can pass a write-through: a trim retires while
+       ``map_req_ready`` is low, its way is evicted, and a refetch reaches
+       the manager first, so trimmed sectors come back valid.
+     - high
+     - Fetches and write-throughs share one in-order request queue; fills
+       are not written through.
+     - message model; run ``miss_storm`` (map request backpressure,
+       eviction and refetch)
+   * - 14
+     - Replacement ages in the tag words undo fills, since rewriting other
+       ways' tag words from an earlier read can overwrite a fill.
+     - medium
+     - Tag words are written only by fills and the tag sweep; pseudo-LRU
+       state is kept in flops.
+     - pipeline model; run ``miss_storm``
+   * - 15
+     - A 64-bit entry cannot hold two image addresses after an overlay or
+       split.
+     - medium
+     - The second image lies right after the base image; the entry holds one
+       address and two lengths.
+     - formats in the specification; run ``config_sensor`` (every action)
+   * - 16
+     - The sustained data rate of sequential writes to one extent depends on
+       the engine's completion time, which nothing states.
+     - medium
+     - The specification assumes completion within 100 cycles of the last
+       beat; the engine model keeps it.
+     - run ``same_extent`` (see also second round, case 4)
+
+Second round
+============
+
+These cases came from reading the specification against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A passing write can reserve the whole staging buffer. W1 (2 sectors)
+       hits and its descriptor leaves before its beats; W2 (7 sectors)
+       misses; W3 (1 sector) reserves 7 + 1 = 8 slots. W1's beats then come
+       first on the input and find no slot, and the egress waits for W1
+       forever.
+     - high
+     - One spare slot is kept out of every reservation and can only be
+       filled by issued writes: a write passes only when F - R >= X + own
+       + 1, and an unissued, unreserved write fills only while F - R >= 2.
+     - message model (that sequence); run ``staging_full``
+   * - 2
+     - A second split loses the first split's data. The entry has room for
+       one second image, so a second write to other sectors that fails the
+       overlay would need a third length and bitmap.
+     - high
+     - Split needs an empty second bitmap; otherwise the write becomes
+       read-merge-recompress.
+     - run ``config_sensor`` (two successive splits of one extent)
+   * - 3
+     - Completions and map responses from before a reset are applied to new
+       commands that reuse the same entry or fetch slot.
+     - high
+     - The neighbours share ``rst_n`` and must drop every outstanding
+       transfer before the ready outputs rise again. A completion that names
+       an idle entry and a response with no fetch outstanding are dropped and
+       counted.
+     - run ``reset_traffic`` (late replies dropped by the models, idle-entry
+       completion counted)
+   * - 4
+     - Sequential 4 KiB writes to one extent reach about 550 beats per
+       1,000 cycles, because each waits for the previous completion.
+     - medium
+     - None yet. The specification states that the rate of one beat per
+       cycle assumes other extents' writes, and the limit is listed as open.
+     - run ``same_extent`` (``FIGURE one_extent_beats_per_kcycle``)

@@ -1,0 +1,159 @@
+==============================
+Overwrite resolver: interface
+==============================
+
+This page gives what is seen at the resolver's ports and registers, and the
+outcome wherever requests meet on one extent or resource. The formats of the
+packets are in the specification (doc/plan.rst, Formats).
+
+Ports
+=====
+
+Every handshake is valid/ready: a transfer happens in a cycle in which both
+are high at the rising edge of ``clk``. A valid, once high, stays high with
+its data unchanged until the transfer. Every data port is registered at the
+pin. All outputs are low while the block is in reset and until the tag sweep
+has ended.
+
+==================== ===== ====== ==========================================
+Port                 Dir   Width  Meaning
+==================== ===== ====== ==========================================
+clk                  in    1      core clock, north edge
+rst_n                in    1      reset, asynchronous assertion, active low
+host_cmd_valid       in    1      command channel, west edge
+host_cmd_ready       out   1
+host_cmd_data        in    128    command
+host_wdata_tvalid    in    1      write data, AXI4-Stream, west edge
+host_wdata_tready    out   1
+host_wdata_tdata     in    256    one beat
+host_wdata_tlast     in    1      last beat of a write
+host_rsp_valid       out   1      responses, west edge
+host_rsp_ready       in    1
+host_rsp_data        out   64     response
+map_req_valid        out   1      map manager requests, north edge
+map_req_ready        in    1
+map_req_data         out   128    fetch or write-through
+map_rsp_valid        in    1      map manager responses, north edge
+map_rsp_ready        out   1      high whenever out of reset
+map_rsp_data         in    128    fetched map entry
+eng_desc_valid       out   1      descriptors, east edge
+eng_desc_ready       in    1
+eng_desc_data        out   128    descriptor
+eng_data_tvalid      out   1      write data to the engine, east edge
+eng_data_tready      in    1
+eng_data_tdata       out   256    one beat
+eng_data_tlast       out   1      last beat of a write
+eng_cpl_valid        in    1      completions, east edge
+eng_cpl_ready        out   1      high whenever out of reset
+eng_cpl_data         in    64     completion
+scan_en              in    1      scan shift enable, low in func
+test_mode            in    1      bypasses the reset synchronizer
+scan_in              in    16     scan chain inputs
+scan_out             out   16     scan chain outputs
+==================== ===== ====== ==========================================
+
+Timing at the ports
+-------------------
+
+Input and output delays are 400 ps on the west and east edges and 550 ps on
+the north edge, counted from the mean clock arrival at the registers, with a
+minimum delay of 0.
+
+What each neighbour must do
+---------------------------
+
+- The host sends each write's data in acceptance order of the writes, each
+  sector in ascending order, 128 beats a sector. It may send commands ahead
+  of data, and must not hold back a command until earlier data have been
+  accepted.
+- The map manager answers fetches in request order, one response per fetch,
+  and applies write-throughs in request order.
+- The engine completes each descriptor once, naming its entry, within
+  100 cycles of the write's last beat for the stated data rate. Completions
+  may come in any order.
+- All three drop every outstanding transfer with the resolver when
+  ``rst_n`` is asserted, before the resolver's ready outputs rise again.
+
+Registers
+=========
+
+Registers are 32 bits wide and are reached by configuration packets
+(opcode 3 write, 4 read) with an 8-bit register address.
+
+======= ================== ====== ========== ====================================
+Address Name               Access Reset      Meaning
+======= ================== ====== ========== ====================================
+0x00    IDENTITY           RO     0x4F575231 block identity
+0x01    OVERLAY_THRESHOLD  RW     2          bits 3:0, sectors; values above 8
+                                             act as 8
+0x02    SPLIT_THRESHOLD    RW     32         bits 6:0, 512-byte units
+0x03    STATUS             RO     \-         bits 7:0 OVERLAP_DEPTH, bits 15:8
+                                             entries in use, bit 16 sensor read
+                                             in progress
+0x04    WRITE_COUNT        RO     0          writes accepted, wraps
+0x05    TRIM_COUNT         RO     0          trims accepted, wraps
+0x06    HIT_COUNT          RO     0          lookups that hit, wraps
+0x07    MISS_COUNT         RO     0          lookups that missed, wraps
+0x08    ERROR_COUNT        RO     0          bits 7:0 completions that named an
+                                             entry not waiting for one, 15:8 map
+                                             responses with no fetch
+                                             outstanding, 23:16 misplaced
+                                             ``tlast``, 31:24 bad commands and
+                                             opcodes; each field saturates
+0x09    COUNTER_CLEAR      WO     \-         writing 1 in bit 0 clears
+                                             registers 0x04 to 0x08
+0x0A    SENSOR_RESULT      RO     0          bit 10 select, bits 9:0 result of
+                                             the last sensor read
+======= ================== ====== ========== ====================================
+
+Writing bits of a register outside its field has no effect. A write to a
+read-only register answers status 2 and changes nothing; a read of
+COUNTER_CLEAR answers 0 with status 0. Any other address answers status 1.
+The answer to a configuration write carries the register's new value.
+
+A sensor read (opcode 5) starts a conversion of the selected quantity and is
+answered when it ends, with bit 10 the select and bits 9:0 the result.
+
+Where requests meet
+===================
+
+================================================= ===============================================
+Case                                              Outcome
+================================================= ===============================================
+Two writes (or a write and a trim) to one extent  Executed in acceptance order. The second is
+accepted back to back                             chained behind the first in the cycle it takes
+                                                  its entry, and starts from the first one's new
+                                                  map entry.
+A new command to an extent whose last entry       The tail retires in an update cycle and the
+retires in the same cycle                         match is made in a lookup cycle, so this cannot
+                                                  happen. If the tail retired a cycle earlier,
+                                                  the command looks up and reads the retired
+                                                  entry's update; if later, it is chained.
+A fill and a hit in one set                       A fill never takes a way pinned by an entry. A
+                                                  lookup whose tag compare falls in the cycle in
+                                                  which a fill writes the way it hits becomes a
+                                                  miss and fetches again.
+Fill with all four ways pinned                    The fill is skipped; the command goes on
+                                                  uncached and its completion is written through
+                                                  only.
+Insert and retire in one cycle                    Cannot happen in one entry: an entry retires in
+                                                  an update cycle and is taken in a lookup cycle.
+                                                  A retired entry can be taken in the next cycle.
+Fetch and write-through of one extent             Both go through one in-order queue, so a fetch
+                                                  never passes an earlier write-through.
+Completions in any order                          Each retires its own entry; the order of the map
+                                                  updates is the order of the completions, one
+                                                  update cycle each.
+Completion naming an entry that is not waiting    Dropped, counted in ERROR_COUNT bits 7:0.
+Map response with no fetch outstanding            Dropped, counted in ERROR_COUNT bits 15:8.
+Configuration write against commands in flight    Takes effect in the cycle after it executes.
+                                                  Writes whose action is chosen after its response
+                                                  has been sent use the new value; the order
+                                                  against commands still in flight is free.
+Sensor read while another is outstanding          Waits, and the packets behind it wait with it.
+Write passing older waiting writes                Issued only under the reservation rule; when
+                                                  the staging buffer cannot take the older writes'
+                                                  data, the write waits (counted as backpressure).
+Reset while a sensor conversion runs              The conversion is abandoned; the next sensor
+                                                  read restarts the sensor.
+================================================= ===============================================

@@ -1,0 +1,504 @@
+=====================================
+Overwrite resolver: design and plan
+=====================================
+
+The resolver sits between the host front end and the compression engine of a
+transparent-compression SSD controller. It takes write and trim commands for
+32 KiB extents, looks up each extent's map entry in a four-way cache, keeps
+writes to one extent in order, chooses how the engine must rebuild the extent,
+and hands the engine a descriptor followed by the write's data. Configuration
+and sensor readout travel as packets on the command channel. It is one flat
+block, ``resolver``, in ASAP7 at 1.0 GHz with 18 SRAM macros and one thermal
+and voltage sensor.
+
+This page is the specification. Port-level behaviour, registers and the
+outcome of colliding requests are in the interface specification
+(doc/interface.rst). The design review's findings and their fixes are in the
+review table (doc/design_review.rst).
+
+Terms
+=====
+
+An *extent* is 32 KiB of logical space, named by a 32-bit extent number. It
+holds eight *sectors* of 4 KiB. A *beat* is one 256-bit transfer, so a sector
+is 128 beats. A write carries 1 to 8 sectors of one extent, named by an 8-bit
+*sector mask* (bit *i* is sector *i*). An *entry* below means an overlap table
+entry unless it is called a map entry.
+
+Formats
+=======
+
+All fields are little-endian bit ranges of the port's data bus. Reserved
+fields are sent as zero and ignored on receipt.
+
+Command (``host_cmd_data``, 128 bits)
+-------------------------------------
+
+========== ================ ===============================================
+Bits       Field            Meaning
+========== ================ ===============================================
+127:124    opcode           1 write, 2 trim, 3 configuration write,
+                            4 configuration read, 5 sensor read
+123:108    command_id       copied into the descriptor or the response
+107:100    sector_mask      write and trim: sectors covered, never zero
+99:40      reserved
+39:32      register_address configuration packets
+31:0       value            write and trim: extent number; configuration
+                            write: data; sensor read: bit 0 selects
+                            temperature (0) or voltage (1)
+========== ================ ===============================================
+
+A write or trim with a zero sector mask, and any other opcode, is not
+executed. It is answered on ``host_rsp`` with status 3 (bad command) or 4
+(bad opcode), in order with the configuration responses.
+
+Response (``host_rsp_data``, 64 bits)
+-------------------------------------
+
+======= ================ ===================================================
+Bits    Field            Meaning
+======= ================ ===================================================
+63:60   opcode           the packet's opcode
+59:44   command_id       the packet's command_id
+43:40   status           0 ok, 1 bad address, 2 read-only register,
+                         3 bad command, 4 bad opcode
+39:32   register_address the packet's register address
+31:0    value            read data, sensor result, or zero
+======= ================ ===================================================
+
+Map entry (64 bits)
+-------------------
+
+======= ============== ======================================================
+Bits    Field          Meaning
+======= ============== ======================================================
+63:30   flash_address  start of the extent's image on flash, 512-byte units
+29:23   base_length    length of the base image, 512-byte units
+22:16   second_length  length of the second image, 512-byte units
+15:8    second_bitmap  sectors whose newest data lie in the second image
+7:0     valid_bitmap   sectors that hold data
+======= ============== ======================================================
+
+The second image, written by an overlay or a split, lies right after the base
+image, at ``flash_address + base_length``, so one address serves both. An
+extent that holds no data has an all-zero entry; this is also what the map
+manager returns for an extent it has never seen.
+
+Tag word (32 bits, in the tag banks)
+------------------------------------
+
+Bit 31 is the valid bit, bits 23:0 hold extent bits 31:8, and bits 30:24 are
+zero. The set index is extent bits 7:0.
+
+Descriptor (``eng_desc_data``, 128 bits)
+----------------------------------------
+
+======= ============== ======================================================
+Bits    Field          Meaning
+======= ============== ======================================================
+127:126 action         0 recompress, 1 read-merge-recompress, 2 split,
+                       3 overlay
+125:120 entry          overlap entry that the completion must name
+119:104 command_id     the write's command_id
+103:96  sector_mask    the written sectors
+95:64   extent         extent number
+63:0    old_entry      the map entry before this write
+======= ============== ======================================================
+
+Completion (``eng_cpl_data``, 64 bits)
+--------------------------------------
+
+======= ============== ======================================================
+Bits    Field          Meaning
+======= ============== ======================================================
+63:58   entry          the descriptor's entry
+57:24   flash_address  new flash address
+23:17   base_length    new base length
+16:10   second_length  new second length
+9:0     reserved
+======= ============== ======================================================
+
+Map request and response (``map_req_data``, ``map_rsp_data``, 128 bits)
+-----------------------------------------------------------------------
+
+A request has kind in bits 127:126 (1 fetch, 2 write-through), the extent in
+bits 95:64 and, for a write-through, the new map entry in bits 63:0. A
+response carries the extent in bits 95:64 and its map entry in bits 63:0.
+Only fetches are answered. The map manager applies requests and answers
+fetches in arrival order.
+
+Normal operation
+================
+
+A write that hits
+-----------------
+
+The map SRAMs have a single port, so the cache alternates two kinds of cycle.
+In a *lookup* cycle the banks read the set of one new command. In an *update*
+cycle they take one write: a fill, the new entry of a completed write, or a
+trim's result. Lookups serve new commands only.
+
+Cycle by cycle, counted from the command handshake in cycle 0:
+
+===== ==================================================================
+Cycle Work
+===== ==================================================================
+1     The command sits in the port register. If this is a lookup cycle
+      and an entry is free, the extent is compared with every chain
+      tail, the command takes an entry, and the eight map banks get its
+      set as the read address. Otherwise it waits one cycle.
+2     Tag compare in all four ways. The hit way's map entry is selected,
+      the way is pinned (recorded in the entry) and the tree pseudo-LRU
+      bits of the set are updated.
+3     The action is chosen from the old map entry, the sector mask and
+      the thresholds. The new bitmaps are kept in the entry.
+4     The issue stage picks the oldest resolved write that has not been
+      issued.
+5     Issue check: in order, or passing older waiting writes under the
+      reservation rule below. The descriptor is built from the entry.
+6     The descriptor enters the queue, or bypasses it when the queue is
+      empty, into the ``eng_desc`` output register.
+7     ``eng_desc_valid`` is high.
+===== ==================================================================
+
+A hit therefore gives its descriptor 7 cycles after the handshake, 8 when it
+waits for a lookup cycle. The requirement is 10 cycles, with the port
+registers and the map read included, also when older writes wait for a fetch
+or in a chain. The data follow the descriptor on ``eng_data`` once the
+descriptor has been handed over and the beats are staged.
+
+A write that misses
+-------------------
+
+On a miss the entry waits while the map port fetches the extent. The request
+goes into the map port's single in-order request queue. When the response
+arrives, it is kept in its fetch slot (there are 8, so up to 8 fetches are
+outstanding) and the fill takes the next update cycle, ahead of completions
+and trims. The fill picks the least recently used way among those that no
+entry pins, writes the tag and map entry there and pins that way for the
+waiting command. If all four ways are pinned, the fill is skipped and the
+command goes on uncached: its completion is then written through only. Either
+way the fetched entry is handed straight to the command, which goes to its
+action without a second lookup. ``map_rsp_ready`` is high whenever the block
+is out of reset, because every response has its slot.
+
+A fill and a lookup of the same set can meet. A lookup reads the tags in a
+lookup cycle and compares them in the next cycle, which is an update cycle.
+When that update cycle writes a fill into the way that the lookup hits, the
+hit is turned into a miss, because the fill replaces the extent that the
+lookup found. The command then fetches its extent again, behind any
+write-through of it. Every other hit is already pinned in its entry by the
+time a later fill chooses its victim (the fill reads the pins one cycle
+before it writes).
+
+Trims
+-----
+
+A trim takes an entry and is chained like a write. On a hit it updates the
+map entry in the next free update cycle: ``valid_bitmap`` and
+``second_bitmap`` lose the trimmed sectors, and if no valid sector is left the
+whole entry becomes zero. The result is written into the pinned way, sent to
+the map manager as a write-through, and the trim retires. On a miss the
+fetched entry is trimmed and written as the fill (or only written through
+when every way is pinned), again with a write-through. Trims produce no
+descriptor and no data.
+
+Completions
+-----------
+
+A completion names its entry. The completion handler builds the new map entry
+from the completion's address and lengths and the bitmaps chosen at the
+action, and queues the entry for an update cycle. There the new entry is
+written into the pinned way (unless the command went uncached) and sent to
+the map manager as a write-through, and the entry retires. If another entry
+is chained behind it, that entry receives the new map entry, set, way and
+pin, and goes straight to its action (a write) or its update (a trim),
+without a lookup. A completion that names an entry that is not waiting for a
+completion is dropped and counted in ``ERROR_COUNT``.
+
+Update cycles are shared in this priority: fills, then completions and
+trims in entry order. Every update but a plain fill is also a write-through,
+so an evicted way never needs writing back.
+
+Overlap table and chains
+========================
+
+The overlap table has ``OVERLAP_DEPTH`` entries (planned 32, allowed 24 to
+48; the choice is recorded with the cell counts). Every write and trim takes
+an entry when it is accepted, and keeps it until it retires. In the lookup
+cycle in which a command takes its entry, its extent is compared with every
+valid chain tail. On a match the new entry is chained behind that tail and
+becomes the new tail; otherwise it becomes a tail of its own and goes to the
+lookup. So at most one entry per extent is ever active, and commands to one
+extent execute in acceptance order.
+
+Retires happen only in update cycles and matches only in lookup cycles, so a
+tail never retires in the cycle of a match. A tail that retired in the update
+cycle before the match no longer matches, and the new command's lookup in the
+same lookup cycle reads the map entry that the retire wrote. A tail that
+retires one cycle after the match releases the new entry.
+
+When no entry is free, ``host_cmd_ready`` stays low for writes and trims.
+Configuration packets do not use the table.
+
+Actions
+=======
+
+The action resolver decides in this order, from the write's sector mask
+``m``, the old map entry (``valid``, ``second``, ``base_length``) and the two
+thresholds:
+
+=== ======================================================== ====================== ===================================
+#   Condition                                                Action                 New bitmaps
+=== ======================================================== ====================== ===================================
+1   ``valid & ~m == 0`` (no old data, or all of it rewritten) recompress             valid = valid | m, second = 0
+2   ``popcount(m | second) <= overlay_threshold``            overlay                valid = valid | m, second = second | m
+3   ``base_length > split_threshold`` and ``second == 0``    split                  valid = valid | m, second = m
+4   otherwise                                                read-merge-recompress  valid = valid | m, second = 0
+=== ======================================================== ====================== ===================================
+
+``overlay_threshold`` is in sectors (4 bits, reset value 2; 0 turns overlay
+off). ``split_threshold`` is in 512-byte units (7 bits, reset value 32, that
+is 16 KiB). Split needs an empty second bitmap because the entry has room for
+one second image only: a second split would have to describe three images.
+So a second write that neither covers the old data nor fits the overlay
+becomes read-merge-recompress.
+
+The new map entry after the completion is the completion's flash address,
+base length and second length with the new bitmaps above.
+
+Issue order and the staging reservation
+=======================================
+
+Writes resolve out of order, because a fetch or a release comes late. The
+issue stage keeps the acceptance order of writes in an age matrix and
+normally issues descriptors in that order. Trims are not issued.
+
+A resolved write W may pass older writes that are not issued yet (they wait
+for a fetch, in a chain, or for the issue stage) when the staging buffer can
+take all of their data that has not arrived, plus one slot for W, plus one
+spare slot. With F the free staging slots, R the slots already reserved,
+and X the sum of the sectors not yet staged of the older unissued writes
+that hold no reservation yet, W passes when
+
+    F - R >= X + own + 1
+
+where ``own`` is 1 if W still has a sector to stage. On passing, those older
+writes are marked reserved and R grows by X + own. A sector that starts to
+arrive takes a slot as follows:
+
+==================================== =====================================
+Write of the arriving sector         Slot taken when
+==================================== =====================================
+reserved (it was passed)             always; R falls by one
+the passer, first sector             always (its own reservation)
+issued                               F - R >= 1
+not issued, not reserved             F - R >= 2
+==================================== =====================================
+
+The spare slot keeps the data of issued writes moving. Without it, a write
+that passed could reserve the whole buffer for the data of a waiting write
+while the beats of an older issued write, which come first on the input,
+found no slot (review table, second round, case 1). When the check fails,
+the staging buffer is full in effect, and that counts as backpressure for
+the latency requirement. The message model checks that this rule never
+deadlocks.
+
+Staging buffer and data path
+============================
+
+The staging buffer holds eight 4 KiB sector slots in four banks of 256 bits
+(each bank a pair of 256x128 macros). Beat *b* of the sector in slot *s* lies
+in bank ``b mod 4`` at row ``32 s + b / 4``. Write data are registered at the
+west port, which feeds banks 0 and 1, and again north of the sensor, which
+feeds banks 2 and 3. Read data are registered in each bank's channel and
+merged bank to bank eastward, so no macro carries more than 512 bus nets
+over it on M6.
+
+Writes have priority in a bank. A read that meets a write in its bank waits
+one cycle, after which two streams that advance together do not meet again.
+
+Write data arrive in acceptance order, each write's sectors in ascending
+order, 128 beats each, with ``tlast`` on the last beat of the write.
+``host_wdata_tready`` is high when a write is waiting for data and its next
+sector has, or can take, a slot. A beat counts as staged once it is written
+into its bank. A ``tlast`` in the wrong place is counted in ``ERROR_COUNT``;
+the beat count from the sector mask decides where the write ends.
+
+The data egress reads staged beats in descriptor order, after the
+descriptor's handshake on ``eng_desc``, and streams them cut-through: a beat
+may leave as soon as it is staged. A slot is freed when its 128th beat has
+left. ``eng_data_tlast`` marks a write's last beat.
+
+Configuration and sensor packets
+================================
+
+Configuration writes and reads and sensor reads are executed in packet order
+and answered on ``host_rsp`` in that order, together with the answers to bad
+commands. One sensor read is outstanding at a time; the next sensor read
+waits, and the packets behind it wait with it. A configuration write takes
+effect in the cycle after it is executed; a write whose action is chosen
+after the response has been sent uses the new value. The registers are in
+the interface specification.
+
+Clocks, reset and test
+======================
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in ``shift``. ``sensor_clk``
+is ``clk`` divided by 16 by a four-bit counter clocked on the falling edge of
+``clk``, so every sensor edge lies half a core cycle from the core's edges.
+There are no asynchronous clocks.
+
+The sensor's inputs (``start``, ``select``) come from ``clk`` flops that
+change only in the core cycle that starts half a cycle after a sensor rising
+edge (the *enable cycle*), so they have 15.5 ns to the next sensor edge. The
+sensor's outputs change within 3 ns after its rising edge and are captured by
+``clk`` flops 8 core cycles after that edge. Both are multicycle paths in
+``func``, and testbench assertions check the enables. In ``shift`` the half
+cycle alone meets 2 ns setup, 0.3 ns hold and the 3 ns output delay.
+
+The divider's four flops are held at zero while the block is in reset, so
+``sensor_clk`` has no rising edge during reset and the first one comes
+8 core cycles after the reset is released. The divider sees the reset at the
+falling edge half a cycle before the flops that drive the sensor's inputs are
+reset. A reset therefore changes those flops either in an enable cycle or
+with the sensor clock already held, at least 7.5 core cycles before the next
+sensor edge and at least one core cycle after the last. The four divider
+flops stay out of the scan chains, because shifting them would stop the
+sensor clock.
+
+A conversion is started with ``start`` high for one sensor cycle; ``done``
+rises at the fourth sensor edge after the one that sampled it. A sensor
+read therefore takes about 100 core cycles.
+
+Reset
+-----
+
+``rst_n`` is synchronized once (asynchronous assertion, release after two
+``clk`` edges) and then distributed as a two-stage pipelined synchronous
+reset, because ASAP7 scan flops have no reset pin. The synchronizer's output
+forces every ``*_ready`` and ``*_valid`` output low at once when ``rst_n``
+falls, so no port accepts or offers a transfer while the logic behind it is
+in reset. They rise only after the last reset stage has released and the tag
+sweep has ended. In test mode the synchronizer is bypassed.
+
+The minimum reset is 8 ``clk`` cycles of ``rst_n`` low: two for the
+synchronizer, two for the pipeline, one for the divider's falling-edge flops,
+and margin. There is one reset, so both clocks are reset together.
+
+After reset the tag banks hold anything, so the block writes valid = 0 into
+all 256 sets of the four tag banks and clears the pseudo-LRU bits of each
+set, one set per cycle (256 cycles), before ``host_cmd_ready`` rises. The
+ready outputs rise 261 cycles after ``rst_n`` rises.
+
+Everything in flight is lost at reset: commands, staged data, fetches and
+descriptors. The host front end, the map manager and the engine share
+``rst_n`` with the resolver and must drop every transfer outstanding with it
+before its ready outputs rise again. A completion or map response that
+arrives after the reset refers to nothing: a completion naming an idle entry
+and a map response with no fetch outstanding are dropped and counted, but a
+completion that names an entry reused by a new command cannot be told apart,
+so the neighbours' rule is binding (review table, second round, case 3).
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are low in ``func``. There are 16 scan chains
+(``scan_in[i]`` to ``scan_out[i]``), stitched by location after the first
+global placement, with ``scan_en`` on every clock gate's test enable. Clock
+gates are instantiated through ``clock_gate`` on wide register groups: the
+overlap entries' fields, the staging data registers and the port registers.
+
+Rates
+=====
+
+Sustained rates are one command every two cycles with map hits, chained
+commands included because they need no second lookup, and one data beat per
+cycle in and out. The rates assume that the engine completes a write within
+100 cycles of its last beat, and the testbench's engine model keeps that.
+
+Sequential writes to one extent are chained on completions, so they do not
+reach one beat per cycle: each write waits for the previous write's
+completion (up to 100 cycles after its last beat) and about five cycles of
+release, action and issue before its first beat can leave. A stream of 4 KiB
+writes to one extent therefore runs at about 128 / 233, or 550 beats per
+1,000 cycles. The rate of one beat per cycle applies to traffic in which
+other extents' writes can fill that gap. This limit is listed as open
+(review table, second round, case 4); the workload run measures the
+one-extent stream separately.
+
+Floorplan
+=========
+
+The outline is a rectangle about twice as wide as tall, between the host
+front end (west) and the compression engine (east). The trial outline is
+320 x 150 um; at RTL freeze it is recomputed for 54% utilization with a width
+of 2.0 to 2.3 times the height.
+
+=========================== ===================================================
+Object                      Place
+=========================== ===================================================
+sensor                      centre at 40% of the width and half the height;
+                            5 um halo with no cells and a routing blockage on
+                            M1 to M5
+staging banks 0 and 1       south edge from the west edge; each bank a pair
+                            (low half MY, high half R0) facing a 12 um channel
+staging banks 2 and 3       south edge east of the sensor, same pairing
+map cache                   north edge from about x = 60 um; each way a tag
+                            bank (MY) and an entry bank (R0) facing a 12 um
+                            channel
+descriptor queue            east edge, upper half, R0 so that the pins face
+                            west
+west pins, command and      west edge above the staging banks
+write ingress, registers
+overlap table, lookup,      north-east, between the map cache and the
+resolver, completion        descriptor queue
+data egress                 east edge, lower half
+=========================== ===================================================
+
+Sizes
+-----
+
+The macro area is 8 x 16.72 x 84 (staging) + 4 x 16.72 x 42 (entries) +
+4 x 8.36 x 42 (tags) + 2 x 8.36 x 33.6 (descriptor queue) + 30 x 30
+(sensor) = 16,911 um2. At the plan's 9,000 um2 of placed cells, 54%
+utilization needs a core of (16,911 + 9,000) / 0.54, about 48,000 um2, for
+example 320 x 150 um. The outline is fixed from the placed cell area of the
+frozen RTL.
+
+The staging banks are 84 um tall, so the band north of them is 66 um on the
+trial outline. The map cache's banks are 42 um tall, leaving 24 um between
+them and the staging banks for the command path, and the sensor with its
+halo (40 um) sits across that band at mid-height.
+
+Channels between paired macros are 12 um wide, under the 14 um at which the
+stock tap insertion gives up, so the floorplan script puts taps into every
+channel row.
+
+Power
+-----
+
+The digital grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9
+mesh. ``VDD`` and ``VSS`` bumps each lie on a 50 um grid, the ``VSS`` grid
+offset by 25 um in x and y, and are modelled as feed points on the M9 straps
+under a 16 um pad. The bump map is anchored on the sensor: the ``VDD`` site
+12.5 um south-west of its centre and the ``VSS`` site 12.5 um north-east of
+it belong to ``VDD_SENSOR`` and ``VSS_SENSOR``. Their two pads span 41 um, so
+the digital mesh leaves a 44 um window over the sensor, where the sensor's
+own M8 and M9 straps reach its M7 supply pins.
+
+The static drop limit is 2% of 0.7 V, 14 mV, on each rail. Power at the
+typical corner is about 44 mW in the macros, 0.5 mW in the sensor and about
+30 mW of logic.
+
+Verification
+============
+
+Two Murphi models (``make model``) check the ordering protocol and the lookup
+pipeline before their RTL. A SystemVerilog reference model is the
+testbench's scoreboard. The testbench has at most 12 runs, under 40 s in
+all, each with a watchdog; the workload run prints the rates and the hit
+latency. The runs and what each covers are listed in tb/README.rst.
