@@ -1,0 +1,239 @@
+// Configuration packets, counters and the response port.
+// Packets are executed one at a time in arrival order, and each answer is
+// held in the response register until the host takes it. A sensor read holds
+// the packets behind it until its conversion ends.
+module config_registers
+  import resolver_pkg::*;
+#(
+  parameter int DEPTH = 32
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         packet_valid,
+  output logic         packet_ready,
+  input  logic [127:0] packet_data,
+
+  output logic         host_rsp_valid,
+  input  logic         host_rsp_ready,
+  output logic [63:0]  host_rsp_data,
+
+  output logic [3:0]   overlay_threshold,
+  output logic [6:0]   split_threshold,
+
+  input  logic         count_write,
+  input  logic         count_trim,
+  input  logic         count_hit,
+  input  logic         count_miss,
+  input  logic         error_completion,
+  input  logic         error_response,
+  input  logic         error_framing,
+  input  logic [7:0]   entries_in_use,
+
+  output logic         sensor_request_valid,
+  input  logic         sensor_request_ready,
+  output logic         sensor_request_select,
+  input  logic         sensor_result_valid,
+  input  logic [9:0]   sensor_result,
+  input  logic         sensor_busy
+);
+
+  logic        reset_q;
+  command_t    packet;
+  logic        response_full;
+  logic        sensor_pending;
+  logic        sensor_finished;
+  logic        sensor_answer_load;
+  logic [7:0]  sensor_register_address;
+  logic [15:0] sensor_command_id;
+  logic        execute;
+  logic        packet_bad;
+  logic        clear_counters;
+  logic [31:0] write_count;
+  logic [31:0] trim_count;
+  logic [31:0] hit_count;
+  logic [31:0] miss_count;
+  logic [7:0]  completion_errors;
+  logic [7:0]  response_errors;
+  logic [7:0]  framing_errors;
+  logic [7:0]  packet_errors;
+  logic [10:0] sensor_last;
+  logic [31:0] read_value;
+  logic        read_known;
+  response_t   answer;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  assign packet = command_t'(packet_data);
+
+  // One packet at a time
+  assign packet_ready = !response_full && !sensor_pending;
+  assign execute = packet_valid && packet_ready;
+
+  assign packet_bad = (packet.opcode != OPCODE_CONFIG_WRITE)
+                   && (packet.opcode != OPCODE_CONFIG_READ)
+                   && (packet.opcode != OPCODE_SENSOR_READ);
+
+  assign clear_counters = execute
+                       && packet.opcode == OPCODE_CONFIG_WRITE
+                       && packet.register_address == REGISTER_COUNTER_CLEAR
+                       && packet.value[0];
+
+  // Register read
+  always_comb begin
+    read_known = 1'b1;
+    case (packet.register_address)
+      REGISTER_IDENTITY: read_value = IDENTITY_VALUE;
+      REGISTER_OVERLAY_THRESHOLD: read_value = {28'd0, overlay_threshold};
+      REGISTER_SPLIT_THRESHOLD: read_value = {25'd0, split_threshold};
+      REGISTER_STATUS: read_value = {15'd0, sensor_busy || sensor_pending, entries_in_use, 8'(DEPTH)};
+      REGISTER_WRITE_COUNT: read_value = write_count;
+      REGISTER_TRIM_COUNT: read_value = trim_count;
+      REGISTER_HIT_COUNT: read_value = hit_count;
+      REGISTER_MISS_COUNT: read_value = miss_count;
+      REGISTER_ERROR_COUNT: read_value = {packet_errors, framing_errors, response_errors, completion_errors};
+      REGISTER_COUNTER_CLEAR: read_value = 32'd0;
+      REGISTER_SENSOR_RESULT: read_value = {21'd0, sensor_last};
+      default: begin
+        read_value = 32'd0;
+        read_known = 1'b0;
+      end
+    endcase
+  end
+
+  // Answer to the packet being executed
+  always_comb begin
+    answer.opcode = packet.opcode;
+    answer.command_id = packet.command_id;
+    answer.register_address = packet.register_address;
+    answer.status = STATUS_OK;
+    answer.value = 32'd0;
+    if (packet.opcode == OPCODE_WRITE || packet.opcode == OPCODE_TRIM) begin
+      answer.status = STATUS_BAD_COMMAND;
+    end else if (packet_bad) begin
+      answer.status = STATUS_BAD_OPCODE;
+    end else if (packet.opcode == OPCODE_CONFIG_READ) begin
+      answer.status = read_known ? STATUS_OK : STATUS_BAD_ADDRESS;
+      answer.value = read_value;
+    end else if (packet.opcode == OPCODE_CONFIG_WRITE) begin
+      case (packet.register_address)
+        REGISTER_OVERLAY_THRESHOLD: answer.value = {28'd0, packet.value[3:0]};
+        REGISTER_SPLIT_THRESHOLD: answer.value = {25'd0, packet.value[6:0]};
+        REGISTER_COUNTER_CLEAR: answer.value = 32'd0;
+        default: answer.status = read_known ? STATUS_READ_ONLY : STATUS_BAD_ADDRESS;
+      endcase
+    end
+  end
+
+  // Thresholds
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      overlay_threshold <= OVERLAY_THRESHOLD_RESET;
+      split_threshold <= SPLIT_THRESHOLD_RESET;
+    end else if (execute && packet.opcode == OPCODE_CONFIG_WRITE) begin
+      if (packet.register_address == REGISTER_OVERLAY_THRESHOLD) begin
+        overlay_threshold <= packet.value[3:0];
+      end
+      if (packet.register_address == REGISTER_SPLIT_THRESHOLD) begin
+        split_threshold <= packet.value[6:0];
+      end
+    end
+  end
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (reset_q || clear_counters) begin
+      write_count <= 32'd0;
+      trim_count <= 32'd0;
+      hit_count <= 32'd0;
+      miss_count <= 32'd0;
+    end else begin
+      write_count <= write_count + 32'(count_write);
+      trim_count <= trim_count + 32'(count_trim);
+      hit_count <= hit_count + 32'(count_hit);
+      miss_count <= miss_count + 32'(count_miss);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q || clear_counters) begin
+      completion_errors <= 8'd0;
+      response_errors <= 8'd0;
+      framing_errors <= 8'd0;
+      packet_errors <= 8'd0;
+    end else begin
+      if (error_completion && completion_errors != 8'hff) begin
+        completion_errors <= completion_errors + 8'd1;
+      end
+      if (error_response && response_errors != 8'hff) begin
+        response_errors <= response_errors + 8'd1;
+      end
+      if (error_framing && framing_errors != 8'hff) begin
+        framing_errors <= framing_errors + 8'd1;
+      end
+      if (execute && (packet_bad || packet.opcode == OPCODE_WRITE || packet.opcode == OPCODE_TRIM) && packet_errors != 8'hff) begin
+        packet_errors <= packet_errors + 8'd1;
+      end
+    end
+  end
+
+  // Sensor read
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      sensor_pending <= 1'b0;
+      sensor_finished <= 1'b0;
+      sensor_request_valid <= 1'b0;
+      sensor_request_select <= 1'b0;
+      sensor_command_id <= 16'd0;
+      sensor_register_address <= 8'd0;
+      sensor_last <= 11'd0;
+    end else begin
+      if (execute && packet.opcode == OPCODE_SENSOR_READ) begin
+        sensor_pending <= 1'b1;
+        sensor_request_valid <= 1'b1;
+        sensor_request_select <= packet.value[0];
+        sensor_command_id <= packet.command_id;
+        sensor_register_address <= packet.register_address;
+      end
+      if (sensor_request_valid && sensor_request_ready) begin
+        sensor_request_valid <= 1'b0;
+      end
+      if (sensor_result_valid && sensor_pending) begin
+        sensor_finished <= 1'b1;
+        sensor_last <= {sensor_request_select, sensor_result};
+      end
+      if (sensor_answer_load) begin
+        sensor_pending <= 1'b0;
+        sensor_finished <= 1'b0;
+      end
+    end
+  end
+
+  assign sensor_answer_load = sensor_finished && !response_full;
+
+  // Response register
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      response_full <= 1'b0;
+    end else if (execute && packet.opcode != OPCODE_SENSOR_READ) begin
+      response_full <= 1'b1;
+    end else if (sensor_answer_load) begin
+      response_full <= 1'b1;
+    end else if (host_rsp_ready) begin
+      response_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute && packet.opcode != OPCODE_SENSOR_READ) begin
+      host_rsp_data <= answer;
+    end else if (sensor_answer_load) begin
+      host_rsp_data <= {OPCODE_SENSOR_READ, sensor_command_id, STATUS_OK, sensor_register_address, 21'd0, sensor_last};
+    end
+  end
+
+  assign host_rsp_valid = response_full;
+
+endmodule
