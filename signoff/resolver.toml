@@ -1,0 +1,45 @@
+include = "signoff/resolver.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/resolver.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Kit memories with our own simulation models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Sensor: a black box with our own abstract, timing views and model
+[[macro]]
+name = "thermal_voltage_sensor"
+lef = "views/thermal_voltage_sensor.lef"
+lib = { slow = "views/thermal_voltage_sensor_ss.lib", typical = "views/thermal_voltage_sensor_tt.lib", fast = "views/thermal_voltage_sensor_ff.lib" }
+model = ["tb/sensor_stimulus_pkg.sv", "views/thermal_voltage_sensor.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
