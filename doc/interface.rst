@@ -93,7 +93,10 @@ Address Name               Access Reset      Meaning
 0x04    WRITE_COUNT        RO     0          writes accepted, wraps
 0x05    TRIM_COUNT         RO     0          trims accepted, wraps
 0x06    HIT_COUNT          RO     0          lookups that hit, wraps
-0x07    MISS_COUNT         RO     0          lookups that missed, wraps
+0x07    MISS_COUNT         RO     0          lookups that missed (a hit
+                                             turned into a miss counts here),
+                                             wraps; chained commands do no
+                                             lookup and count in neither
 0x08    ERROR_COUNT        RO     0          bits 7:0 completions that named an
                                              entry not waiting for one, 15:8 map
                                              responses with no fetch

@@ -162,7 +162,9 @@ Cycle Work
 ===== ==================================================================
 
 A hit therefore gives its descriptor 7 cycles after the handshake, 8 when it
-waits for a lookup cycle. The requirement is 10 cycles, with the port
+waits for a lookup cycle. A hit that passes older waiting writes takes one
+cycle more, because the sum over the older writes is registered and the
+grant is given when the request has stood unchanged for a cycle. The requirement is 10 cycles, with the port
 registers and the map read included, also when older writes wait for a fetch
 or in a chain. The data follow the descriptor on ``eng_data`` once the
 descriptor has been handed over and the beats are staged.
@@ -173,8 +175,9 @@ A write that misses
 On a miss the entry waits while the map port fetches the extent. The request
 goes into the map port's single in-order request queue. When the response
 arrives, it is kept in its fetch slot (there are 8, so up to 8 fetches are
-outstanding) and the fill takes the next update cycle, ahead of completions
-and trims. The fill picks the least recently used way among those that no
+outstanding, and a miss that finds no free slot waits in its entry) and the
+fill takes the next update cycle, ahead of completions and trims. The
+request queue holds four requests besides the port register. The fill picks the least recently used way among those that no
 entry pins, writes the tag and map entry there and pins that way for the
 waiting command. If all four ways are pinned, the fill is skipped and the
 command goes on uncached: its completion is then written through only. Either
@@ -184,23 +187,27 @@ is out of reset, because every response has its slot.
 
 A fill and a lookup of the same set can meet. A lookup reads the tags in a
 lookup cycle and compares them in the next cycle, which is an update cycle.
-When that update cycle writes a fill into the way that the lookup hits, the
-hit is turned into a miss, because the fill replaces the extent that the
-lookup found. The command then fetches its extent again, behind any
-write-through of it. Every other hit is already pinned in its entry by the
-time a later fill chooses its victim (the fill reads the pins one cycle
-before it writes).
+The fill chooses its victim from the pins and the pseudo-LRU bits as they
+stand in the update cycle before its own. The fill being written in that
+cycle and the hit waiting in the compare stage count as pinned too, because
+neither is recorded in an entry yet. That leaves the lookup whose compare
+falls in the fill's own write cycle: when it hits the fill's way, the hit is
+turned into a miss, because the fill replaces the extent that the lookup
+found. The command then fetches its extent again, behind any write-through
+of it. A pin released by a retire in the cycle of the choice still counts,
+which costs nothing but a less recent victim.
 
 Trims
 -----
 
 A trim takes an entry and is chained like a write. On a hit it updates the
-map entry in the next free update cycle: ``valid_bitmap`` and
+map entry in a later update cycle: ``valid_bitmap`` and
 ``second_bitmap`` lose the trimmed sectors, and if no valid sector is left the
 whole entry becomes zero. The result is written into the pinned way, sent to
 the map manager as a write-through, and the trim retires. On a miss the
-fetched entry is trimmed and written as the fill (or only written through
-when every way is pinned), again with a write-through. Trims produce no
+fetched entry is first filled like a write's, and the trim then takes an
+ordinary update cycle on the filled way (or is only written through when
+every way was pinned). Trims produce no
 descriptor and no data.
 
 Completions
@@ -238,7 +245,8 @@ cycle before the match no longer matches, and the new command's lookup in the
 same lookup cycle reads the map entry that the retire wrote. A tail that
 retires one cycle after the match releases the new entry.
 
-When no entry is free, ``host_cmd_ready`` stays low for writes and trims.
+When no entry is free, ``host_cmd_ready`` stays low, for configuration
+packets too: it comes from registers and cannot wait for the opcode.
 Configuration packets do not use the table.
 
 Actions
@@ -296,7 +304,10 @@ issued                               F - R >= 1
 not issued, not reserved             F - R >= 2
 ==================================== =====================================
 
-The spare slot keeps the data of issued writes moving. Without it, a write
+A sector takes its slot up to one sector ahead of its first beat, because
+``host_wdata_tready`` comes from a register; claims still follow the stream
+order and the table above. The spare slot keeps the data of issued writes
+moving. Without it, a write
 that passed could reserve the whole buffer for the data of a waiting write
 while the beats of an older issued write, which come first on the input,
 found no slot (review table, second round, case 1). When the check fails,
