@@ -88,8 +88,7 @@ Address Name               Access Reset      Meaning
                                              act as 8
 0x02    SPLIT_THRESHOLD    RW     32         bits 6:0, 512-byte units
 0x03    STATUS             RO     \-         bits 7:0 OVERLAP_DEPTH, bits 15:8
-                                             entries in use, bit 16 sensor read
-                                             in progress
+                                             entries in use
 0x04    WRITE_COUNT        RO     0          writes accepted, wraps
 0x05    TRIM_COUNT         RO     0          trims accepted, wraps
 0x06    HIT_COUNT          RO     0          lookups that hit, wraps
@@ -153,7 +152,8 @@ Configuration write against commands in flight    Takes effect in the cycle afte
                                                   Writes whose action is chosen after its response
                                                   has been sent use the new value; the order
                                                   against commands still in flight is free.
-Sensor read while another is outstanding          Waits, and the packets behind it wait with it.
+Any packet behind a sensor read                   Waits until the sensor read has been answered,
+                                                  so that answers stay in packet order.
 Write passing older waiting writes                Issued only under the reservation rule; when
                                                   the staging buffer cannot take the older writes'
                                                   data, the write waits (counted as backpressure).

@@ -346,8 +346,8 @@ Configuration and sensor packets
 
 Configuration writes and reads and sensor reads are executed in packet order
 and answered on ``host_rsp`` in that order, together with the answers to bad
-commands. One sensor read is outstanding at a time; the next sensor read
-waits, and the packets behind it wait with it. A configuration write takes
+commands. They are executed one at a time, so every packet behind a sensor
+read waits until the sensor read has been answered, about 100 cycles. A configuration write takes
 effect in the cycle after it is executed; a write whose action is chosen
 after the response has been sent uses the new value. The registers are in
 the interface specification.

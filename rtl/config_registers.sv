@@ -34,8 +34,7 @@ module config_registers
   input  logic         sensor_request_ready,
   output logic         sensor_request_select,
   input  logic         sensor_result_valid,
-  input  logic [9:0]   sensor_result,
-  input  logic         sensor_busy
+  input  logic [9:0]   sensor_result
 );
 
   logic        reset_q;
@@ -88,7 +87,7 @@ module config_registers
       REGISTER_IDENTITY: read_value = IDENTITY_VALUE;
       REGISTER_OVERLAY_THRESHOLD: read_value = {28'd0, overlay_threshold};
       REGISTER_SPLIT_THRESHOLD: read_value = {25'd0, split_threshold};
-      REGISTER_STATUS: read_value = {15'd0, sensor_busy || sensor_pending, entries_in_use, 8'(DEPTH)};
+      REGISTER_STATUS: read_value = {16'd0, entries_in_use, 8'(DEPTH)};
       REGISTER_WRITE_COUNT: read_value = write_count;
       REGISTER_TRIM_COUNT: read_value = trim_count;
       REGISTER_HIT_COUNT: read_value = hit_count;

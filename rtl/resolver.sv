@@ -288,7 +288,6 @@ module resolver
   logic       sensor_request_select;
   logic       sensor_result_valid;
   logic [9:0] sensor_result_value;
-  logic       sensor_busy;
   logic       sensor_clk;
   logic       sensor_start;
   logic       sensor_select;
@@ -699,8 +698,7 @@ module resolver
     .sensor_request_ready  (sensor_request_ready),
     .sensor_request_select (sensor_request_select),
     .sensor_result_valid   (sensor_result_valid),
-    .sensor_result         (sensor_result_value),
-    .sensor_busy           (sensor_busy)
+    .sensor_result         (sensor_result_value)
   );
 
   sensor_interface u_sensor_interface (
@@ -711,7 +709,6 @@ module resolver
     .request_select (sensor_request_select),
     .result_valid   (sensor_result_valid),
     .result_value   (sensor_result_value),
-    .busy           (sensor_busy),
     .sensor_clk     (sensor_clk),
     .sensor_start   (sensor_start),
     .sensor_select  (sensor_select),

@@ -12,7 +12,6 @@ module sensor_interface (
   input  logic       request_select,
   output logic       result_valid,
   output logic [9:0] result_value,
-  output logic       busy,
 
   output logic       sensor_clk,
   output logic       sensor_start,
@@ -98,7 +97,6 @@ module sensor_interface (
   end
 
   assign request_ready = (state == STATE_IDLE) && enable_cycle;
-  assign busy = (state != STATE_IDLE);
 
   // Result capture
   always_ff @(posedge clk) begin
@@ -118,8 +116,9 @@ module sensor_interface (
   end
 
   // Multicycle enables
-  start_in_enable_cycle: assert property (@(posedge clk) $changed(start_q) |-> $past(enable_cycle || reset_q));
-  select_in_enable_cycle: assert property (@(posedge clk) $changed(select_q) |-> $past(enable_cycle || reset_q));
-  result_in_capture_cycle: assert property (@(posedge clk) $changed(result_value) |-> $past(capture_cycle || reset_q));
+  // Each check starts a cycle late, so that $past never reads the time before the first edge.
+  start_in_enable_cycle: assert property (@(posedge clk) 1'b1 ##1 (start_q == $past(start_q) || $past(enable_cycle || reset_q)));
+  select_in_enable_cycle: assert property (@(posedge clk) 1'b1 ##1 (select_q == $past(select_q) || $past(enable_cycle || reset_q)));
+  result_in_capture_cycle: assert property (@(posedge clk) 1'b1 ##1 (result_value == $past(result_value) || $past(capture_cycle || reset_q)));
 
 endmodule
