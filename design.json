@@ -56,9 +56,10 @@
       "+test=staging_full +seed=4",
       "+test=backpressure +seed=5",
       "+test=backpressure +seed=6",
+      "+test=backpressure +seed=12",
       "+test=completion_order +seed=7",
       "+test=config_sensor +seed=8",
-      "+test=reset_start +seed=9",
+      "+test=reset_alone +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_traffic +seed=10",
       "+test=reset_sensor +seed=11"
     ],

@@ -1,0 +1,74 @@
+# Testbench runs in Verilator and in the four-state simulator
+
+BENCH_BUILD ?= build/tb
+BENCH_THREADS ?= 4
+
+BENCH_PACKAGES := rtl/resolver_pkg.sv rtl/control_pkg.sv
+BENCH_SOURCES := $(BENCH_PACKAGES) \
+	$(filter-out $(BENCH_PACKAGES),$(sort $(wildcard rtl/*.sv))) \
+	views/thermal_voltage_sensor.sv \
+	$(sort $(wildcard tb/models/*.sv)) \
+	tb/sensor_stimulus_pkg.sv \
+	tb/resolver_ref_pkg.sv \
+	tb/resolver_tb.sv
+
+# Runs: name and plusargs; +period_ns=1 is added last, as the sign-off does
+BENCH_RUNS := workload same_extent miss_storm staging_full backpressure_5 backpressure_6 backpressure_12 \
+	completion_order config_sensor reset_alone reset_traffic reset_sensor
+BENCH_ARGS_workload := +test=workload +seed=1
+BENCH_ARGS_same_extent := +test=same_extent +seed=2
+BENCH_ARGS_miss_storm := +test=miss_storm +seed=3
+BENCH_ARGS_staging_full := +test=staging_full +seed=4
+BENCH_ARGS_backpressure_5 := +test=backpressure +seed=5
+BENCH_ARGS_backpressure_6 := +test=backpressure +seed=6
+BENCH_ARGS_backpressure_12 := +test=backpressure +seed=12
+BENCH_ARGS_completion_order := +test=completion_order +seed=7
+BENCH_ARGS_config_sensor := +test=config_sensor +seed=8
+BENCH_ARGS_reset_alone := +test=reset_alone +seed=9 +verilator+rand+reset+2 +verilator+seed+9
+BENCH_ARGS_reset_traffic := +test=reset_traffic +seed=10
+BENCH_ARGS_reset_sensor := +test=reset_sensor +seed=11
+
+BENCH_VERILATOR := $(BENCH_BUILD)/verilator/Vresolver_tb
+
+.PHONY: bench bench-verilator bench-four-state
+
+bench: bench-verilator bench-four-state
+
+$(BENCH_VERILATOR): $(BENCH_SOURCES)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS) \
+		--Mdir $(BENCH_BUILD)/verilator --top-module resolver_tb $(BENCH_SOURCES)
+
+# A run passes when its last line of its own is BENCH PASS (lines from the simulator start with "- ")
+bench-verilator: $(BENCH_VERILATOR)
+	@mkdir -p $(BENCH_BUILD)/logs
+	@status=0; \
+	$(foreach run,$(BENCH_RUNS), \
+		start=$$(date +%s.%N); \
+		timeout 120 $(BENCH_VERILATOR) $(BENCH_ARGS_$(run)) +period_ns=1 \
+			> $(BENCH_BUILD)/logs/verilator_$(run).log 2>&1; \
+		end=$$(date +%s.%N); \
+		last=$$(grep -v '^- ' $(BENCH_BUILD)/logs/verilator_$(run).log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/logs/verilator_$(run).log; \
+		then result=pass; else result=FAIL; status=1; fi; \
+		printf '%-18s %s %6.2f s\n' $(run) $$result $$(awk "BEGIN{print $$end - $$start}"); \
+	) \
+	exit $$status
+
+bench-four-state: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_BUILD)/logs
+	@printf '%s\n' $(BENCH_SOURCES) > $(BENCH_BUILD)/bench_files.f
+	@status=0; \
+	$(foreach run,$(BENCH_RUNS), \
+		start=$$(date +%s.%N); \
+		timeout 600 $(SIMULATE_FOUR_STATE) -f $(BENCH_BUILD)/bench_files.f --top resolver_tb --threads $(BENCH_THREADS) \
+			$(filter-out +verilator%,$(BENCH_ARGS_$(run))) +period_ns=1 \
+			> $(BENCH_BUILD)/logs/four_state_$(run).log 2>&1; \
+		code=$$?; \
+		end=$$(date +%s.%N); \
+		last=$$(tail -n 1 $(BENCH_BUILD)/logs/four_state_$(run).log); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/logs/four_state_$(run).log; \
+		then result=pass; else result=FAIL; status=1; fi; \
+		printf '%-18s %s %6.2f s\n' $(run) $$result $$(awk "BEGIN{print $$end - $$start}"); \
+	) \
+	exit $$status

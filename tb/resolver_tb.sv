@@ -1,0 +1,2011 @@
+// Top-level testbench of the overwrite resolver
+`timescale 1ns / 1ps
+
+module resolver_tb;
+  import resolver_pkg::*;
+  import resolver_ref_pkg::*;
+
+  localparam int DEPTH = 32;
+  localparam int READY_RISE_CYCLES = 261;
+
+  // Traffic kinds
+  localparam int TRAFFIC_NONE = 0;
+  localparam int TRAFFIC_WORKLOAD = 1;
+  localparam int TRAFFIC_RANDOM = 2;
+
+  // Completion orders
+  localparam int ORDER_DUE = 0;
+  localparam int ORDER_RANDOM = 1;
+  localparam int ORDER_REVERSE = 2;
+
+  // Host data faults
+  localparam int TLAST_EARLY = 1;
+  localparam int TLAST_MISSING = 2;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic host_cmd_valid;
+  logic host_cmd_ready;
+  logic [127:0] host_cmd_data;
+  logic host_wdata_tvalid;
+  logic host_wdata_tready;
+  logic [255:0] host_wdata_tdata;
+  logic host_wdata_tlast;
+  logic host_rsp_valid;
+  logic host_rsp_ready;
+  logic [63:0] host_rsp_data;
+  logic map_req_valid;
+  logic map_req_ready;
+  logic [127:0] map_req_data;
+  logic map_rsp_valid;
+  logic map_rsp_ready;
+  logic [127:0] map_rsp_data;
+  logic eng_desc_valid;
+  logic eng_desc_ready;
+  logic [127:0] eng_desc_data;
+  logic eng_data_tvalid;
+  logic eng_data_tready;
+  logic [255:0] eng_data_tdata;
+  logic eng_data_tlast;
+  logic eng_cpl_valid;
+  logic eng_cpl_ready;
+  logic [63:0] eng_cpl_data;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  resolver dut (
+    .clk,
+    .rst_n,
+    .host_cmd_valid,
+    .host_cmd_ready,
+    .host_cmd_data,
+    .host_wdata_tvalid,
+    .host_wdata_tready,
+    .host_wdata_tdata,
+    .host_wdata_tlast,
+    .host_rsp_valid,
+    .host_rsp_ready,
+    .host_rsp_data,
+    .map_req_valid,
+    .map_req_ready,
+    .map_req_data,
+    .map_rsp_valid,
+    .map_rsp_ready,
+    .map_rsp_data,
+    .eng_desc_valid,
+    .eng_desc_ready,
+    .eng_desc_data,
+    .eng_data_tvalid,
+    .eng_data_tready,
+    .eng_data_tdata,
+    .eng_data_tlast,
+    .eng_cpl_valid,
+    .eng_cpl_ready,
+    .eng_cpl_data,
+    .scan_en,
+    .test_mode,
+    .scan_in,
+    .scan_out
+  );
+
+  // Run settings
+  string test_name = "workload";
+  bit trace = 0;
+  int unsigned seed = 1;
+  real period_ns = 1.0;
+  longint watchdog_cycles = 200000;
+  longint cycle = 0;
+  resolver_reference reference;
+
+  // Random numbers (xorshift, so that both simulators draw the same values)
+  bit [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  function automatic logic [7:0] random_mask(int sectors);
+    logic [7:0] mask = 8'd0;
+    while (count_ones(mask) < sectors) begin
+      mask[random_word() % 8] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic map_entry_t random_entry();
+    map_entry_t entry;
+    int unsigned word = random_word();
+    entry.valid_bitmap = word[7:0];
+    if (entry.valid_bitmap == 8'd0) entry.valid_bitmap = 8'h81;
+    entry.second_bitmap = chance(40) ? (entry.valid_bitmap & word[15:8]) : 8'd0;
+    word = random_word();
+    entry.flash_address = {word[1:0], random_word()};
+    entry.base_length = 7'(random_range(1, 127));
+    entry.second_length = (entry.second_bitmap != 8'd0) ? 7'(random_range(1, 127)) : 7'd0;
+    return entry;
+  endfunction
+
+  // Beat contents: command, beat and serial tag, then words drawn from them
+  function automatic logic [255:0] beat_data(int unsigned serial, logic [15:0] command_id,
+                                             int beat);
+    logic [255:0] data;
+    logic [31:0] mix = (serial * 32'h9e37_79b1) ^ (beat * 32'h85eb_ca77) ^ seed ^ 32'h6a09_e667;
+    data[255:240] = command_id;
+    data[239:224] = beat[15:0];
+    data[223:192] = serial;
+    for (int word = 0; word < 6; word++) begin
+      mix = mix ^ (mix << 13);
+      mix = mix ^ (mix >> 17);
+      mix = mix ^ (mix << 5);
+      data[32*word+:32] = mix;
+    end
+    return data;
+  endfunction
+
+  // Failure
+  function automatic void fail(string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    $fatal(1, "%s", message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) fail(message);
+  endfunction
+
+  // Knobs set by the runs
+  int command_gap_percent = 0;
+  int data_gap_percent = 0;
+  int response_ready_percent = 100;
+  int map_request_ready_percent = 100;
+  int map_delay_min = 2;
+  int map_delay_max = 12;
+  int descriptor_ready_percent = 100;
+  int data_ready_percent = 100;
+  int completion_delay_min = 1;
+  int completion_delay_max = 100;
+  int completion_order = ORDER_DUE;
+  int reverse_batch = 8;
+  bit completion_hold = 0;
+  bit data_hold = 0;
+  bit map_request_hold = 0;
+  bit map_response_hold = 0;
+  bit descriptor_hold = 0;
+  bit response_hold = 0;
+
+  // Host model
+  typedef struct {
+    command_t packet;
+    int tlast_fault;
+    bit directed;
+    logic [31:0] expected;
+  } host_item_t;
+
+  typedef struct {
+    int index;
+    int unsigned serial;
+    logic [15:0] command_id;
+    int beats;
+    int next_beat;
+    int tlast_fault;
+  } host_write_t;
+
+  host_item_t host_queue[$];
+  host_write_t host_writes[$];
+  logic [15:0] next_command_id = 16'd1;
+  int index_of_id[int];
+
+  // Random traffic
+  int traffic_mode = TRAFFIC_NONE;
+  int traffic_remaining = 0;
+  logic [31:0] pool[$];
+  int write_percent = 35;
+  int trim_percent = 45;
+  int config_percent = 10;
+  int sensor_percent = 0;
+  int bad_percent = 2;
+  int max_write_sectors = 2;
+  bit threshold_changes = 0;
+  bit counter_clears = 0;
+  int busy_target_percent = 3;
+
+  // Engine model
+  typedef struct {
+    int index;
+    int unsigned serial;
+    logic [15:0] command_id;
+    int beats;
+    int next_beat;
+  } egress_write_t;
+
+  typedef struct {
+    int index;
+    longint due;
+  } completion_item_t;
+
+  egress_write_t egress_writes[$];
+  completion_item_t completion_items[$];
+  int completion_index = -1;
+  int bad_completions_pending = 0;
+  logic [5:0] bad_completion_entry = 6'd0;
+  int completions_sent = 0;
+
+  // Map manager model
+  typedef struct {
+    logic [31:0] extent;
+    map_entry_t entry;
+    longint due;
+  } map_response_item_t;
+
+  map_entry_t backing[bit [31:0]];
+  map_response_item_t map_responses[$];
+  longint last_map_due = 0;
+  bit map_response_stray = 0;
+  int stray_responses_pending = 0;
+  logic [31:0] set_extents[int][$];
+
+  // Reset and port state
+  int reset_cycles = 0;
+  int reset_hold = 0;
+  longint release_cycle = 0;
+  bit ports_open = 0;
+  bit ports_were_open = 0;
+  bit reset_applied = 0;
+  longint ports_open_cycle = 0;
+  int ready_rise_cycles = 0;
+  longint last_progress = 0;
+  longint first_accept_after_reset = -1;
+  longint last_sensor_cycle = 0;
+  longint last_response_cycle = 0;
+
+  // Previous samples for the valid rule
+  logic previous_desc_waiting = 0;
+  logic [127:0] previous_desc_data;
+  logic previous_data_waiting = 0;
+  logic [256:0] previous_data_beat;
+  logic previous_request_waiting = 0;
+  logic [127:0] previous_request_data;
+  logic previous_response_waiting = 0;
+  logic [63:0] previous_response_data;
+
+  // Staging view and latency qualification
+  typedef struct {
+    int sectors;
+    int started;
+    int received;
+    bit issued;
+    bit reserved;
+    bit own_pending;
+    longint accept_cycle;
+    bit candidate;
+    bit disqualified;
+    int latency;
+  } write_info_t;
+
+  write_info_t write_info[int];
+  int unissued_writes[$];
+  int reserving_writes[$];
+  int occupied_slots = 0;
+
+  // Measurement
+  bit measuring = 0;
+  bit latency_window = 0;
+  longint window_start = 0;
+  longint window_end = 0;
+  int window_commands = 0;
+  int window_beats_in = 0;
+  int window_beats_out = 0;
+  int qualified_writes = 0;
+  int largest_latency = 0;
+  longint latency_total = 0;
+  int excluded_busy = 0;
+  int excluded_miss = 0;
+  int excluded_backpressure = 0;
+  int beats_out_total = 0;
+  int beats_out_since_reset = 0;
+  longint first_beat_out = -1;
+  longint last_beat_out = -1;
+
+  // Clock
+  initial begin
+    clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Queries
+  function automatic int data_backlog();
+    int total = 0;
+    foreach (host_writes[i]) begin
+      total += host_writes[i].beats - host_writes[i].next_beat;
+    end
+    return total;
+  endfunction
+
+  function automatic bit sure_hit(logic [31:0] extent);
+    int set_index = int'(extent[7:0]);
+    if (!set_extents.exists(set_index)) return 0;
+    return set_extents[set_index].size() == 1 && set_extents[set_index][0] == extent;
+  endfunction
+
+  function automatic bit quiet();
+    return ports_open && host_queue.size() == 0 && !host_cmd_valid && host_writes.size() == 0
+        && egress_writes.size() == 0 && completion_items.size() == 0 && !eng_cpl_valid
+        && map_responses.size() == 0 && !map_rsp_valid && traffic_remaining == 0
+        && reference.unclosed_commands() == 0 && reference.pending_responses() == 0
+        && bad_completions_pending == 0 && stray_responses_pending == 0;
+  endfunction
+
+  function automatic bit holding();
+    return completion_hold || data_hold || map_request_hold
+        || map_response_hold || descriptor_hold || response_hold;
+  endfunction
+
+  // Reset: every model drops what it has outstanding
+  task automatic reset_step();
+    if (reset_cycles == 0) begin
+      host_queue.delete();
+      host_writes.delete();
+      egress_writes.delete();
+      completion_items.delete();
+      completion_index = -1;
+      map_responses.delete();
+      map_response_stray = 0;
+      last_map_due = 0;
+      write_info.delete();
+      unissued_writes.delete();
+      reserving_writes.delete();
+      occupied_slots = 0;
+      beats_out_since_reset = 0;
+      set_extents.delete();
+      reference.reset(cycle);
+      foreach (reference.extents[extent]) begin
+        reference.set_entry(extent, backing.exists(extent) ? backing[extent] : map_entry_t'(0));
+      end
+      reset_hold = random_range(0, 3);
+      reset_applied = 1;
+      first_accept_after_reset = -1;
+    end
+    reset_cycles++;
+    ports_were_open = ports_open && reset_cycles == 1;
+    ports_open = 0;
+    previous_desc_waiting = 0;
+    previous_data_waiting = 0;
+    previous_request_waiting = 0;
+    previous_response_waiting = 0;
+
+    // No port may take a transfer
+    if (host_cmd_valid && host_cmd_ready) fail("host_cmd handshake while rst_n is low");
+    if (host_wdata_tvalid && host_wdata_tready) fail("host_wdata handshake while rst_n is low");
+    if (host_rsp_valid && host_rsp_ready) fail("host_rsp handshake while rst_n is low");
+    if (map_req_valid && map_req_ready) fail("map_req handshake while rst_n is low");
+    if (map_rsp_valid && map_rsp_ready) fail("map_rsp handshake while rst_n is low");
+    if (eng_desc_valid && eng_desc_ready) fail("eng_desc handshake while rst_n is low");
+    if (eng_data_tvalid && eng_data_tready) fail("eng_data handshake while rst_n is low");
+    if (eng_cpl_valid && eng_cpl_ready) fail("eng_cpl handshake while rst_n is low");
+    if (reset_cycles > 1 || ports_were_open) begin
+      check_outputs_closed("in reset");
+    end
+
+    if (reset_cycles > reset_hold) begin
+      host_cmd_valid <= 1'b0;
+      host_wdata_tvalid <= 1'b0;
+      map_rsp_valid <= 1'b0;
+      eng_cpl_valid <= 1'b0;
+    end
+    host_rsp_ready <= chance(50);
+    map_req_ready <= chance(50);
+    eng_desc_ready <= chance(50);
+    eng_data_tready <= chance(50);
+  endtask
+
+  function automatic void check_outputs_closed(string when);
+    if ($isunknown({host_cmd_ready, host_wdata_tready, host_rsp_valid, map_req_valid,
+                    map_rsp_ready, eng_desc_valid, eng_data_tvalid, eng_cpl_ready})) begin
+      fail($sformatf("a valid or ready output is unknown %s", when));
+    end
+    if (host_cmd_ready || host_wdata_tready || host_rsp_valid || map_req_valid
+        || map_rsp_ready || eng_desc_valid || eng_data_tvalid || eng_cpl_ready) begin
+      fail($sformatf("a valid or ready output is high %s", when));
+    end
+  endfunction
+
+  // Host command accepted
+  task automatic host_command_taken();
+    host_item_t item = host_queue.pop_front();
+    command_t packet = item.packet;
+    last_progress = cycle;
+    if (first_accept_after_reset < 0) first_accept_after_reset = cycle;
+    if ((packet.opcode == OPCODE_WRITE || packet.opcode == OPCODE_TRIM)
+        && packet.sector_mask != 8'd0) begin
+      bit busy = reference.extent_busy(packet.value);
+      int index = reference.accept_command(packet, cycle);
+      index_of_id[int'(packet.command_id)] = index;
+      if (measuring) window_commands++;
+      if (packet.opcode == OPCODE_WRITE) begin
+        write_info_t info;
+        host_write_t write;
+        info = '{default: 0};
+        info.sectors = count_ones(packet.sector_mask);
+        info.accept_cycle = cycle;
+        info.candidate = latency_window;
+        if (info.candidate && busy) begin
+          info.candidate = 0;
+          excluded_busy++;
+        end
+        if (info.candidate && !sure_hit(packet.value)) begin
+          info.candidate = 0;
+          excluded_miss++;
+        end
+        write_info[index] = info;
+        unissued_writes.push_back(index);
+        write.index = index;
+        write.serial = reference.commands[index].serial;
+        write.command_id = packet.command_id;
+        write.beats = info.sectors * BEATS_PER_SECTOR;
+        write.next_beat = 0;
+        write.tlast_fault = item.tlast_fault;
+        host_writes.push_back(write);
+      end
+    end else begin
+      logic [9:0] code = packet.value[0] ? sensor_stimulus_pkg::voltage_code
+                                         : sensor_stimulus_pkg::temperature_code;
+      if (packet.opcode == OPCODE_SENSOR_READ) last_sensor_cycle = cycle;
+      reference.accept_packet(packet, cycle, code);
+      if (item.directed) reference.expect_value(item.expected);
+    end
+  endtask
+
+  // Host beat accepted
+  task automatic host_beat_taken();
+    host_write_t write = host_writes[0];
+    last_progress = cycle;
+    if (measuring) window_beats_in++;
+    write_info[write.index].received++;
+    if (write.next_beat % BEATS_PER_SECTOR == 0) begin
+      occupied_slots++;
+      write_info[write.index].started++;
+      write_info[write.index].own_pending = 0;
+    end
+    if (write.tlast_fault == TLAST_EARLY && write.next_beat == 5) begin
+      reference.note_event(EVENT_MISPLACED_TLAST, cycle);
+    end
+    if (write.tlast_fault == TLAST_MISSING && write.next_beat == write.beats - 1) begin
+      reference.note_event(EVENT_MISPLACED_TLAST, cycle);
+    end
+    host_writes[0].next_beat++;
+    if (host_writes[0].next_beat == write.beats) begin
+      void'(host_writes.pop_front());
+    end
+  endtask
+
+  function automatic logic host_tlast(host_write_t write);
+    logic last = write.next_beat == write.beats - 1;
+    if (write.tlast_fault == TLAST_EARLY && write.next_beat == 5) last = 1'b1;
+    if (write.tlast_fault == TLAST_MISSING) last = 1'b0;
+    return last;
+  endfunction
+
+  // Engine: descriptor handed over
+  task automatic descriptor_taken();
+    descriptor_t descriptor = eng_desc_data;
+    string message;
+    int index;
+    int position = -1;
+    egress_write_t write;
+    last_progress = cycle;
+    index = reference.check_descriptor(descriptor, cycle, message);
+    if (index < 0) fail(message);
+    write.index = index;
+    write.serial = reference.commands[index].serial;
+    write.command_id = descriptor.command_id;
+    write.beats = count_ones(descriptor.sector_mask) * BEATS_PER_SECTOR;
+    write.next_beat = 0;
+    egress_writes.push_back(write);
+
+    // Writes passed by this one hold reservations from now on
+    foreach (unissued_writes[i]) begin
+      if (unissued_writes[i] == index) begin
+        position = i;
+        break;
+      end
+    end
+    if (position > 0) begin
+      for (int i = 0; i < position; i++) begin
+        int older = unissued_writes[i];
+        if (!write_info[older].reserved) begin
+          write_info[older].reserved = 1;
+          reserving_writes.push_back(older);
+        end
+      end
+      if (write_info[index].started < write_info[index].sectors) begin
+        write_info[index].own_pending = 1;
+        reserving_writes.push_back(index);
+      end
+    end
+    if (position >= 0) unissued_writes.delete(position);
+    write_info[index].issued = 1;
+    write_info[index].latency = int'(cycle - write_info[index].accept_cycle);
+    if (write_info[index].candidate) begin
+      if (write_info[index].disqualified) begin
+        excluded_backpressure++;
+      end else begin
+        qualified_writes++;
+        latency_total += longint'(write_info[index].latency);
+        if (write_info[index].latency > largest_latency) begin
+          largest_latency = write_info[index].latency;
+        end
+      end
+    end
+  endtask
+
+  // Engine: beat taken
+  task automatic engine_beat_taken();
+    egress_write_t write;
+    logic [255:0] expected;
+    logic [255:0] seen = eng_data_tdata;
+    last_progress = cycle;
+    if (egress_writes.size() == 0) begin
+      fail($sformatf("beat on eng_data (command %h beat %0d) with no descriptor handed over",
+                     seen[255:240], seen[239:224]));
+    end
+    write = egress_writes[0];
+    expected = beat_data(write.serial, write.command_id, write.next_beat);
+    if (seen != expected) begin
+      fail($sformatf("eng_data beat carries command %h beat %0d, expected command %h beat %0d%s",
+                     seen[255:240], seen[239:224], write.command_id, write.next_beat,
+                     (seen[255:224] == expected[255:224]) ? " (payload differs)" : ""));
+    end
+    if (eng_data_tlast != (write.next_beat == write.beats - 1)) begin
+      fail($sformatf("eng_data_tlast %0d on beat %0d of %0d (command %h)", eng_data_tlast,
+                     write.next_beat, write.beats, write.command_id));
+    end
+    if (measuring) window_beats_out++;
+    beats_out_total++;
+    beats_out_since_reset++;
+    if (first_beat_out < 0) first_beat_out = cycle;
+    last_beat_out = cycle;
+    if (write.next_beat % BEATS_PER_SECTOR == BEATS_PER_SECTOR - 1) begin
+      occupied_slots--;
+    end
+    egress_writes[0].next_beat++;
+    if (egress_writes[0].next_beat == write.beats) begin
+      completion_item_t item;
+      void'(egress_writes.pop_front());
+      item.index = write.index;
+      item.due = cycle + longint'(random_range(completion_delay_min, completion_delay_max));
+      completion_items.push_back(item);
+    end
+  endtask
+
+  function automatic completion_t make_completion(int index);
+    completion_t completion = '0;
+    int unsigned word = random_word();
+    completion.entry = reference.commands[index].entry;
+    if (reference.commands[index].action == ACTION_OVERLAY
+        || reference.commands[index].action == ACTION_SPLIT) begin
+      completion.flash_address = reference.commands[index].old_entry.flash_address;
+      completion.base_length = reference.commands[index].old_entry.base_length;
+      completion.second_length = 7'(random_range(1, 127));
+    end else begin
+      completion.flash_address = {word[1:0], random_word()};
+      completion.base_length = 7'(random_range(1, 127));
+      completion.second_length = 7'd0;
+    end
+    return completion;
+  endfunction
+
+  // Pick the next completion to send, or -1
+  function automatic int pick_completion();
+    int chosen = -1;
+    int due_count = 0;
+    foreach (completion_items[i]) begin
+      if (completion_items[i].due <= cycle) due_count++;
+    end
+    if (due_count == 0) return -1;
+    case (completion_order)
+      ORDER_RANDOM: begin
+        int draw = random_range(0, due_count - 1);
+        foreach (completion_items[i]) begin
+          if (completion_items[i].due <= cycle) begin
+            if (draw == 0) return i;
+            draw--;
+          end
+        end
+      end
+      ORDER_REVERSE: begin
+        bit stale = 0;
+        foreach (completion_items[i]) begin
+          if (completion_items[i].due + 300 <= cycle) stale = 1;
+        end
+        if (due_count < reverse_batch && !stale) return -1;
+        for (int i = completion_items.size() - 1; i >= 0; i--) begin
+          if (completion_items[i].due <= cycle) return i;
+        end
+      end
+      default: begin
+        foreach (completion_items[i]) begin
+          if (completion_items[i].due <= cycle
+              && (chosen < 0 || completion_items[i].due < completion_items[chosen].due)) begin
+            chosen = i;
+          end
+        end
+      end
+    endcase
+    return chosen;
+  endfunction
+
+  // Map manager: request taken
+  task automatic map_request_taken(bit map_response_taken);
+    map_request_t request = map_req_data;
+    string message;
+    last_progress = cycle;
+    if (request.reserved != 0) fail($sformatf("map request %h with reserved bits set", request));
+    if (request.kind == MAP_REQUEST_FETCH) begin
+      map_response_item_t item;
+      int set_index = int'(request.extent[7:0]);
+      int outstanding = map_responses.size() + int'(map_rsp_valid && !map_response_stray
+                                                    && !map_response_taken);
+      bit known = 0;
+      message = reference.check_fetch(request.extent, cycle);
+      if (message != "") fail(message);
+      if (outstanding >= FETCH_SLOTS) begin
+        fail($sformatf("fetch of extent %h with %0d fetches already outstanding",
+                       request.extent, outstanding));
+      end
+      if (set_extents.exists(set_index)) begin
+        logic [31:0] members[$] = set_extents[set_index];
+        foreach (members[i]) begin
+          if (members[i] == request.extent) known = 1;
+        end
+      end
+      if (!known) set_extents[set_index].push_back(request.extent);
+      item.extent = request.extent;
+      item.entry = backing.exists(request.extent) ? backing[request.extent] : map_entry_t'(0);
+      item.due = cycle + longint'(random_range(map_delay_min, map_delay_max));
+      if (item.due < last_map_due) item.due = last_map_due;
+      last_map_due = item.due;
+      map_responses.push_back(item);
+    end else if (request.kind == MAP_REQUEST_WRITE_THROUGH) begin
+      message = reference.check_write_through(request.extent, request.entry, cycle);
+      if (message != "") fail(message);
+      backing[request.extent] = request.entry;
+    end else begin
+      fail($sformatf("map request of kind %0d", request.kind));
+    end
+  endtask
+
+  // Beats accepted on host_wdata and not yet sent on eng_data
+  function automatic int data_backlog_at_engine();
+    int total = 0;
+    foreach (write_info[index]) begin
+      total += write_info[index].received;
+    end
+    return total - beats_out_since_reset;
+  endfunction
+
+  // Beats that cannot leave yet because their write has no descriptor
+  function automatic int parked_beats();
+    int total = 0;
+    foreach (unissued_writes[i]) begin
+      total += write_info[unissued_writes[i]].received;
+    end
+    return total;
+  endfunction
+
+  // Per-cycle view of the staging buffer for the latency qualification
+  function automatic int reserved_slots();
+    int total = 0;
+    foreach (reserving_writes[i]) begin
+      int index = reserving_writes[i];
+      if (write_info[index].reserved) total += write_info[index].sectors - write_info[index].started;
+      if (write_info[index].own_pending) total++;
+    end
+    return total;
+  endfunction
+
+  function automatic void qualify_waiting_writes();
+    int reserved = -1;
+    foreach (unissued_writes[position]) begin
+      int index = unissued_writes[position];
+      int unstaged = 0;
+      int own;
+      if (!write_info[index].candidate || write_info[index].disqualified) continue;
+      if (!eng_desc_ready) begin
+        write_info[index].disqualified = 1;
+        continue;
+      end
+      if (position == 0) continue;
+      if (reserved < 0) reserved = reserved_slots();
+      for (int i = 0; i < position; i++) begin
+        int older = unissued_writes[i];
+        if (!write_info[older].reserved) begin
+          unstaged += write_info[older].sectors - write_info[older].started;
+        end
+      end
+      own = (write_info[index].started < write_info[index].sectors) ? 1 : 0;
+
+      // The next sector on the input may hold its slot a sector ahead of its first beat
+      if (STAGING_SLOTS - occupied_slots - reserved - int'(host_writes.size() != 0)
+          < unstaged + own + 1) begin
+        write_info[index].disqualified = 1;
+      end
+    end
+  endfunction
+
+  // Traffic
+  function automatic host_item_t make_item(command_t packet);
+    host_item_t item;
+    item.packet = packet;
+    item.tlast_fault = 0;
+    item.directed = 0;
+    item.expected = 32'd0;
+    return item;
+  endfunction
+
+  function automatic command_t make_command(logic [3:0] opcode, logic [7:0] mask,
+                                            logic [31:0] value, logic [7:0] address);
+    command_t packet = '0;
+    packet.opcode = opcode;
+    packet.command_id = next_command_id;
+    packet.sector_mask = mask;
+    packet.register_address = address;
+    packet.value = value;
+    next_command_id++;
+    if (next_command_id == 16'd0) next_command_id = 16'd1;
+    return packet;
+  endfunction
+
+  function automatic logic [31:0] busy_pool_extent();
+    logic [31:0] candidates[$];
+    foreach (pool[i]) begin
+      if (reference.extent_busy(pool[i])) candidates.push_back(pool[i]);
+    end
+    if (candidates.size() == 0) return pool[random_range(0, pool.size() - 1)];
+    return candidates[random_range(0, candidates.size() - 1)];
+  endfunction
+
+  function automatic host_item_t generate_workload();
+    logic [31:0] extent;
+    bit busy_target = chance(busy_target_percent);
+    extent = busy_target ? busy_pool_extent() : pool[random_range(0, pool.size() - 1)];
+    if (data_backlog() < 384) begin
+      logic [7:0] mask = reference.extent_busy(extent) ? random_mask(1)
+                                                       : random_mask(random_range(1, 4));
+      return make_item(make_command(OPCODE_WRITE, mask, extent, 8'd0));
+    end
+    return make_item(make_command(OPCODE_TRIM, random_mask(random_range(1, 2)), extent, 8'd0));
+  endfunction
+
+  function automatic host_item_t generate_random();
+    int draw = random_range(0, 99);
+    logic [31:0] extent = pool[random_range(0, pool.size() - 1)];
+    if (draw < write_percent) begin
+      return make_item(make_command(OPCODE_WRITE, random_mask(random_range(1, max_write_sectors)),
+                                    extent, 8'd0));
+    end
+    draw -= write_percent;
+    if (draw < trim_percent) begin
+      return make_item(make_command(OPCODE_TRIM, random_mask(random_range(1, 3)), extent, 8'd0));
+    end
+    draw -= trim_percent;
+    if (draw < config_percent) begin
+      int kind = random_range(0, 9);
+      if (threshold_changes && kind < 3) begin
+        logic [31:0] value = random_word();
+        return make_item(make_command(OPCODE_CONFIG_WRITE, 8'd0, value, 8'(random_range(1, 2))));
+      end
+      if (counter_clears && kind == 3) begin
+        return make_item(make_command(OPCODE_CONFIG_WRITE, 8'd0, 32'd1,
+                                      REGISTER_COUNTER_CLEAR));
+      end
+      return make_item(make_command(OPCODE_CONFIG_READ, 8'd0, 32'd0, 8'(random_range(0, 12))));
+    end
+    draw -= config_percent;
+    if (draw < sensor_percent) begin
+      logic [31:0] select = 32'(random_range(0, 1));
+      return make_item(make_command(OPCODE_SENSOR_READ, 8'd0, select, 8'(random_word())));
+    end
+    draw -= sensor_percent;
+    if (draw < bad_percent) begin
+      logic [3:0] opcode = 4'(random_range(5, 16));
+      if (opcode == 4'd5) opcode = OPCODE_WRITE;
+      return make_item(make_command(opcode, 8'd0, extent, 8'(random_word())));
+    end
+    return make_item(make_command(OPCODE_TRIM, random_mask(1), extent, 8'd0));
+  endfunction
+
+  function automatic void trace_transfers();
+    if (host_cmd_valid && host_cmd_ready) $display("%0d command %h", cycle, host_cmd_data);
+    if (host_wdata_tvalid && host_wdata_tready) begin
+      $display("%0d beat in %h", cycle, host_wdata_tdata[255:224]);
+    end
+    if (host_rsp_valid && host_rsp_ready) $display("%0d response %h", cycle, host_rsp_data);
+    if (map_req_valid && map_req_ready) $display("%0d map request %h", cycle, map_req_data);
+    if (map_rsp_valid && map_rsp_ready) $display("%0d map response %h", cycle, map_rsp_data);
+    if (eng_desc_valid && eng_desc_ready) $display("%0d descriptor %h", cycle, eng_desc_data);
+    if (eng_data_tvalid && eng_data_tready) begin
+      $display("%0d beat out %h", cycle, eng_data_tdata[255:224]);
+    end
+    if (eng_cpl_valid && eng_cpl_ready) $display("%0d completion %h", cycle, eng_cpl_data);
+  endfunction
+
+  // One clock edge of every model
+  task automatic model_step();
+    bit command_taken;
+    bit beat_taken;
+    bit response_taken;
+    bit map_response_taken;
+    bit completion_taken;
+    cycle++;
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog: run still going after %0d cycles",
+                                                watchdog_cycles));
+    if (rst_n !== 1'b1) begin
+      reset_step();
+      return;
+    end
+    if (reset_cycles != 0) begin
+      reset_cycles = 0;
+      release_cycle = cycle;
+    end
+    if (!reset_applied) return;
+
+    // Ports open together after the tag sweep
+    if (!ports_open) begin
+      if (host_cmd_ready === 1'b1) begin
+        ports_open = 1;
+        ports_open_cycle = cycle;
+        ready_rise_cycles = int'(cycle - release_cycle);
+        last_progress = cycle;
+        $display("ready outputs rose %0d cycles after reset release (cycle %0d)",
+                 ready_rise_cycles, cycle);
+        if (ready_rise_cycles < READY_RISE_CYCLES - 3
+            || ready_rise_cycles > READY_RISE_CYCLES + 3) begin
+          fail($sformatf("ready outputs rose %0d cycles after reset, expected %0d",
+                         ready_rise_cycles, READY_RISE_CYCLES));
+        end
+        if (map_rsp_ready !== 1'b1 || eng_cpl_ready !== 1'b1) begin
+          fail("host_cmd_ready rose without map_rsp_ready and eng_cpl_ready");
+        end
+      end else begin
+        check_outputs_closed("before the tag sweep has ended");
+      end
+    end else begin
+      if (map_rsp_ready !== 1'b1) fail("map_rsp_ready low out of reset");
+      if (eng_cpl_ready !== 1'b1) fail("eng_cpl_ready low out of reset");
+      if ($isunknown({host_cmd_ready, host_wdata_tready, host_rsp_valid, map_req_valid,
+                      eng_desc_valid, eng_data_tvalid})) begin
+        fail("a valid or ready output is unknown");
+      end
+    end
+
+    // Valid stays high with its data until the transfer
+    if (previous_desc_waiting && (!eng_desc_valid || eng_desc_data != previous_desc_data)) begin
+      fail("eng_desc_valid fell or its data changed before the transfer");
+    end
+    if (previous_data_waiting
+        && (!eng_data_tvalid || {eng_data_tlast, eng_data_tdata} != previous_data_beat)) begin
+      fail("eng_data_tvalid fell or its beat changed before the transfer");
+    end
+    if (previous_request_waiting
+        && (!map_req_valid || map_req_data != previous_request_data)) begin
+      fail("map_req_valid fell or its data changed before the transfer");
+    end
+    if (previous_response_waiting
+        && (!host_rsp_valid || host_rsp_data != previous_response_data)) begin
+      fail("host_rsp_valid fell or its data changed before the transfer");
+    end
+    previous_desc_waiting = eng_desc_valid && !eng_desc_ready;
+    previous_desc_data = eng_desc_data;
+    previous_data_waiting = eng_data_tvalid && !eng_data_tready;
+    previous_data_beat = {eng_data_tlast, eng_data_tdata};
+    previous_request_waiting = map_req_valid && !map_req_ready;
+    previous_request_data = map_req_data;
+    previous_response_waiting = host_rsp_valid && !host_rsp_ready;
+    previous_response_data = host_rsp_data;
+    if (eng_desc_valid && $isunknown(eng_desc_data)) fail("eng_desc_data unknown while valid");
+    if (eng_data_tvalid && $isunknown({eng_data_tlast, eng_data_tdata})) begin
+      fail("eng_data unknown while valid");
+    end
+    if (map_req_valid && $isunknown(map_req_data)) fail("map_req_data unknown while valid");
+    if (host_rsp_valid && $isunknown(host_rsp_data)) fail("host_rsp_data unknown while valid");
+
+    // Transfers of this edge
+    if (trace) trace_transfers();
+    command_taken = host_cmd_valid && host_cmd_ready;
+    beat_taken = host_wdata_tvalid && host_wdata_tready;
+    response_taken = host_rsp_valid && host_rsp_ready;
+    map_response_taken = map_rsp_valid && map_rsp_ready;
+    completion_taken = eng_cpl_valid && eng_cpl_ready;
+    if (command_taken) host_command_taken();
+    if (beat_taken) host_beat_taken();
+    if (response_taken) begin
+      string message = reference.check_response(host_rsp_data, cycle);
+      last_progress = cycle;
+      last_response_cycle = cycle;
+      if (message != "") fail(message);
+    end
+    if (map_req_valid && map_req_ready) map_request_taken(map_response_taken);
+    if (map_response_taken) begin
+      last_progress = cycle;
+      if (map_response_stray) reference.note_event(EVENT_STRAY_MAP_RESPONSE, cycle);
+    end
+    if (eng_data_tvalid && eng_data_tready) engine_beat_taken();
+    if (eng_desc_valid && eng_desc_ready) descriptor_taken();
+    if (completion_taken) begin
+      last_progress = cycle;
+      completions_sent++;
+      if (completion_index >= 0) begin
+        reference.complete(eng_cpl_data, cycle);
+      end else begin
+        reference.note_event(EVENT_BAD_COMPLETION, cycle);
+      end
+    end
+    if (latency_window || unissued_writes.size() != 0) qualify_waiting_writes();
+
+    // Host: next command
+    if (!host_cmd_valid || command_taken) begin
+      if (host_queue.size() == 0 && traffic_remaining > 0) begin
+        host_queue.push_back((traffic_mode == TRAFFIC_WORKLOAD) ? generate_workload()
+                                                                : generate_random());
+        traffic_remaining--;
+      end
+      if (host_queue.size() != 0 && !chance(command_gap_percent)) begin
+        host_cmd_valid <= 1'b1;
+        host_cmd_data <= host_queue[0].packet;
+      end else begin
+        host_cmd_valid <= 1'b0;
+      end
+    end
+
+    // Host: next beat
+    if (!host_wdata_tvalid || beat_taken) begin
+      if (host_writes.size() != 0 && !data_hold && !chance(data_gap_percent)) begin
+        host_wdata_tvalid <= 1'b1;
+        host_wdata_tdata <= beat_data(host_writes[0].serial, host_writes[0].command_id,
+                                      host_writes[0].next_beat);
+        host_wdata_tlast <= host_tlast(host_writes[0]);
+      end else begin
+        host_wdata_tvalid <= 1'b0;
+      end
+    end
+
+    // Ready inputs
+    host_rsp_ready <= !response_hold && chance(response_ready_percent);
+    map_req_ready <= !map_request_hold && chance(map_request_ready_percent);
+    eng_desc_ready <= !descriptor_hold && chance(descriptor_ready_percent);
+    eng_data_tready <= chance(data_ready_percent);
+
+    // Map manager: next response, in request order
+    if (!map_rsp_valid || map_response_taken) begin
+      map_response_stray = 0;
+      if (stray_responses_pending > 0 && map_responses.size() == 0) begin
+        map_response_t stray = '0;
+        stray.extent = random_word();
+        stray.entry = random_entry();
+        map_rsp_valid <= 1'b1;
+        map_rsp_data <= stray;
+        map_response_stray = 1;
+        stray_responses_pending--;
+      end else if (map_responses.size() != 0 && map_responses[0].due <= cycle
+                   && !map_response_hold) begin
+        map_response_item_t item = map_responses.pop_front();
+        map_response_t response = '0;
+        response.extent = item.extent;
+        response.entry = item.entry;
+        map_rsp_valid <= 1'b1;
+        map_rsp_data <= response;
+      end else begin
+        map_rsp_valid <= 1'b0;
+      end
+    end
+
+    // Engine: next completion
+    if (!eng_cpl_valid || completion_taken) begin
+      int chosen = -1;
+      completion_index = -1;
+      if (bad_completions_pending > 0) begin
+        completion_t bad = '0;
+        bad.entry = bad_completion_entry;
+        bad.flash_address = {2'b01, random_word()};
+        bad.base_length = 7'd9;
+        eng_cpl_valid <= 1'b1;
+        eng_cpl_data <= bad;
+        bad_completions_pending--;
+      end else begin
+        if (!completion_hold) chosen = pick_completion();
+        if (chosen >= 0) begin
+          completion_index = completion_items[chosen].index;
+          completion_items.delete(chosen);
+          eng_cpl_valid <= 1'b1;
+          eng_cpl_data <= make_completion(completion_index);
+        end else begin
+          eng_cpl_valid <= 1'b0;
+        end
+      end
+    end
+
+    // Measurement window
+    if (measuring) window_end = cycle;
+
+    // No transfer for a long time while work is outstanding
+    if (!holding() && !quiet() && cycle - last_progress > 4000) begin
+      fail($sformatf("no transfer on any port for 4000 cycles (%0d commands open, %0d beats to send, %0d writes at the engine)",
+                     reference.unclosed_commands(), data_backlog(), egress_writes.size()));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    model_step();
+  end
+
+  // Sequence tasks
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited = 0;
+    while (!quiet()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not quiet after %0d cycles: %0d commands open, %0d queued, %0d beats to send, %0d writes at the engine, %0d completions, %0d map responses, %0d responses",
+                       limit, reference.unclosed_commands(), host_queue.size(), data_backlog(),
+                       egress_writes.size(), completion_items.size(), map_responses.size(),
+                       reference.pending_responses()));
+      end
+    end
+  endtask
+
+  task automatic wait_open();
+    int waited = 0;
+    while (!ports_open || rst_n !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1000) fail("ready outputs did not rise after reset");
+    end
+  endtask
+
+  task automatic wait_sent();
+    int waited = 0;
+    while (host_queue.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) fail("commands not accepted");
+    end
+  endtask
+
+  task automatic wait_descriptor(logic [15:0] command_id);
+    int waited = 0;
+    while (!index_of_id.exists(int'(command_id))
+           || !write_info.exists(index_of_id[int'(command_id)])
+           || !write_info[index_of_id[int'(command_id)]].issued) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("no descriptor for command %h", command_id));
+    end
+  endtask
+
+  task automatic pulse_reset(int length, bit mid_cycle);
+    if (mid_cycle) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end else begin
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic logic [15:0] send(command_t packet);
+    host_queue.push_back(make_item(packet));
+    return packet.command_id;
+  endfunction
+
+  function automatic logic [15:0] send_write(logic [31:0] extent, logic [7:0] mask);
+    return send(make_command(OPCODE_WRITE, mask, extent, 8'd0));
+  endfunction
+
+  function automatic logic [15:0] send_trim(logic [31:0] extent, logic [7:0] mask);
+    return send(make_command(OPCODE_TRIM, mask, extent, 8'd0));
+  endfunction
+
+  function automatic void send_faulty_write(logic [31:0] extent, logic [7:0] mask, int fault);
+    host_item_t item = make_item(make_command(OPCODE_WRITE, mask, extent, 8'd0));
+    item.tlast_fault = fault;
+    host_queue.push_back(item);
+  endfunction
+
+  // A write (or else a trim) to an extent of the pool; arguments are drawn in a fixed order
+  function automatic void send_pool_command(int write_percent_here);
+    logic [31:0] extent = pool[random_range(0, pool.size() - 1)];
+    if (chance(write_percent_here)) begin
+      void'(send_write(extent, random_mask(1)));
+    end else begin
+      void'(send_trim(extent, random_mask(2)));
+    end
+  endfunction
+
+  function automatic void send_config_write(logic [7:0] address, logic [31:0] value);
+    void'(send(make_command(OPCODE_CONFIG_WRITE, 8'd0, value, address)));
+  endfunction
+
+  function automatic void send_config_read(logic [7:0] address);
+    void'(send(make_command(OPCODE_CONFIG_READ, 8'd0, 32'd0, address)));
+  endfunction
+
+  function automatic void expect_read(logic [7:0] address, logic [31:0] value);
+    host_item_t item = make_item(make_command(OPCODE_CONFIG_READ, 8'd0, 32'd0, address));
+    item.directed = 1;
+    item.expected = value;
+    host_queue.push_back(item);
+  endfunction
+
+  function automatic void send_sensor_read(bit select);
+    void'(send(make_command(OPCODE_SENSOR_READ, 8'd0, {31'd0, select}, 8'(random_word()))));
+  endfunction
+
+  function automatic void start_traffic(int mode, int count);
+    traffic_mode = mode;
+    traffic_remaining = count;
+  endfunction
+
+  // Extents spread over sets; most get a random map entry at the map manager
+  function automatic void make_pool(int count, int first_set, int set_count, int known_percent);
+    pool.delete();
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] extent;
+      int unsigned upper = random_word();
+      extent = {upper[23:0], 8'(first_set + (i % set_count))};
+      pool.push_back(extent);
+      if (chance(known_percent)) place_entry(extent, random_entry());
+    end
+  endfunction
+
+  function automatic void place_entry(logic [31:0] extent, map_entry_t entry);
+    backing[extent] = entry;
+    reference.set_entry(extent, entry);
+  endfunction
+
+  function automatic logic [31:0] new_extent(int set);
+    int unsigned upper = random_word();
+    return {upper[23:0], 8'(set)};
+  endfunction
+
+  function automatic int latency_of(logic [15:0] command_id);
+    return write_info[index_of_id[int'(command_id)]].latency;
+  endfunction
+
+  function automatic logic [1:0] action_of(logic [15:0] command_id);
+    return reference.commands[index_of_id[int'(command_id)]].action;
+  endfunction
+
+  // Warm the cache with one trim per extent, one at a time
+  task automatic warm(logic [31:0] extents[$]);
+    foreach (extents[i]) begin
+      void'(send_trim(extents[i], 8'h80));
+      wait_quiet(2000);
+    end
+  endtask
+
+  task automatic start_run(int reset_length);
+    rst_n = 1'b0;
+    repeat (reset_length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_open();
+  endtask
+
+  task automatic default_knobs();
+    command_gap_percent = 0;
+    data_gap_percent = 0;
+    response_ready_percent = 100;
+    map_request_ready_percent = 100;
+    map_delay_min = 2;
+    map_delay_max = 12;
+    descriptor_ready_percent = 100;
+    data_ready_percent = 100;
+    completion_delay_min = 1;
+    completion_delay_max = 100;
+    completion_order = ORDER_DUE;
+    reverse_batch = 8;
+    write_percent = 35;
+    trim_percent = 45;
+    config_percent = 10;
+    sensor_percent = 0;
+    bad_percent = 2;
+    max_write_sectors = 2;
+  endtask
+
+  task automatic random_knobs();
+    command_gap_percent = random_range(0, 30);
+    data_gap_percent = random_range(0, 30);
+    response_ready_percent = random_range(30, 100);
+    map_request_ready_percent = random_range(30, 100);
+    map_delay_min = random_range(1, 20);
+    map_delay_max = map_delay_min + random_range(0, 60);
+    descriptor_ready_percent = random_range(30, 100);
+    data_ready_percent = random_range(30, 100);
+    completion_delay_min = random_range(1, 30);
+    completion_delay_max = completion_delay_min + random_range(0, 70);
+    completion_order = random_range(0, 2);
+  endtask
+
+  // End of every run
+  task automatic finish_run();
+    wait_quiet(20000);
+    expect_read(REGISTER_STATUS, {16'd0, 8'd0, 8'(DEPTH)});
+    wait_quiet(2000);
+    begin
+      string message = reference.check_quiet();
+      if (message != "") fail(message);
+    end
+    foreach (reference.extents[extent]) begin
+      map_entry_t held = backing.exists(extent) ? backing[extent] : map_entry_t'(0);
+      if (held != reference.entry_of(extent)) begin
+        fail($sformatf("map manager holds %h for extent %h, expected %h", held, extent,
+                       reference.entry_of(extent)));
+      end
+    end
+    $display("actions: recompress %0d, read-merge-recompress %0d, split %0d, overlay %0d",
+             reference.action_counts[ACTION_RECOMPRESS],
+             reference.action_counts[ACTION_READ_MERGE_RECOMPRESS],
+             reference.action_counts[ACTION_SPLIT], reference.action_counts[ACTION_OVERLAY]);
+    $display("commands %0d, beats out %0d, completions %0d, cycles %0d",
+             reference.commands.size(), beats_out_total, completions_sent, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    real start_ns;
+    real end_ns;
+    int window_cycles;
+    int commands_rate;
+    int beats_rate;
+    int parked_end;
+    int backlog_start;
+    int backlog_end;
+    int beats_through;
+    watchdog_cycles = 50000;
+    default_knobs();
+    start_run(10);
+
+    // One extent a set, so that every extent stays cached once warm
+    make_pool(128, 0, 128, 80);
+    foreach (pool[i]) begin
+      void'(send_trim(pool[i], 8'h80));
+    end
+    wait_quiet(5000);
+
+    // Sustained mix of writes and trims, some to pending extents
+    busy_target_percent = 3;
+    start_traffic(TRAFFIC_WORKLOAD, 1000000);
+    wait_cycles(2000);
+    measuring = 1;
+    latency_window = 1;
+    window_start = cycle;
+    start_ns = $realtime;
+    backlog_start = data_backlog_at_engine();
+    wait_cycles(24000);
+    measuring = 0;
+    latency_window = 0;
+    end_ns = $realtime;
+    parked_end = parked_beats();
+    backlog_end = data_backlog_at_engine();
+    traffic_remaining = 0;
+
+    window_cycles = int'(window_end - window_start + 1);
+    commands_rate = (window_commands * 1000 + window_cycles / 2) / window_cycles;
+    // The output may fall behind the input once by a sector held by a chained write, and it
+    // can only make that up when the input pauses, so a lag that grows by at most one sector
+    // counts as keeping pace.
+    beats_through = window_beats_in;
+    if (backlog_end - backlog_start > BEATS_PER_SECTOR) beats_through = window_beats_out;
+    beats_rate = (beats_through * 1000 + window_cycles / 2) / window_cycles;
+    $display("window of %0d cycles: %0d commands, %0d beats in, %0d beats out",
+             window_cycles, window_commands, window_beats_in, window_beats_out);
+    $display("beats accepted and not yet sent: %0d at the start, %0d at the end (%0d of them parked)",
+             backlog_start, backlog_end, parked_end);
+    $display("hit latency over %0d qualifying writes: largest %0d, mean %0.2f", qualified_writes,
+             largest_latency, qualified_writes == 0 ? 0.0 : real'(latency_total) / qualified_writes);
+    $display("writes left out: %0d behind a command to the same extent, %0d not sure to hit, %0d with backpressure",
+             excluded_busy, excluded_miss, excluded_backpressure);
+    check(qualified_writes >= 20, "too few qualifying writes for the hit latency");
+    $display("FIGURE commands_per_kcycle %0d", commands_rate);
+    $display("FIGURE beats_per_kcycle %0d", beats_rate);
+    $display("FIGURE hit_latency_cycles %0d", largest_latency);
+    $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'(end_ns));
+  endtask
+
+  task automatic run_same_extent();
+    logic [31:0] extent;
+    logic [31:0] stream_extent;
+    int rate;
+    watchdog_cycles = 60000;
+    default_knobs();
+    descriptor_ready_percent = 90;
+    data_ready_percent = 90;
+    start_run(10);
+
+    // Writes and trims to one extent, back to back
+    extent = new_extent(17);
+    place_entry(extent, random_entry());
+    repeat (40) begin
+      if (chance(60)) begin
+        void'(send_write(extent, random_mask(random_range(1, 3))));
+      end else begin
+        void'(send_trim(extent, random_mask(random_range(1, 2))));
+      end
+    end
+    wait_quiet(30000);
+
+    // A new command around the retire of the extent's last entry
+    default_knobs();
+    completion_delay_min = 1;
+    completion_delay_max = 1;
+    for (int offset = -6; offset <= 10; offset++) begin
+      int sent;
+      completion_hold = 1;
+      void'(send_write(extent, random_mask(1)));
+      while (completion_items.size() == 0) @(negedge clk);
+      sent = completions_sent;
+      if (offset < 0) begin
+        if (offset % 2 != 0) void'(send_trim(extent, random_mask(1)));
+        else void'(send_write(extent, random_mask(1)));
+        wait_cycles(-offset);
+        completion_hold = 0;
+      end else begin
+        completion_hold = 0;
+        while (completions_sent == sent) @(negedge clk);
+        wait_cycles(offset);
+        if (offset % 2 != 0) void'(send_trim(extent, random_mask(1)));
+        else void'(send_write(extent, random_mask(1)));
+      end
+      wait_quiet(3000);
+    end
+
+    // Sequential 4 KiB writes to one extent
+    default_knobs();
+    stream_extent = new_extent(33);
+    place_entry(stream_extent, random_entry());
+    first_beat_out = -1;
+    for (int i = 0; i < 32; i++) begin
+      void'(send_write(stream_extent, 8'h01 << (i % 8)));
+    end
+    wait_quiet(40000);
+    rate = int'((64'd32 * BEATS_PER_SECTOR * 1000) / (last_beat_out - first_beat_out + 1));
+    $display("one-extent stream: %0d beats in %0d cycles", 32 * BEATS_PER_SECTOR,
+             last_beat_out - first_beat_out + 1);
+    $display("FIGURE one_extent_beats_per_kcycle %0d", rate);
+  endtask
+
+  task automatic run_miss_storm();
+    logic [31:0] ways[$];
+    logic [31:0] missing;
+    logic [31:0] trimmed;
+    logic [31:0] fillers[$];
+    logic [15:0] ids[$];
+    watchdog_cycles = 80000;
+    default_knobs();
+    map_request_ready_percent = 70;
+    map_delay_min = 2;
+    map_delay_max = 40;
+    descriptor_ready_percent = 90;
+    data_ready_percent = 90;
+    start_run(10);
+
+    // Evictions: six extents on each of four sets
+    make_pool(24, 40, 4, 80);
+    write_percent = 30;
+    trim_percent = 65;
+    config_percent = 5;
+    bad_percent = 0;
+    max_write_sectors = 1;
+    start_traffic(TRAFFIC_RANDOM, 240);
+    wait_quiet(40000);
+
+    // All four ways pinned by younger hits while an older miss waits
+    default_knobs();
+    for (int i = 0; i < 4; i++) begin
+      ways.push_back(new_extent(200));
+      place_entry(ways[i], random_entry());
+    end
+    warm(ways);
+    missing = new_extent(200);
+    place_entry(missing, random_entry());
+    map_delay_min = 80;
+    map_delay_max = 80;
+    completion_hold = 1;
+    ids.push_back(send_write(missing, 8'h01));
+    foreach (ways[i]) ids.push_back(send_write(ways[i], random_mask(1)));
+    foreach (ids[i]) wait_descriptor(ids[i]);
+    completion_hold = 0;
+    wait_quiet(5000);
+    map_delay_min = 2;
+    map_delay_max = 12;
+    void'(send_write(missing, 8'h02));
+    wait_quiet(5000);
+    check(reference.fetch_count(missing) == 2,
+          "a fill took a way while all four were pinned (the extent hit afterwards)");
+    foreach (ways[i]) begin
+      check(reference.fetch_count(ways[i]) == 1, "a pinned way was evicted");
+    end
+
+    // A fill and a hit in one set in adjacent slots, completions reversed
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] set_ways[$];
+      logic [31:0] filled;
+      for (int i = 0; i < 4; i++) begin
+        set_ways.push_back(new_extent(210 + offset));
+        place_entry(set_ways[i], random_entry());
+      end
+      warm(set_ways);
+      warm(set_ways[1:3]);
+      filled = new_extent(210 + offset);
+      place_entry(filled, random_entry());
+      map_delay_min = 1;
+      map_delay_max = 1;
+      completion_order = ORDER_REVERSE;
+      reverse_batch = 2;
+      map_response_hold = 1;
+      void'(send_write(filled, random_mask(1)));
+      while (map_responses.size() == 0) @(negedge clk);
+      void'(send_write(set_ways[0], random_mask(1)));
+      wait_cycles(offset);
+      map_response_hold = 0;
+      wait_quiet(5000);
+      completion_order = ORDER_DUE;
+      void'(send_write(filled, random_mask(1)));
+      void'(send_write(set_ways[0], random_mask(1)));
+      wait_quiet(5000);
+    end
+
+    // A trim's write-through held back while its way is evicted and refetched
+    default_knobs();
+    trimmed = new_extent(240);
+    place_entry(trimmed, '{flash_address: 34'h1_2345_6789, base_length: 7'd60,
+                           second_length: 7'd0, second_bitmap: 8'h00, valid_bitmap: 8'hff});
+    warm('{trimmed});
+    for (int i = 0; i < 4; i++) begin
+      fillers.push_back(new_extent(240));
+      place_entry(fillers[i], random_entry());
+    end
+    map_response_hold = 1;
+    foreach (fillers[i]) void'(send_trim(fillers[i], 8'h01));
+    while (map_responses.size() < 4) @(negedge clk);
+    map_request_hold = 1;
+    void'(send_trim(trimmed, 8'h0f));
+    wait_cycles(20);
+    map_response_hold = 0;
+    wait_cycles(40);
+    void'(send_write(trimmed, 8'h30));
+    wait_cycles(60);
+    map_request_hold = 0;
+    wait_quiet(5000);
+    check(reference.fetch_count(trimmed) == 2, "the trimmed extent was not fetched again");
+  endtask
+
+  task automatic run_staging_full();
+    logic [31:0] hit;
+    logic [31:0] chain;
+    logic [31:0] first;
+    logic [31:0] third;
+    logic [15:0] id;
+    int latency;
+    watchdog_cycles = 60000;
+    default_knobs();
+    data_ready_percent = 60;
+    descriptor_ready_percent = 80;
+    start_run(10);
+
+    // Full-extent writes with the staging buffer full
+    make_pool(5, 60, 5, 70);
+    foreach (pool[i]) void'(send_write(pool[i], 8'hff));
+    wait_quiet(30000);
+
+    // An 8-sector miss followed by a 1-sector hit
+    default_knobs();
+    hit = new_extent(90);
+    place_entry(hit, random_entry());
+    warm('{hit});
+    map_delay_min = 80;
+    map_delay_max = 80;
+    void'(send_write(new_extent(91), 8'hff));
+    void'(send_write(hit, 8'h04));
+    wait_quiet(10000);
+
+    // A hit behind a miss
+    map_delay_min = 60;
+    map_delay_max = 60;
+    void'(send_write(new_extent(92), 8'h01));
+    id = send_write(hit, 8'h02);
+    wait_quiet(10000);
+    latency = latency_of(id);
+    $display("FIGURE hit_behind_miss_latency_cycles %0d", latency);
+    check(latency <= 10, $sformatf("hit behind a miss gave its descriptor after %0d cycles", latency));
+
+    // A hit behind a chain
+    default_knobs();
+    chain = new_extent(93);
+    place_entry(chain, random_entry());
+    warm('{chain});
+    completion_delay_min = 100;
+    completion_delay_max = 100;
+    void'(send_write(chain, 8'h01));
+    void'(send_write(chain, 8'h02));
+    id = send_write(hit, 8'h08);
+    wait_quiet(10000);
+    latency = latency_of(id);
+    $display("FIGURE hit_behind_chain_latency_cycles %0d", latency);
+    check(latency <= 10, $sformatf("hit behind a chain gave its descriptor after %0d cycles", latency));
+
+    // Commands ahead of data: W1 hits and leaves before its beats, W2 misses, W3 hits
+    default_knobs();
+    first = new_extent(94);
+    third = new_extent(95);
+    place_entry(first, random_entry());
+    place_entry(third, random_entry());
+    warm('{first, third});
+    map_delay_min = 100;
+    map_delay_max = 100;
+    data_hold = 1;
+    id = send_write(first, 8'h03);
+    void'(send_write(new_extent(96), 8'h7f));
+    void'(send_write(third, 8'h10));
+    wait_descriptor(id);
+    data_hold = 0;
+    wait_quiet(20000);
+  endtask
+
+  task automatic run_backpressure();
+    watchdog_cycles = 120000;
+    default_knobs();
+    start_run(10);
+    make_pool(48, 100, 16, 70);
+    write_percent = 25;
+    trim_percent = 55;
+    config_percent = 14;
+    sensor_percent = 1;
+    bad_percent = 2;
+    max_write_sectors = 2;
+    threshold_changes = 1;
+    counter_clears = 1;
+
+    // Random backpressure on every port
+    note("random backpressure");
+    random_knobs();
+    start_traffic(TRAFFIC_RANDOM, 100);
+    while (traffic_remaining > 0) @(negedge clk);
+
+    // Overlap table full behind held descriptors
+    note("overlap table full");
+    random_knobs();
+    descriptor_hold = 1;
+    for (int i = 0; i < DEPTH + 8; i++) void'(send_write(pool[i], random_mask(1)));
+    wait_cycles(600);
+    descriptor_hold = 0;
+
+    // Every fetch slot in use
+    note("fetch slots full");
+    random_knobs();
+    map_delay_min = 150;
+    map_delay_max = 250;
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] extent = new_extent(160 + i);
+      void'(send_trim(extent, random_mask(1)));
+    end
+    start_traffic(TRAFFIC_RANDOM, 60);
+    while (traffic_remaining > 0) @(negedge clk);
+
+    // Responses held back
+    note("responses held");
+    random_knobs();
+    response_hold = 1;
+    for (int i = 0; i < 24; i++) send_config_read(8'(random_range(0, 10)));
+    start_traffic(TRAFFIC_RANDOM, 60);
+    wait_cycles(500);
+    response_hold = 0;
+    while (traffic_remaining > 0) @(negedge clk);
+
+    // Staging buffer full behind a slow engine
+    note("slow engine");
+    random_knobs();
+    data_ready_percent = 25;
+    start_traffic(TRAFFIC_RANDOM, 30);
+    while (traffic_remaining > 0) @(negedge clk);
+    wait_quiet(40000);
+  endtask
+
+  task automatic run_completion_order();
+    watchdog_cycles = 60000;
+    default_knobs();
+    start_run(10);
+    make_pool(32, 150, 32, 70);
+
+    // Reverse order in batches of eight
+    completion_order = ORDER_REVERSE;
+    reverse_batch = 8;
+    repeat (40) send_pool_command(80);
+    wait_quiet(20000);
+
+    // Random order with long delays
+    completion_order = ORDER_RANDOM;
+    completion_delay_min = 1;
+    completion_delay_max = 300;
+    descriptor_ready_percent = 80;
+    data_ready_percent = 80;
+    repeat (40) send_pool_command(80);
+    wait_quiet(20000);
+
+    // Completions that name idle entries, and map responses with no fetch
+    default_knobs();
+    send_config_write(REGISTER_COUNTER_CLEAR, 32'd1);
+    wait_quiet(1000);
+    bad_completion_entry = 6'd5;
+    bad_completions_pending = 1;
+    wait_quiet(1000);
+    bad_completion_entry = 6'd63;
+    bad_completions_pending = 1;
+    wait_quiet(1000);
+    wait_cycles(20);
+    expect_read(REGISTER_ERROR_COUNT, 32'h0000_0002);
+    wait_quiet(1000);
+    stray_responses_pending = 3;
+    wait_quiet(1000);
+    wait_cycles(20);
+    expect_read(REGISTER_ERROR_COUNT, 32'h0000_0302);
+    wait_quiet(1000);
+    bad_completion_entry = 6'd17;
+    bad_completions_pending = 300;
+    wait_quiet(1000);
+    wait_cycles(20);
+    expect_read(REGISTER_ERROR_COUNT, 32'h0000_03ff);
+    send_config_write(REGISTER_COUNTER_CLEAR, 32'd1);
+    expect_read(REGISTER_ERROR_COUNT, 32'h0000_0000);
+    wait_quiet(1000);
+
+    // The table still works after the bad completions
+    repeat (8) send_pool_command(100);
+    wait_quiet(5000);
+  endtask
+
+  task automatic run_config_sensor();
+    logic [31:0] extent;
+    logic [31:0] other;
+    logic [15:0] second_id;
+    logic [7:0] read_only[8] = '{REGISTER_IDENTITY, REGISTER_STATUS, REGISTER_WRITE_COUNT,
+                                 REGISTER_TRIM_COUNT, REGISTER_HIT_COUNT, REGISTER_MISS_COUNT,
+                                 REGISTER_ERROR_COUNT, REGISTER_SENSOR_RESULT};
+    watchdog_cycles = 60000;
+    default_knobs();
+    start_run(10);
+
+    // Reset values
+    expect_read(REGISTER_IDENTITY, IDENTITY_VALUE);
+    expect_read(REGISTER_OVERLAY_THRESHOLD, 32'd2);
+    expect_read(REGISTER_SPLIT_THRESHOLD, 32'd32);
+    expect_read(REGISTER_STATUS, 32'(DEPTH));
+    expect_read(REGISTER_WRITE_COUNT, 32'd0);
+    expect_read(REGISTER_TRIM_COUNT, 32'd0);
+    expect_read(REGISTER_HIT_COUNT, 32'd0);
+    expect_read(REGISTER_MISS_COUNT, 32'd0);
+    expect_read(REGISTER_ERROR_COUNT, 32'd0);
+    expect_read(REGISTER_COUNTER_CLEAR, 32'd0);
+    expect_read(REGISTER_SENSOR_RESULT, 32'd0);
+    send_config_read(8'h0b);
+    send_config_read(8'h80);
+    send_config_read(8'hff);
+    wait_quiet(2000);
+
+    // Fields, read-only registers and bad addresses
+    send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'hffff_fff5);
+    expect_read(REGISTER_OVERLAY_THRESHOLD, 32'd5);
+    send_config_write(REGISTER_SPLIT_THRESHOLD, 32'hffff_ff85);
+    expect_read(REGISTER_SPLIT_THRESHOLD, 32'd5);
+    foreach (read_only[i]) send_config_write(read_only[i], 32'h1234_5678);
+    expect_read(REGISTER_IDENTITY, IDENTITY_VALUE);
+    expect_read(REGISTER_SENSOR_RESULT, 32'd0);
+    send_config_write(8'h0b, 32'd1);
+    send_config_write(8'hc0, 32'd1);
+    send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'd2);
+    send_config_write(REGISTER_SPLIT_THRESHOLD, 32'd32);
+    wait_quiet(2000);
+
+    // Bad opcodes and zero masks
+    extent = new_extent(70);
+    void'(send(make_command(4'd0, 8'h01, extent, 8'h11)));
+    for (int opcode = 6; opcode < 16; opcode++) begin
+      void'(send(make_command(4'(opcode), 8'h01, extent, 8'(opcode))));
+    end
+    void'(send(make_command(OPCODE_WRITE, 8'h00, extent, 8'h00)));
+    void'(send(make_command(OPCODE_TRIM, 8'h00, extent, 8'h00)));
+    send_config_write(REGISTER_COUNTER_CLEAR, 32'd0);
+    expect_read(REGISTER_ERROR_COUNT, 32'h0d00_0000);
+    send_config_write(REGISTER_COUNTER_CLEAR, 32'd1);
+    expect_read(REGISTER_ERROR_COUNT, 32'd0);
+    wait_quiet(2000);
+
+    // Counters of a known sequence
+    other = new_extent(71);
+    void'(send_write(extent, 8'h01));
+    wait_quiet(2000);
+    void'(send_write(extent, 8'h02));
+    wait_quiet(2000);
+    void'(send_trim(extent, 8'h01));
+    wait_quiet(2000);
+    void'(send_write(other, 8'h01));
+    wait_quiet(2000);
+    expect_read(REGISTER_WRITE_COUNT, 32'd3);
+    expect_read(REGISTER_TRIM_COUNT, 32'd1);
+    expect_read(REGISTER_HIT_COUNT, 32'd2);
+    expect_read(REGISTER_MISS_COUNT, 32'd2);
+    wait_quiet(2000);
+
+    // Every action, and a second split that must merge
+    check_action(8'h0f, 8'h00, 7'd50, 8'h0f, ACTION_RECOMPRESS, extent);
+    check_action(8'hff, 8'h00, 7'd40, 8'h01, ACTION_OVERLAY, extent);
+    check_action(8'hff, 8'h00, 7'd20, 8'h07, ACTION_READ_MERGE_RECOMPRESS, extent);
+    check_action(8'hff, 8'h00, 7'd100, 8'h07, ACTION_SPLIT, extent);
+    second_id = send_write(extent, 8'h70);
+    wait_quiet(2000);
+    check(action_of(second_id) == ACTION_READ_MERGE_RECOMPRESS,
+          "a second split of one extent did not become read-merge-recompress");
+    send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'd0);
+    wait_quiet(2000);
+    check_action(8'hff, 8'h00, 7'd20, 8'h01, ACTION_READ_MERGE_RECOMPRESS, extent);
+    send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'd12);
+    wait_quiet(2000);
+    check_action(8'hff, 8'h01, 7'd20, 8'h7f, ACTION_OVERLAY, extent);
+    send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'd2);
+    send_config_write(REGISTER_SPLIT_THRESHOLD, 32'd127);
+    wait_quiet(2000);
+    check_action(8'hff, 8'h00, 7'd127, 8'h07, ACTION_READ_MERGE_RECOMPRESS, extent);
+    send_config_write(REGISTER_SPLIT_THRESHOLD, 32'd0);
+    wait_quiet(2000);
+    check_action(8'hff, 8'h00, 7'd1, 8'h07, ACTION_SPLIT, extent);
+    send_config_write(REGISTER_SPLIT_THRESHOLD, 32'd32);
+    wait_quiet(2000);
+
+    // Misplaced tlast
+    send_config_write(REGISTER_COUNTER_CLEAR, 32'd1);
+    wait_quiet(2000);
+    send_faulty_write(new_extent(72), 8'h01, TLAST_EARLY);
+    wait_quiet(2000);
+    send_faulty_write(new_extent(73), 8'h03, TLAST_MISSING);
+    void'(send_write(new_extent(74), 8'h01));
+    wait_quiet(2000);
+    wait_cycles(20);
+    expect_read(REGISTER_ERROR_COUNT, 32'h0002_0000);
+    wait_quiet(2000);
+
+    // Sensor reads of both kinds
+    sensor_stimulus_pkg::temperature_code = 10'h123;
+    sensor_stimulus_pkg::voltage_code = 10'h2ab;
+    send_sensor_read(1'b0);
+    expect_read(REGISTER_STATUS, {15'd0, 1'b1, 8'd0, 8'(DEPTH)});
+    send_sensor_read(1'b1);
+    send_config_read(REGISTER_SENSOR_RESULT);
+    send_config_read(REGISTER_IDENTITY);
+    wait_quiet(2000);
+    expect_read(REGISTER_SENSOR_RESULT, {21'd0, 1'b1, 10'h2ab});
+    wait_quiet(2000);
+
+    // Thresholds and sensor reads in traffic
+    make_pool(24, 80, 24, 80);
+    write_percent = 35;
+    trim_percent = 40;
+    config_percent = 18;
+    sensor_percent = 4;
+    bad_percent = 3;
+    max_write_sectors = 2;
+    threshold_changes = 1;
+    counter_clears = 1;
+    random_knobs();
+    start_traffic(TRAFFIC_RANDOM, 100);
+    wait_quiet(30000);
+    sensor_stimulus_pkg::temperature_code = 10'h3c1;
+    sensor_stimulus_pkg::voltage_code = 10'h07e;
+    start_traffic(TRAFFIC_RANDOM, 60);
+    wait_quiet(30000);
+  endtask
+
+  // A write to a fresh extent with the given old entry; returns the extent
+  task automatic check_action(logic [7:0] valid, logic [7:0] second, logic [6:0] base_length,
+                              logic [7:0] mask, logic [1:0] action, output logic [31:0] extent);
+    logic [15:0] id;
+    extent = new_extent(random_range(0, 255));
+    place_entry(extent, '{flash_address: 34'h0_0100_0000, base_length: base_length,
+                          second_length: (second != 0) ? 7'd9 : 7'd0, second_bitmap: second,
+                          valid_bitmap: valid});
+    id = send_write(extent, mask);
+    wait_quiet(3000);
+    check(action_of(id) == action, $sformatf("write of %h over valid %h gave %s, expected %s",
+                                             mask, valid, action_name(action_of(id)),
+                                             action_name(action)));
+  endtask
+
+  task automatic run_reset_alone();
+    logic [31:0] first;
+    logic [31:0] cached;
+    watchdog_cycles = 30000;
+    default_knobs();
+
+    // Minimum reset from the start state, and a command waiting for the ready rise
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    first = new_extent(5);
+    void'(send_write(first, 8'h01));
+    wait_open();
+    check(first_accept_after_reset == ports_open_cycle,
+          "the first command was not taken in the first cycle of the ready outputs");
+    send_config_read(REGISTER_IDENTITY);
+    wait_quiet(3000);
+    check(reference.fetch_count(first) == 1, "the first write after reset did not miss");
+
+    // Traffic, then a minimum reset in it, and the cached extent first after it
+    cached = new_extent(6);
+    place_entry(cached, random_entry());
+    warm('{cached});
+    make_pool(32, 20, 32, 70);
+    random_knobs();
+    sensor_percent = 2;
+    start_traffic(TRAFFIC_RANDOM, 100000);
+    wait_cycles(random_range(300, 800));
+    traffic_remaining = 0;
+    pulse_reset(8, chance(50));
+    void'(send_write(cached, 8'h02));
+    wait_open();
+    check(first_accept_after_reset == ports_open_cycle,
+          "the first command after a reset in traffic was not taken at once");
+    wait_quiet(5000);
+    check(reference.fetch_count(cached) == 2, "a tag from before the reset hit after it");
+    start_traffic(TRAFFIC_RANDOM, 60);
+    wait_quiet(20000);
+  endtask
+
+  task automatic run_reset_traffic();
+    watchdog_cycles = 60000;
+    default_knobs();
+    start_run(10);
+    make_pool(40, 120, 20, 70);
+    sensor_percent = 2;
+    threshold_changes = 1;
+
+    // Resets at random points of random traffic
+    for (int round = 0; round < 4; round++) begin
+      int length;
+      random_knobs();
+      map_delay_min = 10;
+      map_delay_max = 80;
+      start_traffic(TRAFFIC_RANDOM, 100000);
+      wait_cycles(random_range(400, 1500));
+      traffic_remaining = 0;
+      length = random_range(8, 16);
+      pulse_reset(length, chance(50));
+      send_pool_command(100);
+      wait_open();
+      check(first_accept_after_reset == ports_open_cycle,
+            "the first command after a reset was not taken at once");
+    end
+    start_traffic(TRAFFIC_RANDOM, 60);
+    wait_quiet(20000);
+
+    // A late completion and a late map response find nothing outstanding
+    default_knobs();
+    send_config_write(REGISTER_COUNTER_CLEAR, 32'd1);
+    wait_quiet(1000);
+    bad_completion_entry = 6'(random_range(0, DEPTH - 1));
+    bad_completions_pending = 1;
+    stray_responses_pending = 1;
+    wait_quiet(1000);
+    wait_cycles(20);
+    expect_read(REGISTER_ERROR_COUNT, 32'h0000_0101);
+  endtask
+
+  task automatic run_reset_sensor();
+    int duration;
+    watchdog_cycles = 80000;
+    default_knobs();
+    start_run(10);
+
+    // One undisturbed read gives the length of a transfer
+    send_sensor_read(1'b0);
+    wait_quiet(2000);
+    duration = int'(last_response_cycle - last_sensor_cycle);
+    $display("a sensor read takes %0d cycles from its command to its response", duration);
+
+    // A reset in every cycle of a read, then a read of the other quantity
+    for (int offset = 0; offset <= duration + 2; offset++) begin
+      bit select = offset[0];
+      sensor_stimulus_pkg::temperature_code = 10'(offset * 7 + 1);
+      sensor_stimulus_pkg::voltage_code = 10'(1000 - offset * 5);
+      wait_cycles(random_range(0, 15));
+      send_sensor_read(select);
+      wait_sent();
+      wait_cycles(offset);
+      pulse_reset(8, offset % 3 == 1);
+      wait_open();
+      send_sensor_read(!select);
+      wait_quiet(2000);
+    end
+  endtask
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": run_workload();
+      "same_extent": run_same_extent();
+      "miss_storm": run_miss_storm();
+      "staging_full": run_staging_full();
+      "backpressure": run_backpressure();
+      "completion_order": run_completion_order();
+      "config_sensor": run_config_sensor();
+      "reset_alone": run_reset_alone();
+      "reset_traffic": run_reset_traffic();
+      "reset_sensor": run_reset_sensor();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    host_cmd_valid = 1'b0;
+    host_cmd_data = '0;
+    host_wdata_tvalid = 1'b0;
+    host_wdata_tdata = '0;
+    host_wdata_tlast = 1'b0;
+    host_rsp_ready = 1'b0;
+    map_req_ready = 1'b0;
+    map_rsp_valid = 1'b0;
+    map_rsp_data = '0;
+    eng_desc_ready = 1'b0;
+    eng_data_tready = 1'b0;
+    eng_cpl_valid = 1'b0;
+    eng_cpl_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    trace = $test$plusargs("trace");
+    random_state = {seed, ~seed} ^ 64'h2545_f491_4f6c_dd1d;
+    void'(random_word());
+    reference = new(DEPTH);
+    sensor_stimulus_pkg::temperature_code = 10'h155;
+    sensor_stimulus_pkg::voltage_code = 10'h2aa;
+    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    run_selected();
+  end
+
+endmodule
