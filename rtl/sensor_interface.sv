@@ -110,7 +110,7 @@ module sensor_interface (
   always_ff @(posedge clk) begin
     if (reset_q) begin
       result_value <= '0;
-    end else if (capture_cycle && state == STATE_WAIT) begin
+    end else if (capture_cycle && state == STATE_WAIT && sensor_done) begin
       result_value <= sensor_result;
     end
   end
