@@ -116,9 +116,8 @@ module sensor_interface (
   end
 
   // Multicycle enables
-  // Each check starts a cycle late, so that $past never reads the time before the first edge.
-  start_in_enable_cycle: assert property (@(posedge clk) 1'b1 ##1 (start_q == $past(start_q) || $past(enable_cycle || reset_q)));
-  select_in_enable_cycle: assert property (@(posedge clk) 1'b1 ##1 (select_q == $past(select_q) || $past(enable_cycle || reset_q)));
-  result_in_capture_cycle: assert property (@(posedge clk) 1'b1 ##1 (result_value == $past(result_value) || $past(capture_cycle || reset_q)));
+  start_in_enable_cycle: assert property (@(posedge clk) $changed(start_q) |-> $past(enable_cycle || reset_q));
+  select_in_enable_cycle: assert property (@(posedge clk) $changed(select_q) |-> $past(enable_cycle || reset_q));
+  result_in_capture_cycle: assert property (@(posedge clk) $changed(result_value) |-> $past(capture_cycle || reset_q));
 
 endmodule
