@@ -153,7 +153,8 @@ Configuration write against commands in flight    Takes effect in the cycle afte
                                                   has been sent use the new value; the order
                                                   against commands still in flight is free.
 Any packet behind a sensor read                   Waits until the sensor read has been answered,
-                                                  so that answers stay in packet order.
+                                                  so that answers stay in packet order. Up to four
+                                                  packets wait without holding the command port.
 Write passing older waiting writes                Issued only under the reservation rule; when
                                                   the staging buffer cannot take the older writes'
                                                   data, the write waits (counted as backpressure).

@@ -347,7 +347,9 @@ Configuration and sensor packets
 Configuration writes and reads and sensor reads are executed in packet order
 and answered on ``host_rsp`` in that order, together with the answers to bad
 commands. They are executed one at a time, so every packet behind a sensor
-read waits until the sensor read has been answered, about 100 cycles. A configuration write takes
+read waits until the sensor read has been answered, about 100 cycles. Packets
+wait in a queue of four, so writes and trims behind them keep flowing; the
+command port holds a packet only when that queue is full. A configuration write takes
 effect in the cycle after it is executed; a write whose action is chosen
 after the response has been sent uses the new value. The registers are in
 the interface specification.

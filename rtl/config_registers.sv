@@ -1,7 +1,8 @@
 // Configuration packets, counters and the response port.
-// Packets are executed one at a time in arrival order, and each answer is
-// held in the response register until the host takes it. A sensor read holds
-// the packets behind it until its conversion ends.
+// Packets wait in a short queue and are executed one at a time in arrival
+// order; each answer is held in the response register until the host takes
+// it. A sensor read holds the packets behind it until its conversion ends,
+// and the queue keeps the command port free meanwhile.
 module config_registers
   import resolver_pkg::*;
 #(
@@ -38,7 +39,22 @@ module config_registers
 );
 
   logic        reset_q;
-  command_t    packet;
+  localparam int QUEUE_DEPTH = 4;
+
+  typedef struct packed {
+    logic [3:0] opcode;
+    logic [15:0] command_id;
+    logic [7:0] register_address;
+    logic [31:0] value;
+  } packet_t;
+
+  command_t    arriving;
+  packet_t     packet;
+  packet_t     queue [QUEUE_DEPTH];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_count;
+  logic        queue_push;
   logic        response_full;
   logic        sensor_pending;
   logic        sensor_finished;
@@ -65,11 +81,38 @@ module config_registers
     reset_q <= reset;
   end
 
-  assign packet = command_t'(packet_data);
+  assign arriving = command_t'(packet_data);
+
+  // Packet queue
+  assign packet_ready = (queue_count != 3'(QUEUE_DEPTH));
+  assign queue_push = packet_valid && packet_ready;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_tail] <= '{arriving.opcode, arriving.command_id, arriving.register_address, arriving.value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (execute) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(execute);
+    end
+  end
+
+  assign packet = queue[queue_head];
 
   // One packet at a time
-  assign packet_ready = !response_full && !sensor_pending;
-  assign execute = packet_valid && packet_ready;
+  assign execute = (queue_count != 3'd0) && !response_full && !sensor_pending;
 
   assign packet_bad = (packet.opcode != OPCODE_CONFIG_WRITE)
                    && (packet.opcode != OPCODE_CONFIG_READ)

@@ -38,7 +38,8 @@ $(BENCH_VERILATOR): $(BENCH_SOURCES)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS) \
 		--Mdir $(BENCH_BUILD)/verilator --top-module resolver_tb $(BENCH_SOURCES)
 
-# A run passes when its last line of its own is BENCH PASS (lines from the simulator start with "- ")
+# A run passes when its last line of its own is BENCH PASS (lines from the simulator start with "- ").
+# Verilator reports some failed assertions as %Error and runs on, so those lines fail the run too.
 bench-verilator: $(BENCH_VERILATOR)
 	@mkdir -p $(BENCH_BUILD)/logs
 	@status=0; \
@@ -46,9 +47,10 @@ bench-verilator: $(BENCH_VERILATOR)
 		start=$$(date +%s.%N); \
 		timeout 120 $(BENCH_VERILATOR) $(BENCH_ARGS_$(run)) +period_ns=1 \
 			> $(BENCH_BUILD)/logs/verilator_$(run).log 2>&1; \
+		code=$$?; \
 		end=$$(date +%s.%N); \
 		last=$$(grep -v '^- ' $(BENCH_BUILD)/logs/verilator_$(run).log | tail -n 1); \
-		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/logs/verilator_$(run).log; \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_BUILD)/logs/verilator_$(run).log; \
 		then result=pass; else result=FAIL; status=1; fi; \
 		printf '%-18s %s %6.2f s\n' $(run) $$result $$(awk "BEGIN{print $$end - $$start}"); \
 	) \
@@ -60,7 +62,7 @@ bench-four-state: $(BENCH_SOURCES)
 	@status=0; \
 	$(foreach run,$(BENCH_RUNS), \
 		start=$$(date +%s.%N); \
-		timeout 600 $(SIMULATE_FOUR_STATE) -f $(BENCH_BUILD)/bench_files.f --top resolver_tb --threads $(BENCH_THREADS) \
+		timeout 600 $(call SIMULATE_FOUR_STATE,$(BENCH_BUILD)/bench_files.f,resolver_tb,$(BENCH_THREADS)) \
 			$(filter-out +verilator%,$(BENCH_ARGS_$(run))) +period_ns=1 \
 			> $(BENCH_BUILD)/logs/four_state_$(run).log 2>&1; \
 		code=$$?; \

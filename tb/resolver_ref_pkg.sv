@@ -64,9 +64,7 @@ package resolver_ref_pkg;
     logic [31:0] value;
     bit check_value;
     bit allow_zero;
-    bit allow_previous_sensor;
-    logic [31:0] previous_sensor;
-    bit sensor_outstanding;
+    longint earliest_execution;
     bit directed;
     logic [31:0] directed_value;
   } response_record_t;
@@ -150,9 +148,11 @@ package resolver_ref_pkg;
     int outstanding_by_entry[int];
     int unsigned write_serial;
 
-    // Thresholds: every accepted threshold write appends a value
+    // Thresholds: every accepted threshold write appends a value, with the number of sensor
+    // reads ahead of it, because it cannot take effect before the last of those is answered.
     logic [3:0] overlay_history[$];
     logic [6:0] split_history[$];
+    int sensor_reads_ahead[$];
     int threshold_responses;
 
     // Registers in packet order
@@ -160,8 +160,7 @@ package resolver_ref_pkg;
     logic [6:0] split_register;
     logic [31:0] sensor_register;
     int sensor_accepted;
-    int sensor_answered;
-    logic [31:0] previous_sensor_register;
+    int sensor_presented;
 
     // Counters
     int bad_packets;
@@ -188,15 +187,16 @@ package resolver_ref_pkg;
       outstanding_by_entry.delete();
       overlay_history.delete();
       split_history.delete();
+      sensor_reads_ahead.delete();
       overlay_history.push_back(OVERLAY_THRESHOLD_RESET);
       split_history.push_back(SPLIT_THRESHOLD_RESET);
+      sensor_reads_ahead.push_back(0);
       threshold_responses = 0;
       overlay_register = OVERLAY_THRESHOLD_RESET;
       split_register = SPLIT_THRESHOLD_RESET;
       sensor_register = 32'd0;
       sensor_accepted = 0;
-      sensor_answered = 0;
-      previous_sensor_register = 32'd0;
+      sensor_presented = 0;
       bad_packets = 0;
       clears.delete();
       clear.accept_cycle = cycle;
@@ -362,6 +362,9 @@ package resolver_ref_pkg;
 
       // Any threshold value in effect between acceptance and now
       high = overlay_history.size() - 1;
+      while (high > commands[index].threshold_low && sensor_reads_ahead[high] > sensor_presented) begin
+        high--;
+      end
       for (int k = commands[index].threshold_low; k <= high; k++) begin
         if (choose_action(descriptor.sector_mask, state.current, overlay_history[k],
                           split_history[k]) == descriptor.action) begin
@@ -464,9 +467,7 @@ package resolver_ref_pkg;
       record.status = STATUS_OK;
       record.check_value = 1;
       record.value = 32'd0;
-      record.sensor_outstanding = sensor_accepted > sensor_answered;
-      record.allow_previous_sensor = 0;
-      record.previous_sensor = sensor_register;
+      record.earliest_execution = cycle;
       case (packet.opcode)
         OPCODE_WRITE, OPCODE_TRIM: begin
           record.status = STATUS_BAD_COMMAND;
@@ -478,6 +479,7 @@ package resolver_ref_pkg;
               overlay_register = packet.value[3:0];
               overlay_history.push_back(overlay_register);
               split_history.push_back(split_register);
+              sensor_reads_ahead.push_back(sensor_accepted);
               record.threshold_write = 1;
               record.value = {28'd0, overlay_register};
             end
@@ -485,6 +487,7 @@ package resolver_ref_pkg;
               split_register = packet.value[6:0];
               overlay_history.push_back(overlay_register);
               split_history.push_back(split_register);
+              sensor_reads_ahead.push_back(sensor_accepted);
               record.threshold_write = 1;
               record.value = {25'd0, split_register};
             end
@@ -518,11 +521,7 @@ package resolver_ref_pkg;
             REGISTER_OVERLAY_THRESHOLD: record.value = {28'd0, overlay_register};
             REGISTER_SPLIT_THRESHOLD: record.value = {25'd0, split_register};
             REGISTER_COUNTER_CLEAR: record.value = 32'd0;
-            REGISTER_SENSOR_RESULT: begin
-              record.value = sensor_register;
-              record.allow_previous_sensor = record.sensor_outstanding;
-              record.previous_sensor = previous_sensor_register;
-            end
+            REGISTER_SENSOR_RESULT: record.value = sensor_register;
             REGISTER_STATUS, REGISTER_WRITE_COUNT, REGISTER_TRIM_COUNT, REGISTER_HIT_COUNT,
             REGISTER_MISS_COUNT, REGISTER_ERROR_COUNT: begin
               record.check_value = 0;
@@ -532,7 +531,6 @@ package resolver_ref_pkg;
         end
         OPCODE_SENSOR_READ: begin
           field_value = {21'd0, packet.value[0], sensor_code};
-          previous_sensor_register = sensor_register;
           sensor_register = field_value;
           record.value = field_value;
           sensor_accepted++;
@@ -544,6 +542,20 @@ package resolver_ref_pkg;
       endcase
       record.bad_packets = bad_packets;
       responses.push_back(record);
+    endfunction
+
+    // The oldest unanswered packet's response has appeared on host_rsp. Packets behind a
+    // sensor read execute only now, so we take one cycle before as their earliest execution.
+    function void response_presented(longint cycle);
+      if (responses.size() == 0 || responses[0].packet.opcode != OPCODE_SENSOR_READ) begin
+        return;
+      end
+      sensor_presented++;
+      for (int i = 1; i < responses.size(); i++) begin
+        if (responses[i].earliest_execution < cycle - 1) begin
+          responses[i].earliest_execution = cycle - 1;
+        end
+      end
     endfunction
 
     // A directed expectation for the newest packet
@@ -564,11 +576,11 @@ package resolver_ref_pkg;
       longint lag = 2;
       case (address)
         REGISTER_WRITE_COUNT: begin
-          low = count_events(EVENT_WRITE, clear.response_cycle + 1, record.accept_cycle - lag);
+          low = count_events(EVENT_WRITE, clear.response_cycle + 1, record.earliest_execution - lag);
           high = count_events(EVENT_WRITE, clear.accept_cycle, response_cycle);
         end
         REGISTER_TRIM_COUNT: begin
-          low = count_events(EVENT_TRIM, clear.response_cycle + 1, record.accept_cycle - lag);
+          low = count_events(EVENT_TRIM, clear.response_cycle + 1, record.earliest_execution - lag);
           high = count_events(EVENT_TRIM, clear.accept_cycle, response_cycle);
         end
         default: begin
@@ -576,7 +588,7 @@ package resolver_ref_pkg;
           high = count_events(EVENT_WRITE, clear.accept_cycle, response_cycle)
               + count_events(EVENT_TRIM, clear.accept_cycle, response_cycle) + 2;
           if (address == REGISTER_MISS_COUNT && clear.is_reset) begin
-            low = count_events(EVENT_FETCH, clear.response_cycle, record.accept_cycle);
+            low = count_events(EVENT_FETCH, clear.response_cycle, record.earliest_execution);
           end
         end
       endcase
@@ -593,7 +605,7 @@ package resolver_ref_pkg;
       end else begin
         kind = (field == 0) ? EVENT_BAD_COMPLETION :
                (field == 1) ? EVENT_STRAY_MAP_RESPONSE : EVENT_MISPLACED_TLAST;
-        low = count_events(kind, clear.response_cycle + lag, record.accept_cycle - lag);
+        low = count_events(kind, clear.response_cycle + lag, record.earliest_execution - lag);
         high = count_events(kind, clear.accept_cycle, response_cycle);
       end
       if (low > 255) low = 255;
@@ -655,9 +667,6 @@ package resolver_ref_pkg;
           end
         end
       end
-      if (record.packet.opcode == OPCODE_SENSOR_READ) begin
-        sensor_answered++;
-      end
       if (record.directed) begin
         if (response.value != record.directed_value) begin
           return $sformatf("%s: value %h, expected %h", where, response.value,
@@ -677,7 +686,6 @@ package resolver_ref_pkg;
       end
       if (record.check_value) begin
         if (response.value == record.value) return "";
-        if (record.allow_previous_sensor && response.value == record.previous_sensor) return "";
         return $sformatf("%s: value %h, expected %h", where, response.value, record.value);
       end
 
@@ -692,10 +700,7 @@ package resolver_ref_pkg;
             return $sformatf("%s: %0d entries in use, expected %0d to %0d", where,
                              response.value[15:8], low, high);
           end
-          if (!record.sensor_outstanding && response.value[16]) begin
-            return $sformatf("%s: sensor read shown in progress with none outstanding", where);
-          end
-          if (response.value[31:17] != 0) begin
+          if (response.value[31:16] != 0) begin
             return $sformatf("%s: reserved bits set in %h", where, response.value);
           end
         end

@@ -273,6 +273,7 @@ module resolver_tb;
   longint last_progress = 0;
   longint first_accept_after_reset = -1;
   longint last_sensor_cycle = 0;
+  longint sensor_answer_cycle = -1;
   longint last_response_cycle = 0;
 
   // Previous samples for the valid rule
@@ -284,6 +285,7 @@ module resolver_tb;
   logic [127:0] previous_request_data;
   logic previous_response_waiting = 0;
   logic [63:0] previous_response_data;
+  bit response_shown = 0;
 
   // Staging view and latency qualification
   typedef struct {
@@ -297,6 +299,7 @@ module resolver_tb;
     bit candidate;
     bit disqualified;
     int latency;
+    bit in_window;
   } write_info_t;
 
   write_info_t write_info[int];
@@ -311,7 +314,6 @@ module resolver_tb;
   longint window_end = 0;
   int window_commands = 0;
   int window_beats_in = 0;
-  int window_beats_out = 0;
   int qualified_writes = 0;
   int largest_latency = 0;
   longint latency_total = 0;
@@ -319,9 +321,13 @@ module resolver_tb;
   int excluded_miss = 0;
   int excluded_backpressure = 0;
   int beats_out_total = 0;
-  int beats_out_since_reset = 0;
   longint first_beat_out = -1;
   longint last_beat_out = -1;
+  int window_writes_open = 0;
+  longint output_first_cycle = -1;
+  longint output_last_cycle = -1;
+  int output_beats_before = 0;
+  int output_beats_through = 0;
 
   // Clock
   initial begin
@@ -332,6 +338,29 @@ module resolver_tb;
       #(period_ns / 2.0);
       clk = ~clk;
     end
+  end
+
+  // Keep the design's assertions off until the ready outputs have been low for 4 edges of the
+  // first reset, because from a random or unknown start they fire before the reset has acted.
+  // Later resets leave them on.
+  initial begin
+    int closed_edges;
+    $assertoff;
+    closed_edges = 0;
+    while (closed_edges < 4) begin
+      @(posedge clk);
+      if (rst_n !== 1'b0) begin
+        fail("the first reset ended before the ready outputs had been low for 4 edges");
+      end
+      if ({host_cmd_ready, host_wdata_tready, map_rsp_ready, eng_cpl_ready} === 4'b0000) begin
+        closed_edges++;
+      end else begin
+        closed_edges = 0;
+      end
+    end
+    @(negedge clk);
+    $asserton;
+    note("assertions on");
   end
 
   // Queries
@@ -377,7 +406,6 @@ module resolver_tb;
       unissued_writes.delete();
       reserving_writes.delete();
       occupied_slots = 0;
-      beats_out_since_reset = 0;
       set_extents.delete();
       reference.reset(cycle);
       foreach (reference.extents[extent]) begin
@@ -394,6 +422,7 @@ module resolver_tb;
     previous_data_waiting = 0;
     previous_request_waiting = 0;
     previous_response_waiting = 0;
+    response_shown = 0;
 
     // No port may take a transfer
     if (host_cmd_valid && host_cmd_ready) fail("host_cmd handshake while rst_n is low");
@@ -449,6 +478,8 @@ module resolver_tb;
         info = '{default: 0};
         info.sectors = count_ones(packet.sector_mask);
         info.accept_cycle = cycle;
+        info.in_window = measuring;
+        if (measuring) window_writes_open++;
         info.candidate = latency_window;
         if (info.candidate && busy) begin
           info.candidate = 0;
@@ -581,11 +612,20 @@ module resolver_tb;
       fail($sformatf("eng_data_tlast %0d on beat %0d of %0d (command %h)", eng_data_tlast,
                      write.next_beat, write.beats, write.command_id));
     end
-    if (measuring) window_beats_out++;
     beats_out_total++;
-    beats_out_since_reset++;
     if (first_beat_out < 0) first_beat_out = cycle;
     last_beat_out = cycle;
+
+    // Output span of the writes accepted in the measurement window
+    if (write_info.exists(write.index) && write_info[write.index].in_window) begin
+      if (output_first_cycle < 0) begin
+        output_first_cycle = cycle;
+        output_beats_before = beats_out_total - 1;
+      end
+      output_last_cycle = cycle;
+      output_beats_through = beats_out_total;
+      if (write.next_beat == write.beats - 1) window_writes_open--;
+    end
     if (write.next_beat % BEATS_PER_SECTOR == BEATS_PER_SECTOR - 1) begin
       occupied_slots--;
     end
@@ -695,24 +735,6 @@ module resolver_tb;
       fail($sformatf("map request of kind %0d", request.kind));
     end
   endtask
-
-  // Beats accepted on host_wdata and not yet sent on eng_data
-  function automatic int data_backlog_at_engine();
-    int total = 0;
-    foreach (write_info[index]) begin
-      total += write_info[index].received;
-    end
-    return total - beats_out_since_reset;
-  endfunction
-
-  // Beats that cannot leave yet because their write has no descriptor
-  function automatic int parked_beats();
-    int total = 0;
-    foreach (unissued_writes[i]) begin
-      total += write_info[unissued_writes[i]].received;
-    end
-    return total;
-  endfunction
 
   // Per-cycle view of the staging buffer for the latency qualification
   function automatic int reserved_slots();
@@ -940,10 +962,16 @@ module resolver_tb;
     completion_taken = eng_cpl_valid && eng_cpl_ready;
     if (command_taken) host_command_taken();
     if (beat_taken) host_beat_taken();
+    if (host_rsp_valid && !response_shown) begin
+      reference.response_presented(cycle);
+      response_shown = 1;
+      if (host_rsp_data[63:60] == OPCODE_SENSOR_READ) sensor_answer_cycle = cycle;
+    end
     if (response_taken) begin
       string message = reference.check_response(host_rsp_data, cycle);
       last_progress = cycle;
       last_response_cycle = cycle;
+      response_shown = 0;
       if (message != "") fail(message);
     end
     if (map_req_valid && map_req_ready) map_request_taken(map_response_taken);
@@ -1286,12 +1314,12 @@ module resolver_tb;
     real start_ns;
     real end_ns;
     int window_cycles;
+    int output_cycles;
+    int output_beats;
     int commands_rate;
-    int beats_rate;
-    int parked_end;
-    int backlog_start;
-    int backlog_end;
-    int beats_through;
+    int input_rate;
+    int output_rate;
+    int waited = 0;
     watchdog_cycles = 50000;
     default_knobs();
     start_run(10);
@@ -1311,34 +1339,36 @@ module resolver_tb;
     latency_window = 1;
     window_start = cycle;
     start_ns = $realtime;
-    backlog_start = data_backlog_at_engine();
     wait_cycles(24000);
     measuring = 0;
     latency_window = 0;
     end_ns = $realtime;
-    parked_end = parked_beats();
-    backlog_end = data_backlog_at_engine();
     traffic_remaining = 0;
 
+    // The output rate counts until the last beat of the window's writes has left
+    while (window_writes_open > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 5000) fail("the writes of the window did not leave on eng_data");
+    end
     window_cycles = int'(window_end - window_start + 1);
+    output_cycles = int'(output_last_cycle - output_first_cycle + 1);
+    output_beats = output_beats_through - output_beats_before;
     commands_rate = (window_commands * 1000 + window_cycles / 2) / window_cycles;
-    // The output may fall behind the input once by a sector held by a chained write, and it
-    // can only make that up when the input pauses, so a lag that grows by at most one sector
-    // counts as keeping pace.
-    beats_through = window_beats_in;
-    if (backlog_end - backlog_start > BEATS_PER_SECTOR) beats_through = window_beats_out;
-    beats_rate = (beats_through * 1000 + window_cycles / 2) / window_cycles;
-    $display("window of %0d cycles: %0d commands, %0d beats in, %0d beats out",
-             window_cycles, window_commands, window_beats_in, window_beats_out);
-    $display("beats accepted and not yet sent: %0d at the start, %0d at the end (%0d of them parked)",
-             backlog_start, backlog_end, parked_end);
+    input_rate = (window_beats_in * 1000 + window_cycles / 2) / window_cycles;
+    output_rate = (output_beats * 1000 + output_cycles / 2) / output_cycles;
+    $display("window of %0d cycles from cycle %0d: %0d commands, %0d beats in (%0d per 1,000 cycles)",
+             window_cycles, window_start, window_commands, window_beats_in, input_rate);
+    $display("output of the window's writes: %0d beats in %0d cycles from cycle %0d to %0d (%0d per 1,000 cycles)",
+             output_beats, output_cycles, output_first_cycle, output_last_cycle, output_rate);
     $display("hit latency over %0d qualifying writes: largest %0d, mean %0.2f", qualified_writes,
              largest_latency, qualified_writes == 0 ? 0.0 : real'(latency_total) / qualified_writes);
     $display("writes left out: %0d behind a command to the same extent, %0d not sure to hit, %0d with backpressure",
              excluded_busy, excluded_miss, excluded_backpressure);
     check(qualified_writes >= 20, "too few qualifying writes for the hit latency");
+    check(output_beats > 0, "no beat of the window's writes left on eng_data");
     $display("FIGURE commands_per_kcycle %0d", commands_rate);
-    $display("FIGURE beats_per_kcycle %0d", beats_rate);
+    $display("FIGURE beats_per_kcycle %0d", output_rate);
     $display("FIGURE hit_latency_cycles %0d", largest_latency);
     $display("FIGURE workload_start_ns %0d", longint'(start_ns));
     $display("FIGURE workload_end_ns %0d", longint'(end_ns));
@@ -1700,6 +1730,7 @@ module resolver_tb;
     logic [31:0] extent;
     logic [31:0] other;
     logic [15:0] second_id;
+    logic [15:0] resolving_id;
     logic [7:0] read_only[8] = '{REGISTER_IDENTITY, REGISTER_STATUS, REGISTER_WRITE_COUNT,
                                  REGISTER_TRIM_COUNT, REGISTER_HIT_COUNT, REGISTER_MISS_COUNT,
                                  REGISTER_ERROR_COUNT, REGISTER_SENSOR_RESULT};
@@ -1805,16 +1836,38 @@ module resolver_tb;
     expect_read(REGISTER_ERROR_COUNT, 32'h0002_0000);
     wait_quiet(2000);
 
-    // Sensor reads of both kinds
+    // Sensor reads of both kinds, with packets waiting behind them
     sensor_stimulus_pkg::temperature_code = 10'h123;
     sensor_stimulus_pkg::voltage_code = 10'h2ab;
     send_sensor_read(1'b0);
-    expect_read(REGISTER_STATUS, {15'd0, 1'b1, 8'd0, 8'(DEPTH)});
+    expect_read(REGISTER_STATUS, 32'(DEPTH));
+    expect_read(REGISTER_SENSOR_RESULT, {21'd0, 1'b0, 10'h123});
     send_sensor_read(1'b1);
-    send_config_read(REGISTER_SENSOR_RESULT);
+    expect_read(REGISTER_SENSOR_RESULT, {21'd0, 1'b1, 10'h2ab});
     send_config_read(REGISTER_IDENTITY);
     wait_quiet(2000);
     expect_read(REGISTER_SENSOR_RESULT, {21'd0, 1'b1, 10'h2ab});
+    wait_quiet(2000);
+
+    // A threshold write behind a sensor read must not reach a write that resolves before the
+    // sensor answers. The write misses, so that its action is chosen in the conversion.
+    send_config_write(REGISTER_COUNTER_CLEAR, 32'd1);
+    wait_quiet(2000);
+    extent = new_extent(75);
+    place_entry(extent, '{flash_address: 34'h0_0200_0000, base_length: 7'd20, second_length: 7'd0,
+                          second_bitmap: 8'h00, valid_bitmap: 8'hff});
+    map_delay_min = 40;
+    map_delay_max = 40;
+    resolving_id = send_write(extent, 8'h01);
+    send_sensor_read(1'b0);
+    send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'd0);
+    send_config_read(REGISTER_WRITE_COUNT);
+    repeat (3) void'(send_write(new_extent(76), 8'h01));
+    wait_quiet(3000);
+    sensor_answer_check(resolving_id, ACTION_OVERLAY);
+    map_delay_min = 2;
+    map_delay_max = 12;
+    send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'd2);
     wait_quiet(2000);
 
     // Thresholds and sensor reads in traffic
@@ -1834,6 +1887,21 @@ module resolver_tb;
     sensor_stimulus_pkg::voltage_code = 10'h07e;
     start_traffic(TRAFFIC_RANDOM, 60);
     wait_quiet(30000);
+  endtask
+
+  // A write handed over before the sensor read ahead of the threshold write was answered
+  // must have used the old threshold.
+  task automatic sensor_answer_check(logic [15:0] command_id, logic [1:0] old_action);
+    int index = index_of_id[int'(command_id)];
+    longint descriptor_cycle = reference.commands[index].descriptor_cycle;
+    note($sformatf("write %h accepted in cycle %0d, descriptor in cycle %0d, sensor answered in cycle %0d",
+                   command_id, reference.commands[index].accept_cycle, descriptor_cycle,
+                   sensor_answer_cycle));
+    check(descriptor_cycle < sensor_answer_cycle,
+          "the write did not resolve within the conversion, so the case was not reached");
+    check(action_of(command_id) == old_action,
+          $sformatf("write %h gave %s before the sensor answered, so the threshold write behind the sensor read acted early",
+                    command_id, action_name(action_of(command_id))));
   endtask
 
   // A write to a fresh extent with the given old entry; returns the extent
