@@ -143,9 +143,10 @@ Insert and retire in one cycle                    Cannot happen in one entry: an
                                                   A retired entry can be taken in the next cycle.
 Fetch and write-through of one extent             Both go through one in-order queue, so a fetch
                                                   never passes an earlier write-through.
-Completions in any order                          Each retires its own entry; the order of the map
-                                                  updates is the order of the completions, one
-                                                  update cycle each.
+Completions in any order                          Each retires its own entry, one update cycle
+                                                  each. Updates of different extents may reach the
+                                                  map manager in any order; those of one extent
+                                                  keep acceptance order.
 Completion naming an entry that is not waiting    Dropped, counted in ERROR_COUNT bits 7:0.
 Map response with no fetch outstanding            Dropped, counted in ERROR_COUNT bits 15:8.
 Configuration write against commands in flight    Takes effect in the cycle after it executes.

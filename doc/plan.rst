@@ -224,7 +224,11 @@ without a lookup. A completion that names an entry that is not waiting for a
 completion is dropped and counted in ``ERROR_COUNT``.
 
 Update cycles are shared in this priority: fills, then completions and
-trims in entry order. Every update but a plain fill is also a write-through,
+trims, taken round robin over the entries from the one after the entry
+updated last. A trim that hits may take the first update cycle after its
+compare when no other update waits. At the stated rate every update cycle is
+used, so a fixed priority among entries would starve the high ones, whose
+chains then fill the table. Every update but a plain fill is also a write-through,
 so an evicted way never needs writing back.
 
 Overlap table and chains

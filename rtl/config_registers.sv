@@ -48,7 +48,9 @@ module config_registers
     logic [31:0] value;
   } packet_t;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   command_t    arriving;
+  /* verilator lint_on UNUSEDSIGNAL */
   packet_t     packet;
   packet_t     queue [QUEUE_DEPTH];
   logic [1:0]  queue_head;

@@ -38,6 +38,16 @@ package control_pkg;
     return vector & ~below;
   endfunction
 
+  // Every bit above the lowest set bit
+  function automatic logic [VECTOR_WIDTH-1:0] above_lowest(input logic [VECTOR_WIDTH-1:0] vector);
+    logic [VECTOR_WIDTH-1:0] above;
+    above = vector << 1;
+    for (int span = 1; span < VECTOR_WIDTH; span = span * 2) begin
+      above = above | (above << span);
+    end
+    return above;
+  endfunction
+
   function automatic logic [5:0] one_hot_index(input logic [VECTOR_WIDTH-1:0] one_hot);
     logic [5:0] index;
     index = 6'd0;

@@ -107,11 +107,16 @@ module lookup_pipeline
   logic [3:0]       fill_pins;
 
   logic [DEPTH-1:0] update_candidates;
+  logic [DEPTH-1:0] update_after_q;
+  logic [DEPTH-1:0] update_rotated;
   logic [VECTOR_WIDTH-1:0] update_lowest;
+  logic [VECTOR_WIDTH-1:0] update_rotated_lowest;
+  logic [VECTOR_WIDTH-1:0] update_pick;
   logic             update_pick_valid_q;
   logic [DEPTH-1:0] update_pick_select_q;
   logic [5:0]       update_pick_entry_q;
   logic             take_update;
+  logic             take_trim_hit;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
@@ -149,7 +154,7 @@ module lookup_pipeline
   // Tag compare. A way that the fill of this cycle overwrites does not hit,
   // because the fill replaces the extent that the lookup found there.
   always_comb begin
-    for (int way = 0; way < 4; way++) begin
+    for (int way = 0; way < MAP_WAYS; way++) begin
       way_hit[way] = cache_read_tags[way].valid
                   && cache_read_tags[way].tag == lookup_extent_q[31:8]
                   && !(stage_fill_q && stage_cached_q && stage_way_q == 2'(way) && stage_extent_q[7:0] == lookup_extent_q[7:0]);
@@ -159,7 +164,7 @@ module lookup_pipeline
   always_comb begin
     hit_way = {way_hit[2] || way_hit[3], way_hit[1] || way_hit[3]};
     hit_map_entry = '0;
-    for (int way = 0; way < 4; way++) begin
+    for (int way = 0; way < MAP_WAYS; way++) begin
       hit_map_entry = hit_map_entry | ({64{way_hit[way]}} & cache_read_map_entries[way]);
     end
   end
@@ -191,7 +196,21 @@ module lookup_pipeline
     end
   end
 
+  // Round robin from the entry updated last. A fixed order starves the high
+  // entries while trims and completions fill every update cycle, and the
+  // commands to their extents then pile up in chains behind them.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      update_after_q <= '0;
+    end else if (take_update) begin
+      update_after_q <= DEPTH'(above_lowest(VECTOR_WIDTH'(update_pick_select_q)));
+    end
+  end
+
+  assign update_rotated = update_candidates & update_after_q;
   assign update_lowest = lowest_one(VECTOR_WIDTH'(update_candidates));
+  assign update_rotated_lowest = lowest_one(VECTOR_WIDTH'(update_rotated));
+  assign update_pick = (|update_rotated) ? update_rotated_lowest : update_lowest;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -203,8 +222,8 @@ module lookup_pipeline
 
   always_ff @(posedge clk) begin
     if (!lookup_slot_q) begin
-      update_pick_select_q <= update_lowest[DEPTH-1:0];
-      update_pick_entry_q <= one_hot_index(update_lowest);
+      update_pick_select_q <= update_pick[DEPTH-1:0];
+      update_pick_entry_q <= one_hot_index(update_pick);
     end
   end
 
@@ -213,6 +232,13 @@ module lookup_pipeline
   // Fills before updates
   assign fill_take = lookup_slot_q && fill_ready;
   assign take_update = lookup_slot_q && !fill_ready && update_pick_valid_q && request_room;
+
+  // A trim that hits joins the update wait a cycle after the pick for the
+  // coming update cycle was made. When that pick found nothing, the trim
+  // takes the update cycle straight from the stage, which would otherwise
+  // stay idle.
+  assign take_trim_hit = stage_lookup_q && stage_cached_q && stage_trim_q
+                      && !fill_ready && !update_pick_valid_q && request_room;
 
   // Stage register
   always_ff @(posedge clk) begin
@@ -223,7 +249,7 @@ module lookup_pipeline
     end else begin
       stage_lookup_q <= lookup_valid_q;
       stage_fill_q <= fill_take;
-      stage_update_q <= take_update;
+      stage_update_q <= take_update || take_trim_hit;
     end
   end
 
@@ -248,6 +274,8 @@ module lookup_pipeline
       stage_map_q <= update_read_trim ? trimmed_entry(update_read_map_entry, update_read_mask) : update_read_map_entry;
       stage_cached_q <= update_read_cached;
       stage_way_q <= update_read_way;
+    end else if (take_trim_hit) begin
+      stage_map_q <= trimmed_entry(stage_map_q, stage_mask_q);
     end
   end
 

@@ -46,7 +46,9 @@ module resolver
 
   input  logic         scan_en,
   input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
