@@ -203,3 +203,20 @@ These cases came from reading the specification against the requirements.
      - None yet. The specification states that the rate of one beat per
        cycle assumes other extents' writes, and the limit is listed as open.
      - run ``same_extent`` (``FIGURE one_extent_beats_per_kcycle``)
+   * - 5
+     - The message model found that a passer whose first sector was already
+       staged keeps its own reserved slot for good: W2 (2 sectors) misses,
+       stages its first sector, then passes W1 with X = 0 and own = 1, and
+       its second sector arrives as an issued write's.
+     - medium
+     - ``own`` counts only for a write that holds no reservation, and the
+       passer's next sector, first or not, takes that slot.
+     - message model; run ``staging_full`` (repeated passes, then a
+       full-extent write)
+   * - 6
+     - The message model found that a reserved write that passes again is
+       counted twice: W3 passes W1 and W2, then W2 passes W1 with own = 1,
+       and one slot stays reserved after all commands retire.
+     - medium
+     - Same fix as case 5.
+     - message model; run ``staging_full``

@@ -295,15 +295,19 @@ that hold no reservation yet, W passes when
 
     F - R >= X + own + 1
 
-where ``own`` is 1 if W still has a sector to stage. On passing, those older
-writes are marked reserved and R grows by X + own. A sector that starts to
-arrive takes a slot as follows:
+where ``own`` is 1 if W still has a sector to stage and holds no
+reservation yet. On passing, those older writes are marked reserved and R
+grows by X + own. W's next sector to arrive, first or not, takes its own
+slot, and R falls by one. Without that, a passer whose first sector was
+already staged, or a reserved write that passes again, would keep one slot
+reserved for good (two counterexamples of the message model). A sector that
+starts to arrive takes a slot as follows:
 
 ==================================== =====================================
 Write of the arriving sector         Slot taken when
 ==================================== =====================================
 reserved (it was passed)             always; R falls by one
-the passer, first sector             always (its own reservation)
+the passer, next sector              always (its own reservation)
 issued                               F - R >= 1
 not issued, not reserved             F - R >= 2
 ==================================== =====================================
