@@ -6,7 +6,7 @@
 module resolver
   import resolver_pkg::*;
 #(
-  parameter int OVERLAP_DEPTH = 32
+  parameter int OVERLAP_DEPTH = 35
 ) (
   input  logic         clk,
   input  logic         rst_n,

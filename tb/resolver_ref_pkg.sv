@@ -21,6 +21,10 @@ package resolver_ref_pkg;
     longint cycle;
   } event_record_t;
 
+  // Overlap table depths that the specification allows
+  localparam int DEPTH_MIN = 24;
+  localparam int DEPTH_MAX = 48;
+
   // Progress of a write or trim
   localparam int COMMAND_WAITING = 0;
   localparam int COMMAND_ISSUED = 1;
@@ -142,7 +146,10 @@ package resolver_ref_pkg;
   endclass
 
   class resolver_reference;
+    // Zero until the first STATUS answer of the run gives it
     int depth;
+    int early_entries[$];
+    int held_peak;
     command_record_t commands[$];
     extent_state extents[bit [31:0]];
     int outstanding_by_entry[int];
@@ -171,8 +178,9 @@ package resolver_ref_pkg;
     response_record_t responses[$];
     int action_counts[4];
 
-    function new(int overlap_depth);
-      depth = overlap_depth;
+    function new();
+      depth = 0;
+      held_peak = 0;
       write_serial = 0;
       reset(0);
     endfunction
@@ -227,6 +235,57 @@ package resolver_ref_pkg;
     function map_entry_t entry_of(logic [31:0] extent);
       extent_state state = state_of(extent);
       return state.current;
+    endfunction
+
+    // Depth from STATUS bits 7:0. Descriptors handed over before it was known are checked now.
+    function string set_depth(int value);
+      if (value < DEPTH_MIN || value > DEPTH_MAX) begin
+        return $sformatf("STATUS gives OVERLAP_DEPTH %0d, outside %0d to %0d", value, DEPTH_MIN,
+                         DEPTH_MAX);
+      end
+      depth = value;
+      foreach (early_entries[i]) begin
+        if (early_entries[i] >= depth) begin
+          return $sformatf("a descriptor named entry %0d, beyond the table of %0d", early_entries[i],
+                           depth);
+        end
+      end
+      early_entries.delete();
+      if (held_peak > depth) begin
+        return $sformatf("%0d entries were held at once, beyond the table of %0d", held_peak, depth);
+      end
+      return "";
+    endfunction
+
+    // Entries that are surely held: in each extent, every command from its oldest write that has
+    // not completed on. A trim ahead of that write, or a completed write, may already have retired.
+    function int held_entries();
+      int total = 0;
+      extent_state state;
+      bit held;
+      foreach (extents[extent]) begin
+        state = extents[extent];
+        held = 0;
+        foreach (state.commands[i]) begin
+          if (commands[state.commands[i]].opcode == OPCODE_WRITE
+              && !commands[state.commands[i]].completed) begin
+            held = 1;
+          end
+          if (held) total++;
+        end
+      end
+      return total;
+    endfunction
+
+    // A command was accepted: the table must have had a free entry
+    function string check_capacity();
+      int held = held_entries();
+      if (held > held_peak) held_peak = held;
+      if (depth != 0 && held > depth) begin
+        return $sformatf("command accepted with %0d entries held, beyond the table of %0d", held,
+                         depth);
+      end
+      return "";
     endfunction
 
     function void note_event(event_kind_t kind, longint cycle);
@@ -348,7 +407,9 @@ package resolver_ref_pkg;
                             state.current);
         return -1;
       end
-      if (int'(descriptor.entry) >= depth) begin
+      if (depth == 0) begin
+        early_entries.push_back(int'(descriptor.entry));
+      end else if (int'(descriptor.entry) >= depth) begin
         message = $sformatf("descriptor id %h names entry %0d, beyond the table",
                             descriptor.command_id, descriptor.entry);
         return -1;
@@ -692,6 +753,10 @@ package resolver_ref_pkg;
       // Registers read in traffic
       case (record.packet.register_address)
         REGISTER_STATUS: begin
+          if (depth == 0) begin
+            string message = set_depth(int'(response.value[7:0]));
+            if (message != "") return $sformatf("%s: %s", where, message);
+          end
           if (response.value[7:0] != depth[7:0]) begin
             return $sformatf("%s: depth %0d, expected %0d", where, response.value[7:0], depth);
           end

@@ -5,7 +5,6 @@ module resolver_tb;
   import resolver_pkg::*;
   import resolver_ref_pkg::*;
 
-  localparam int DEPTH = 32;
   localparam int READY_RISE_CYCLES = 261;
 
   // Traffic kinds
@@ -470,6 +469,8 @@ module resolver_tb;
         && packet.sector_mask != 8'd0) begin
       bit busy = reference.extent_busy(packet.value);
       int index = reference.accept_command(packet, cycle);
+      string message = reference.check_capacity();
+      if (message != "") fail(message);
       index_of_id[int'(packet.command_id)] = index;
       if (measuring) window_commands++;
       if (packet.opcode == OPCODE_WRITE) begin
@@ -1246,6 +1247,19 @@ module resolver_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_open();
+    learn_depth();
+  endtask
+
+  // The bench keeps the design's parameters, so the overlap table depth comes from STATUS
+  task automatic learn_depth();
+    int waited = 0;
+    send_config_read(REGISTER_STATUS);
+    while (reference.depth == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) fail("no answer to the STATUS read at the start of the run");
+    end
+    note($sformatf("STATUS gives an overlap table of %0d entries", reference.depth));
   endtask
 
   task automatic default_knobs();
@@ -1286,7 +1300,7 @@ module resolver_tb;
   // End of every run
   task automatic finish_run();
     wait_quiet(20000);
-    expect_read(REGISTER_STATUS, {16'd0, 8'd0, 8'(DEPTH)});
+    expect_read(REGISTER_STATUS, {16'd0, 8'd0, 8'(reference.depth)});
     wait_quiet(2000);
     begin
       string message = reference.check_quiet();
@@ -1305,6 +1319,8 @@ module resolver_tb;
              reference.action_counts[ACTION_SPLIT], reference.action_counts[ACTION_OVERLAY]);
     $display("commands %0d, beats out %0d, completions %0d, cycles %0d",
              reference.commands.size(), beats_out_total, completions_sent, cycle);
+    $display("overlap table of %0d entries, at least %0d held at once", reference.depth,
+             reference.held_peak);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1638,8 +1654,19 @@ module resolver_tb;
     note("overlap table full");
     random_knobs();
     descriptor_hold = 1;
-    for (int i = 0; i < DEPTH + 8; i++) void'(send_write(pool[i], random_mask(1)));
+    for (int i = 0; i < reference.depth + 8; i++) begin
+      logic [31:0] extent = (i < pool.size()) ? pool[i] : new_extent(100 + i % 16);
+      void'(send_write(extent, random_mask(1)));
+    end
     wait_cycles(600);
+    note($sformatf("%0d commands open with descriptors held, %0d still offered",
+                   reference.unclosed_commands(), host_queue.size()));
+
+    // Every entry must be taken while commands still wait. Commands that have had their
+    // write-through have retired, so the open ones are at least the entries in use.
+    check(reference.unclosed_commands() >= reference.depth,
+          $sformatf("the table took only %0d commands with descriptors held, STATUS gives %0d",
+                    reference.unclosed_commands(), reference.depth));
     descriptor_hold = 0;
 
     // Every fetch slot in use
@@ -1742,7 +1769,7 @@ module resolver_tb;
     expect_read(REGISTER_IDENTITY, IDENTITY_VALUE);
     expect_read(REGISTER_OVERLAY_THRESHOLD, 32'd2);
     expect_read(REGISTER_SPLIT_THRESHOLD, 32'd32);
-    expect_read(REGISTER_STATUS, 32'(DEPTH));
+    expect_read(REGISTER_STATUS, 32'(reference.depth));
     expect_read(REGISTER_WRITE_COUNT, 32'd0);
     expect_read(REGISTER_TRIM_COUNT, 32'd0);
     expect_read(REGISTER_HIT_COUNT, 32'd0);
@@ -1840,7 +1867,7 @@ module resolver_tb;
     sensor_stimulus_pkg::temperature_code = 10'h123;
     sensor_stimulus_pkg::voltage_code = 10'h2ab;
     send_sensor_read(1'b0);
-    expect_read(REGISTER_STATUS, 32'(DEPTH));
+    expect_read(REGISTER_STATUS, 32'(reference.depth));
     expect_read(REGISTER_SENSOR_RESULT, {21'd0, 1'b0, 10'h123});
     send_sensor_read(1'b1);
     expect_read(REGISTER_SENSOR_RESULT, {21'd0, 1'b1, 10'h2ab});
@@ -1935,6 +1962,7 @@ module resolver_tb;
     wait_open();
     check(first_accept_after_reset == ports_open_cycle,
           "the first command was not taken in the first cycle of the ready outputs");
+    learn_depth();
     send_config_read(REGISTER_IDENTITY);
     wait_quiet(3000);
     check(reference.fetch_count(first) == 1, "the first write after reset did not miss");
@@ -1991,7 +2019,7 @@ module resolver_tb;
     default_knobs();
     send_config_write(REGISTER_COUNTER_CLEAR, 32'd1);
     wait_quiet(1000);
-    bad_completion_entry = 6'(random_range(0, DEPTH - 1));
+    bad_completion_entry = 6'(random_range(0, reference.depth - 1));
     bad_completions_pending = 1;
     stray_responses_pending = 1;
     wait_quiet(1000);
@@ -2069,7 +2097,7 @@ module resolver_tb;
     trace = $test$plusargs("trace");
     random_state = {seed, ~seed} ^ 64'h2545_f491_4f6c_dd1d;
     void'(random_word());
-    reference = new(DEPTH);
+    reference = new();
     sensor_stimulus_pkg::temperature_code = 10'h155;
     sensor_stimulus_pkg::voltage_code = 10'h2aa;
     $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
