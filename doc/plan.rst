@@ -314,7 +314,10 @@ not issued, not reserved             F - R >= 2
 
 A sector takes its slot up to one sector ahead of its first beat, because
 ``host_wdata_tready`` comes from a register; claims still follow the stream
-order and the table above. The spare slot keeps the data of issued writes
+order and the table above, and a sector counts as staged for the rule once
+it holds its slot. So two sectors of one write can hold slots before any of
+their beats arrive, and a write behind an issued 2-sector write passes a
+waiting write of 4 sectors but not one of 5. The spare slot keeps the data of issued writes
 moving. Without it, a write
 that passed could reserve the whole buffer for the data of a waiting write
 while the beats of an older issued write, which come first on the input,

@@ -189,6 +189,10 @@ module resolver_tb;
   bit descriptor_hold = 0;
   bit response_hold = 0;
 
+  // Host data stop: no beat of this command from this beat on (command 0 stops nothing)
+  logic [15:0] data_stop_id = 16'd0;
+  int data_stop_beat = 0;
+
   // Host model
   typedef struct {
     command_t packet;
@@ -385,6 +389,11 @@ module resolver_tb;
         && bad_completions_pending == 0 && stray_responses_pending == 0;
   endfunction
 
+  function automatic bit data_stopped();
+    return data_stop_id != 16'd0 && host_writes.size() != 0
+        && host_writes[0].command_id == data_stop_id && host_writes[0].next_beat >= data_stop_beat;
+  endfunction
+
   function automatic bit holding();
     return completion_hold || data_hold || map_request_hold
         || map_response_hold || descriptor_hold || response_hold;
@@ -571,7 +580,7 @@ module resolver_tb;
           reserving_writes.push_back(older);
         end
       end
-      if (write_info[index].started < write_info[index].sectors) begin
+      if (!write_info[index].reserved && write_info[index].started < write_info[index].sectors) begin
         write_info[index].own_pending = 1;
         reserving_writes.push_back(index);
       end
@@ -748,6 +757,23 @@ module resolver_tb;
     return total;
   endfunction
 
+  // Sectors not yet started whose first beat lies within one sector of the next beat on the
+  // input, since the input may hold a slot for each of them
+  function automatic int claimable_sectors();
+    int distance = 0;
+    int count = 0;
+    foreach (host_writes[i]) begin
+      int first = (host_writes[i].next_beat + BEATS_PER_SECTOR - 1) / BEATS_PER_SECTOR
+                  * BEATS_PER_SECTOR;
+      for (int beat = first; beat < host_writes[i].beats; beat += BEATS_PER_SECTOR) begin
+        if (distance + beat - host_writes[i].next_beat > BEATS_PER_SECTOR) return count;
+        count++;
+      end
+      distance += host_writes[i].beats - host_writes[i].next_beat;
+    end
+    return count;
+  endfunction
+
   function automatic void qualify_waiting_writes();
     int reserved = -1;
     foreach (unissued_writes[position]) begin
@@ -769,9 +795,7 @@ module resolver_tb;
       end
       own = (write_info[index].started < write_info[index].sectors) ? 1 : 0;
 
-      // The next sector on the input may hold its slot a sector ahead of its first beat
-      if (STAGING_SLOTS - occupied_slots - reserved - int'(host_writes.size() != 0)
-          < unstaged + own + 1) begin
+      if (STAGING_SLOTS - occupied_slots - reserved - claimable_sectors() < unstaged + own + 1) begin
         write_info[index].disqualified = 1;
       end
     end
@@ -1010,7 +1034,8 @@ module resolver_tb;
 
     // Host: next beat
     if (!host_wdata_tvalid || beat_taken) begin
-      if (host_writes.size() != 0 && !data_hold && !chance(data_gap_percent)) begin
+      if (host_writes.size() != 0 && !data_hold && !data_stopped()
+          && !chance(data_gap_percent)) begin
         host_wdata_tvalid <= 1'b1;
         host_wdata_tdata <= beat_data(host_writes[0].serial, host_writes[0].command_id,
                                       host_writes[0].next_beat);
@@ -1126,14 +1151,27 @@ module resolver_tb;
     end
   endtask
 
-  task automatic wait_descriptor(logic [15:0] command_id);
+  task automatic wait_descriptor(logic [15:0] command_id, int limit = 20000, string what = "");
     int waited = 0;
     while (!index_of_id.exists(int'(command_id))
            || !write_info.exists(index_of_id[int'(command_id)])
            || !write_info[index_of_id[int'(command_id)]].issued) begin
       @(negedge clk);
       waited++;
-      if (waited > 20000) fail($sformatf("no descriptor for command %h", command_id));
+      if (waited > limit) begin
+        fail($sformatf("no descriptor for command %h within %0d cycles%s", command_id, limit,
+                       (what == "") ? "" : {": ", what}));
+      end
+    end
+  endtask
+
+  task automatic wait_received(logic [15:0] command_id, int beats, string what);
+    int waited = 0;
+    while (!index_of_id.exists(int'(command_id)) || received_beats(command_id) < beats) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3000) fail($sformatf("%s (command %h) did not stage %0d beats", what,
+                                        command_id, beats));
     end
   endtask
 
@@ -1227,6 +1265,18 @@ module resolver_tb;
 
   function automatic int latency_of(logic [15:0] command_id);
     return write_info[index_of_id[int'(command_id)]].latency;
+  endfunction
+
+  function automatic bit issued(logic [15:0] command_id);
+    return write_info[index_of_id[int'(command_id)]].issued;
+  endfunction
+
+  function automatic int received_beats(logic [15:0] command_id);
+    return write_info[index_of_id[int'(command_id)]].received;
+  endfunction
+
+  function automatic longint descriptor_cycle_of(logic [15:0] command_id);
+    return reference.commands[index_of_id[int'(command_id)]].descriptor_cycle;
   endfunction
 
   function automatic logic [1:0] action_of(logic [15:0] command_id);
@@ -1452,13 +1502,29 @@ module resolver_tb;
     $display("FIGURE one_extent_beats_per_kcycle %0d", rate);
   endtask
 
+  // A write to the extent, offset cycles after the held map response is let go (before it when
+  // the offset is positive)
+  task automatic send_around_response(logic [31:0] extent, int offset);
+    if (offset < 0) begin
+      map_response_hold = 0;
+      wait_cycles(-offset);
+      void'(send_write(extent, random_mask(1)));
+    end else begin
+      void'(send_write(extent, random_mask(1)));
+      wait_cycles(offset);
+      map_response_hold = 0;
+    end
+  endtask
+
   task automatic run_miss_storm();
     logic [31:0] ways[$];
     logic [31:0] missing;
     logic [31:0] trimmed;
     logic [31:0] fillers[$];
     logic [15:0] ids[$];
-    watchdog_cycles = 80000;
+    int kept = 0;
+    int refetched = 0;
+    watchdog_cycles = 120000;
     default_knobs();
     map_request_ready_percent = 70;
     map_delay_min = 2;
@@ -1504,8 +1570,10 @@ module resolver_tb;
       check(reference.fetch_count(ways[i]) == 1, "a pinned way was evicted");
     end
 
-    // A fill and a hit in one set in adjacent slots, completions reversed
-    for (int offset = 0; offset < 8; offset++) begin
+    // A fill and a hit in one set in adjacent slots, completions reversed. The response goes
+    // from four cycles ahead of the hit's command to seven behind it, so the hit's compare
+    // moves from after the fill through its write cycle to before its victim choice.
+    for (int offset = -4; offset < 8; offset++) begin
       logic [31:0] set_ways[$];
       logic [31:0] filled;
       for (int i = 0; i < 4; i++) begin
@@ -1523,14 +1591,48 @@ module resolver_tb;
       map_response_hold = 1;
       void'(send_write(filled, random_mask(1)));
       while (map_responses.size() == 0) @(negedge clk);
-      void'(send_write(set_ways[0], random_mask(1)));
-      wait_cycles(offset);
-      map_response_hold = 0;
+      send_around_response(set_ways[0], offset);
       wait_quiet(5000);
+      if (reference.fetch_count(set_ways[0]) == 1) kept++;
+      else refetched++;
       completion_order = ORDER_DUE;
       void'(send_write(filled, random_mask(1)));
       void'(send_write(set_ways[0], random_mask(1)));
       wait_quiet(5000);
+    end
+    note($sformatf("fill and hit in one set: the hit kept its way %0d times and fetched again %0d times",
+                   kept, refetched));
+    check(kept > 0 && refetched > 0,
+          "the hit's compare did not move across the fill, so the fill's write cycle was not reached");
+
+    // A hit in the update cycle of a fill to another way of its set. The hit is on the most
+    // recently used way, so the fill takes the least recently used one, and both extents must
+    // hit afterwards.
+    for (int offset = -4; offset < 8; offset++) begin
+      logic [31:0] set_ways[$];
+      logic [31:0] filled;
+      for (int i = 0; i < 4; i++) begin
+        set_ways.push_back(new_extent(224 + offset));
+        place_entry(set_ways[i], random_entry());
+      end
+      warm(set_ways);
+      warm(set_ways[1:3]);
+      filled = new_extent(224 + offset);
+      place_entry(filled, random_entry());
+      map_delay_min = 1;
+      map_delay_max = 1;
+      map_response_hold = 1;
+      void'(send_write(filled, random_mask(1)));
+      while (map_responses.size() == 0) @(negedge clk);
+      send_around_response(set_ways[3], offset);
+      wait_quiet(5000);
+      void'(send_write(filled, random_mask(1)));
+      void'(send_write(set_ways[3], random_mask(1)));
+      wait_quiet(5000);
+      check(reference.fetch_count(filled) == 1,
+            $sformatf("a fill was lost to a hit in its update cycle (offset %0d)", offset));
+      check(reference.fetch_count(set_ways[3]) == 1,
+            $sformatf("the most recently used way was evicted (offset %0d)", offset));
     end
 
     // A trim's write-through held back while its way is evicted and refetched
@@ -1556,6 +1658,151 @@ module resolver_tb;
     map_request_hold = 0;
     wait_quiet(5000);
     check(reference.fetch_count(trimmed) == 2, "the trimmed extent was not fetched again");
+  endtask
+
+  // Leaked reservations: with eng_data held, a full-extent write must stage all eight sectors
+  // once its descriptor is out. Each slot that stayed reserved keeps one sector off the input.
+  task automatic check_full_extent_staged(logic [31:0] extent, string after);
+    logic [15:0] id;
+    int beats_out = beats_out_total;
+    int waited = 0;
+    data_ready_percent = 0;
+    id = send_write(extent, 8'hff);
+    wait_descriptor(id);
+    while (received_beats(id) < STAGING_SLOTS * BEATS_PER_SECTOR) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1500) begin
+        fail($sformatf("%s a full-extent write staged only %0d of 8 sectors with eng_data held",
+                       after, received_beats(id) / BEATS_PER_SECTOR));
+      end
+    end
+    check(beats_out_total == beats_out, "a beat left on eng_data while eng_data_tready was low");
+    data_ready_percent = 100;
+    wait_quiet(5000);
+  endtask
+
+  // E is issued and held at the engine, and W1, chained behind E, has its sector staged
+  task automatic chain_behind_issued(logic [31:0] extent, output logic [15:0] waiting);
+    logic [15:0] earlier;
+    completion_hold = 1;
+    earlier = send_write(extent, 8'h01);
+    wait_descriptor(earlier);
+    waiting = send_write(extent, 8'h02);
+    wait_received(waiting, BEATS_PER_SECTOR, "the chained write");
+  endtask
+
+  // The passer W2 misses and stages its first sector before its fetch returns, then passes W1.
+  // The input may hold slots for the next two sectors while it waits for their beats, so W2
+  // has four sectors to keep one still to come.
+  task automatic passer_started_staging(int rounds);
+    logic [31:0] chained = new_extent(100);
+    logic [15:0] waiting;
+    logic [15:0] passer;
+    default_knobs();
+    completion_delay_min = 1;
+    completion_delay_max = 10;
+    place_entry(chained, random_entry());
+    warm('{chained});
+    for (int round = 0; round < rounds; round++) begin
+      chain_behind_issued(chained, waiting);
+      map_response_hold = 1;
+      passer = send_write(new_extent(101 + round), 8'h1e);
+      data_stop_id = passer;
+      data_stop_beat = BEATS_PER_SECTOR;
+      wait_received(passer, BEATS_PER_SECTOR, "the passer's first sector");
+      check(!issued(passer), "the passer was issued before its fetch returned");
+      map_response_hold = 0;
+      wait_descriptor(passer, 200, "the passer did not pass the chained write");
+      check(!issued(waiting),
+            "the chained write was issued ahead of the passer, so the case was not reached");
+      data_stop_id = 16'd0;
+      completion_hold = 0;
+      wait_quiet(5000);
+    end
+    check_full_extent_staged(new_extent(110),
+                             $sformatf("after %0d passes by a write with a staged sector,", rounds));
+  endtask
+
+  // W3 hits and passes W1 and W2, so W2 holds a reservation when its fetch returns and it
+  // passes W1 in turn. W2's data wait until then, and W2 has three sectors, because the input
+  // may hold slots for the first two.
+  task automatic reserved_passer(int rounds);
+    logic [31:0] chained = new_extent(120);
+    logic [31:0] hit = new_extent(121);
+    logic [15:0] waiting;
+    logic [15:0] reserved;
+    logic [15:0] passer;
+    default_knobs();
+    completion_delay_min = 1;
+    completion_delay_max = 10;
+    place_entry(chained, random_entry());
+    place_entry(hit, random_entry());
+    warm('{chained, hit});
+    for (int round = 0; round < rounds; round++) begin
+      chain_behind_issued(chained, waiting);
+      map_response_hold = 1;
+      reserved = send_write(new_extent(122 + round), 8'h07);
+      data_stop_id = reserved;
+      data_stop_beat = 0;
+      passer = send_write(hit, 8'h01 << (round % 8));
+      wait_descriptor(passer, 100, "the hit did not pass the two waiting writes");
+      check(!issued(waiting) && !issued(reserved),
+            "the hit did not pass both waiting writes, so the case was not reached");
+      check(latency_of(passer) <= 10,
+            $sformatf("a hit passing two waiting writes gave its descriptor after %0d cycles",
+                      latency_of(passer)));
+      map_response_hold = 0;
+      wait_descriptor(reserved, 200, "the reserved write did not pass the chained write");
+      check(!issued(waiting),
+            "the chained write was issued ahead of the reserved write, so the case was not reached");
+      data_stop_id = 16'd0;
+      completion_hold = 0;
+      wait_quiet(5000);
+    end
+    check_full_extent_staged(new_extent(131),
+                             $sformatf("after %0d passes by a reserved write,", rounds));
+  endtask
+
+  // W2 misses and W3 hits behind it, with all data held until W3's turn is decided, so that
+  // F - R is known. Alone, W2 of 6 sectors leaves exactly X + own + 1 = 8 and W3 must pass,
+  // while 7 leaves no spare slot and W3 must wait. With W1 (2 sectors) issued ahead, the input
+  // may already hold W1's two slots, so W3 must pass W2 of 4 and wait behind W2 of 7.
+  task automatic spare_slot(int sectors, int set, bit issued_ahead);
+    logic [31:0] first = new_extent(set);
+    logic [31:0] third = new_extent(set + 1);
+    logic [15:0] first_id;
+    logic [15:0] waiting_id;
+    logic [15:0] third_id;
+    bit must_pass = sectors <= (issued_ahead ? 4 : 6);
+    default_knobs();
+    place_entry(first, random_entry());
+    place_entry(third, random_entry());
+    if (issued_ahead) warm('{first, third});
+    else warm('{third});
+    map_delay_min = 100;
+    map_delay_max = 100;
+    data_hold = 1;
+    if (issued_ahead) first_id = send_write(first, 8'h03);
+    waiting_id = send_write(new_extent(set + 2), 8'hff >> (8 - sectors));
+    third_id = send_write(third, 8'h10);
+    wait_descriptor(must_pass ? third_id : waiting_id);
+    data_hold = 0;
+    wait_quiet(20000);
+    if (issued_ahead) begin
+      check(descriptor_cycle_of(first_id) < descriptor_cycle_of(third_id),
+            "W1's descriptor did not lead");
+    end
+    if (must_pass) begin
+      check(descriptor_cycle_of(third_id) < descriptor_cycle_of(waiting_id),
+            $sformatf("W3 did not pass W2 of %0d sectors", sectors));
+      check(latency_of(third_id) <= 10,
+            $sformatf("W3 passing W2 of %0d sectors gave its descriptor after %0d cycles", sectors,
+                      latency_of(third_id)));
+    end else begin
+      check(descriptor_cycle_of(waiting_id) < descriptor_cycle_of(third_id),
+            $sformatf("W3 passed W2 of %0d sectors with no spare slot left", sectors));
+    end
   endtask
 
   task automatic run_staging_full();
@@ -1628,6 +1875,16 @@ module resolver_tb;
     wait_descriptor(id);
     data_hold = 0;
     wait_quiet(20000);
+
+    // The same with W3's turn decided before any data arrive
+    spare_slot(6, 140, 0);
+    spare_slot(7, 143, 0);
+    spare_slot(4, 146, 1);
+    spare_slot(7, 149, 1);
+
+    // Passes that used to keep a slot reserved, each followed by a full-extent write
+    passer_started_staging(9);
+    reserved_passer(9);
   endtask
 
   task automatic run_backpressure();
