@@ -1,0 +1,24 @@
+# Tools of the resolver flow: synthesis, place and route, simulation, equivalence
+
+SYNTHESIS_EXE ?= /usr/local/bin/gatesyn
+PLACE_ROUTE_EXE ?= /usr/local/bin/laypnr
+EQUIVALENCE_EXE ?= /usr/local/bin/eqcheck
+SIMULATOR_EXE ?= /usr/local/bin/poppy
+
+TOOL_THREADS ?= 4
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis: a Tcl script, with a run record whose exit code also fails on an SDC line that did not apply
+SYNTHESIZE = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl
+
+# Equivalence of a placed netlist against the RTL, with the scan chains stitched and held in functional mode
+EQUIVALENCE_CHECK = $(TOOLS_DIR)/equivalence.tcl
+
+# Place and route scripts, run without the startup file
+PLACE_ROUTE = $(PLACE_ROUTE_EXE) -no_init -threads $(TOOL_THREADS) -exit
+
+# Four-state simulation of the testbench and of netlists
+SIMULATE_FOUR_STATE = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --threads $(3)
+
+# Four-state simulation of the project's own checks; the scripts fill in @FILES@ and @TOP@
+CHECK_SIMULATOR ?= $(SIMULATOR_EXE) sim --threads 4 -nospecify -f @FILES@ --top @TOP@
