@@ -2,7 +2,7 @@ include = "signoff/resolver.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/resolver.v"
+synth = "build/flow/synth/resolver.v"
 def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
 
@@ -37,6 +37,23 @@ name = "thermal_voltage_sensor"
 lef = "views/thermal_voltage_sensor.lef"
 lib = { slow = "views/thermal_voltage_sensor_ss.lib", typical = "views/thermal_voltage_sensor_tt.lib", fast = "views/thermal_voltage_sensor_ff.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "views/thermal_voltage_sensor.sv"]
+
+# Scan data in functional mode, where the chains are idle
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

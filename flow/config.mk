@@ -1,0 +1,67 @@
+# resolver on ASAP7, for the OpenROAD flow scripts
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = resolver
+export DESIGN_NICKNAME = resolver
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/resolver.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Libraries: LVT first, so flops and clock buffers are LVT
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_MACROS = fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+SENSOR_VIEW_DIR = $(PROJECT_DIR)/views
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_LEF_DIR)/$(macro).lef) \
+                         $(SENSOR_VIEW_DIR)/thermal_voltage_sensor.lef
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_LIB_DIR)/$(macro).lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SENSOR_VIEW_DIR)/thermal_voltage_sensor_ss.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SENSOR_VIEW_DIR)/thermal_voltage_sensor_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SENSOR_VIEW_DIR)/thermal_voltage_sensor_ff.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*|thermal_voltage_sensor
+
+# DFFHQx4 has no scan twin, so it stays barred after synthesis too. The platform sets this list
+# after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Floorplan: 54% utilization of the placed design (see the specification, Sizes)
+export DIE_AREA = 0 0 330 157
+export CORE_AREA = 2.16 2.16 327.84 154.84
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/sensor_grid.tcl
+
+# Sensor keep-outs: no cells and no routing below M6 within the halo, and no digital M8 and M9
+# within the window margin, which gives the 44 um window that the sensor pads need
+export SENSOR_HALO = 5
+export SENSOR_WINDOW_MARGIN = 7
+
+# Pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+
+# Routing: signals on M2 to M7, M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

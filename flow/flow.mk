@@ -1,0 +1,135 @@
+# Physical flow of resolver through placement and global route, included by the top Makefile
+#
+# Each stage reruns only when the content of its inputs changes: a stage's .hash file is rewritten
+# only when the sums of its inputs differ, and the stage's result depends on that file alone.
+
+include tools/tools.mk
+
+FLOW_BUILD := build/flow
+ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(ORFS_WORK) SYNTH_DIR=$(abspath $(FLOW_BUILD)/synth) NUM_CORES=$(TOOL_THREADS)
+
+RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
+SENSOR_VIEWS := views/thermal_voltage_sensor.lef $(wildcard views/thermal_voltage_sensor_*.lib)
+
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_CELL_LIBS := $(foreach vt,LVT SLVT,\
+    $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_128x64,\
+    $(ASAP7_LIBS)/$(macro).lib) views/thermal_voltage_sensor_ss.lib
+SLOW_LIBS := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/resolver.v
+FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan/resolver.def
+PLACED_DEF := $(FLOW_BUILD)/place/resolver.def
+PLACED_NETLIST := $(FLOW_BUILD)/place/resolver.v
+POWER_SOURCES := $(FLOW_BUILD)/floorplan/power_sources.toml
+
+ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
+    $(foreach vt,L SL,$(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_LEFS)/$(macro).lef) \
+    views/thermal_voltage_sensor.lef
+
+# Each stage's inputs, the previous stage's result among them
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(SLOW_LIBS)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl \
+    flow/tapcell.tcl flow/pdn.tcl flow/sensor_grid.tcl flow/bumps.tcl flow/export.tcl flow/power_sources.tcl \
+    $(SENSOR_VIEWS)
+PLACE_INPUTS = $(FLOORPLAN_DEF) flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+GROUTE_INPUTS = $(PLACED_DEF) flow/groute.tcl
+
+# Content stamps, after the previous stage
+$(FLOW_BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/floorplan.hash: $(SYNTH_NETLIST)
+$(FLOW_BUILD)/place.hash: $(FLOORPLAN_DEF)
+$(FLOW_BUILD)/groute.hash: $(PLACED_DEF)
+
+# Stage time, appended to the build's record
+STAGE_START = start=$$(date +%s)
+STAGE_END = echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/stage_times.txt
+
+.PHONY: synth floorplan place groute flow-pictures flow-ci FORCE
+FORCE:
+
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.hash
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(STAGE_START); \
+	SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	    $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	$(call STAGE_END,synth)
+
+floorplan: $(FLOORPLAN_DEF)
+$(FLOORPLAN_DEF): $(FLOW_BUILD)/floorplan.hash
+	mkdir -p $(@D)
+	$(STAGE_START); \
+	$(ORFS) do-yosys do-1_synth do-floorplan > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }; \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_floorplan \
+	    EXPORT_ODB=2_floorplan.odb EXPORT_DEF=$(abspath $@) > $(@D)/export.log 2>&1 || exit 1; \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/power_sources.tcl) RUN_LOG_NAME_STEM=power_sources \
+	    POWER_SOURCES=$(abspath $(POWER_SOURCES)) > $(@D)/power_sources.log 2>&1 || exit 1; \
+	$(call STAGE_END,floorplan)
+
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(FLOW_BUILD)/place.hash
+	mkdir -p $(@D)
+	$(STAGE_START); \
+	$(ORFS) do-place > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }; \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_place \
+	    EXPORT_ODB=3_place.odb EXPORT_DEF=$(abspath $@) EXPORT_NETLIST=$(abspath $(PLACED_NETLIST)) \
+	    > $(@D)/export.log 2>&1 || exit 1; \
+	$(call STAGE_END,place)
+
+groute: $(FLOW_BUILD)/groute/resolver.def
+$(FLOW_BUILD)/groute/resolver.def: $(FLOW_BUILD)/groute.hash
+	mkdir -p $(@D)
+	$(STAGE_START); \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/groute.tcl) RUN_LOG_NAME_STEM=groute \
+	    GROUTE_REPORT=$(abspath $(@D)/congestion.rpt) GROUTE_GUIDES=$(abspath $(@D)/route.guide) \
+	    GROUTE_DEF=$(abspath $@) > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }; \
+	$(call STAGE_END,groute)
+
+# Layout and congestion pictures of the trial global route, drawn by OpenROAD
+flow-pictures: $(FLOW_BUILD)/groute/resolver.def
+	mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_LEFS="$(abspath $(FLOW_LEFS))" PICTURE_DEF=$(abspath $<) PICTURE_DIR=$(abspath $(FLOW_BUILD)/pictures) \
+	PICTURE_CONGESTION=$(abspath $(FLOW_BUILD)/groute/congestion.rpt) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init flow/picture.tcl > $(FLOW_BUILD)/pictures/picture.log 2>&1
+	test -s $(FLOW_BUILD)/pictures/layout.png -a -s $(FLOW_BUILD)/pictures/congestion.png
+
+# CI: synthesis and the flow through placement, then the checks of the placed design
+flow-ci: $(PLACED_DEF)
+	mkdir -p $(FLOW_BUILD)/checks
+	for mode in func shift; do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_$$mode \
+	        CHECK_MODE=$$mode CHECK_SDC=$(abspath constraints/$$mode.sdc) \
+	        > $(FLOW_BUILD)/checks/$$mode.log 2>&1 || { grep -E "^FAIL|Error" $(FLOW_BUILD)/checks/$$mode.log; exit 1; }; \
+	done
+	TOOL_THREADS=$(TOOL_THREADS) $(EQUIVALENCE_CHECK) $(FLOW_BUILD)/equivalence $(PLACED_NETLIST) \
+	    $(FLOW_BUILD)/synth/stages "$(SLOW_LIBS)" $(RTL_FILES) > $(FLOW_BUILD)/checks/equivalence.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/checks/equivalence.log; exit 1; }
+	signoff run signoff/resolver.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early
+	FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_CONFIG=flow/config.mk \
+	    $(PLACE_ROUTE) scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a placed DEF whose sensor has moved
+.PHONY: flow-check-test
+flow-check-test: $(PLACED_DEF)
+	mkdir -p $(FLOW_BUILD)/tests
+	FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(PLACED_DEF) MOVED_DEF=$(FLOW_BUILD)/tests/moved_sensor.def \
+	    $(PLACE_ROUTE) tests/cases/floorplan/moved_sensor.tcl > $(FLOW_BUILD)/tests/moved_sensor.log 2>&1
+	if FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(FLOW_BUILD)/tests/moved_sensor.def FLOORPLAN_CONFIG=flow/config.mk \
+	    $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/check_moved_sensor.log 2>&1; then \
+	    echo "check_floorplan passed a DEF with the sensor moved"; exit 1; fi
+	grep "FAIL: sensor centre" $(FLOW_BUILD)/tests/check_moved_sensor.log

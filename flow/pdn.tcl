@@ -1,0 +1,69 @@
+# Power grid: the digital mesh on VDD and VSS (the sensor's own supply follows in sensor_grid.tcl)
+
+source [file join [file dirname [info script]] bumps.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+
+# The sensor's supply nets, which the netlist does not have
+foreach {name type} {VDD_SENSOR POWER VSS_SENSOR GROUND} {
+    if {[$block findNet $name] eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $net setSpecial
+        $net setSigType $type
+    }
+}
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SENSOR -inst_pattern .* -pin_pattern {^VDD_SENSOR$} -power
+add_global_connection -net VSS_SENSOR -inst_pattern .* -pin_pattern {^VSS_SENSOR$} -ground
+global_connect
+
+set sensor_box [[$block findInst u_sensor] getBBox]
+set sensor_x [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2.0 / $dbu}]
+set sensor_y [expr {([$sensor_box yMin] + [$sensor_box yMax]) / 2.0 / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# Offset of a strap pair whose VDD strap is centred on a VDD bump column or row
+proc strap_offset {centre origin} {
+    set offset [expr {fmod($centre - $origin, $::bump_pitch)}]
+    if {$offset < 0} {
+        set offset [expr {$offset + $::bump_pitch}]
+    }
+    return [format %.3f $offset]
+}
+
+# Digital grid
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 to M9 under the bumps: VDD under the VDD sites, VSS 25 um further
+set bump_column [expr {$sensor_x - $bump_offset}]
+set bump_row [expr {$sensor_y - $bump_offset}]
+set strap 1.6
+set via_strap 0.544
+add_pdn_stripe -grid core -layer M7 -width $via_strap -spacing [expr {$bump_pitch / 2 - $via_strap}] \
+    -pitch $bump_pitch -offset [strap_offset $bump_column $core_left] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr {$bump_pitch / 2 - $strap}] \
+    -pitch $bump_pitch -offset [strap_offset $bump_row $core_bottom] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$bump_pitch / 2 - $strap}] \
+    -pitch $bump_pitch -offset [strap_offset $bump_column $core_left] -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM supply pins on M4, under the M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,100 @@
+# Buffer tree on scan_en, built on the placed loads
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set fanout 32
+
+set root [[$block findBTerm scan_en] getNet]
+if {$root eq "NULL"} {
+    error "scan enable tree: port scan_en has no net"
+}
+
+# Any buffer already on scan_en goes first, so the tree sees every load.
+$root setDoNotTouch 0
+set removed 0
+while 1 {
+    set buffer ""
+    foreach pin [$root getITerms] {
+        set master [[$pin getInst] getMaster]
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        if {[string match INV* [$master getName]]} {
+            error "scan enable tree: an inverter [[$pin getInst] getName] drives from scan_en"
+        }
+        if {[string match BUF* [$master getName]]} {
+            set buffer [$pin getInst]
+            break
+        }
+    }
+    if {$buffer eq ""} {
+        break
+    }
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $buffer} {
+            $load disconnect
+            $load connect $root
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+}
+
+proc pin_place {pin} {
+    set box [[$pin getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Halves along the wider side until each group fits one buffer
+proc groups {loads fanout} {
+    if {[llength $loads] <= $fanout} {
+        return [list $loads]
+    }
+    set places [lmap pin $loads { concat $pin [pin_place $pin] }]
+    set xs [lmap place $places { lindex $place 1 }]
+    set ys [lmap place $places { lindex $place 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap place [lsort -integer -index $axis $places] { lindex $place 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    concat [groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] [groups [lrange $sorted $half end] $fanout]
+}
+
+set loads [$root getITerms]
+set tree {}
+set level 0
+set buffers 0
+while {[llength $loads] > $fanout} {
+    set next {}
+    foreach group [groups $loads $fanout] {
+        set name "scan_enable_buffer_${level}_$buffers"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set net [odb::dbNet_create $block "scan_enable_${level}_$buffers"]
+        foreach pin $group {
+            $pin disconnect
+            $pin connect $net
+        }
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $root
+
+        set places [lmap pin $group { pin_place $pin }]
+        set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend tree $buffer $net
+        lappend next [$buffer findITerm A]
+        incr buffers
+    }
+    set loads $next
+    incr level
+}
+
+# Placement and repair keep the tree as built
+foreach object [concat $tree $root] {
+    $object setDoNotTouch 1
+}
+
+puts "scan enable tree: $removed buffers removed, $buffers buffers in $level levels"
