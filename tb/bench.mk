@@ -35,6 +35,7 @@ BENCH_VERILATOR := $(BENCH_BUILD)/verilator/Vresolver_tb
 bench: bench-verilator bench-four-state
 
 $(BENCH_VERILATOR): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS) \
 		--Mdir $(BENCH_BUILD)/verilator --top-module resolver_tb $(BENCH_SOURCES)
 

@@ -153,6 +153,11 @@ package resolver_ref_pkg;
     command_record_t commands[$];
     extent_state extents[bit [31:0]];
     int outstanding_by_entry[int];
+
+    // Extents with commands in flight, and their count, kept so that the per-cycle queries do
+    // not walk every extent the run has seen
+    bit open_extents[bit [31:0]];
+    int open_count;
     int unsigned write_serial;
 
     // Thresholds: every accepted threshold write appends a value, with the number of sensor
@@ -192,6 +197,8 @@ package resolver_ref_pkg;
         extents[extent].commands.delete();
         extents[extent].expected_write_throughs.delete();
       end
+      open_extents.delete();
+      open_count = 0;
       outstanding_by_entry.delete();
       overlay_history.delete();
       split_history.delete();
@@ -263,7 +270,7 @@ package resolver_ref_pkg;
       int total = 0;
       extent_state state;
       bit held;
-      foreach (extents[extent]) begin
+      foreach (open_extents[extent]) begin
         state = extents[extent];
         held = 0;
         foreach (state.commands[i]) begin
@@ -332,6 +339,8 @@ package resolver_ref_pkg;
       index = commands.size() - 1;
       state = state_of(record.extent);
       state.commands.push_back(index);
+      open_extents[record.extent] = 1;
+      open_count++;
       advance(record.extent);
       return index;
     endfunction
@@ -359,11 +368,7 @@ package resolver_ref_pkg;
     endfunction
 
     function int unclosed_commands();
-      int total = 0;
-      foreach (extents[extent]) begin
-        total += extents[extent].commands.size();
-      end
-      return total;
+      return open_count;
     endfunction
 
     // Descriptor check; returns the command's index, or -1 with a message
@@ -498,7 +503,9 @@ package resolver_ref_pkg;
       end
       while (state.commands.size() != 0 && commands[state.commands[0]].closed) begin
         void'(state.commands.pop_front());
+        open_count--;
       end
+      if (state.commands.size() == 0) open_extents.delete(extent);
       return "";
     endfunction
 

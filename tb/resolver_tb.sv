@@ -1516,6 +1516,129 @@ module resolver_tb;
     end
   endtask
 
+  // The bench's tree pseudo-LRU of every set, kept over the names of the extents. Bit 0 picks
+  // the half, bits 1 and 2 the way in the low and in the high half, and every fill or hit
+  // points them away from its way.
+  logic [31:0] replacement_pool[int][string];
+  string replacement_ways[MAP_SETS][4];
+  logic [2:0] replacement_tree[MAP_SETS];
+
+  function automatic void replacement_use(int set, int way);
+    replacement_tree[set][0] = way < 2;
+    if (way < 2) replacement_tree[set][1] = way == 0;
+    else replacement_tree[set][2] = way == 2;
+  endfunction
+
+  // Applies one access; returns the way's former extent on a miss ("" when it was empty), or
+  // the accessed name itself on a hit
+  function automatic string replacement_access(int set, string name);
+    int way;
+    string former;
+    for (int i = 0; i < 4; i++) begin
+      if (replacement_ways[set][i] == name) begin
+        replacement_use(set, i);
+        return name;
+      end
+    end
+    way = replacement_tree[set][0] ? 2 + int'(replacement_tree[set][2])
+                                   : int'(replacement_tree[set][1]);
+    former = replacement_ways[set][way];
+    replacement_ways[set][way] = name;
+    replacement_use(set, way);
+    return former;
+  endfunction
+
+  // One command to the named extent of every set, then a fetch in exactly the sets where the
+  // bench's tree misses. Every set has its own tree, so all 256 run side by side. The step
+  // goes in as trims, with one-sector writes in every 64th set when it is a touch.
+  task automatic replacement_step(string name, int number, bit touch);
+    string step = $sformatf("%s %0d", touch ? "touch" : "fill", number);
+    int fetches[MAP_SETS];
+    bit hit[MAP_SETS];
+    string former[MAP_SETS];
+    for (int set = 0; set < MAP_SETS; set++) begin
+      logic [31:0] extent = replacement_pool[set][name];
+      fetches[set] = reference.fetch_count(extent);
+      former[set] = replacement_access(set, name);
+      hit[set] = former[set] == name;
+      if (touch && set % 64 == 0) void'(send_write(extent, random_mask(1)));
+      else void'(send_trim(extent, 8'h01 << (number % 8)));
+    end
+    wait_quiet(20000);
+
+    for (int set = 0; set < MAP_SETS; set++) begin
+      logic [31:0] extent = replacement_pool[set][name];
+      if (hit[set]) begin
+        check(reference.fetch_count(extent) == fetches[set],
+              $sformatf("%s: %s (extent %h) was fetched, but the tree pseudo-LRU keeps it in set %0d",
+                        step, name, extent, set));
+      end else begin
+        check(reference.fetch_count(extent) == fetches[set] + 1,
+              $sformatf("%s: %s (extent %h) hit, but by the tree pseudo-LRU set %0d does not hold it",
+                        step, name, extent, set));
+      end
+    end
+    if (!hit[0] && former[0] != "") note($sformatf("%s replaces %s in every set", name, former[0]));
+  endtask
+
+  // Replacement order in every set. After the fills of P1 to P4 and A to D the set holds A to
+  // D whatever it held before. The touches are chosen so that the tree's victims differ from
+  // true LRU order.
+  task automatic replacement_order();
+    string names[$] = '{"P1", "P2", "P3", "P4", "A", "B", "C", "D", "E", "F", "G", "H"};
+    string fills[$] = '{"P1", "P2", "P3", "P4", "A", "B", "C", "D"};
+    string touches[$] = '{"B", "A", "E", "C", "F", "D", "E", "C", "G", "E", "A", "B", "C",
+                          "A", "E", "B", "H", "C", "H", "A", "B", "C"};
+    default_knobs();
+    completion_delay_min = 1;
+    completion_delay_max = 10;
+    replacement_pool.delete();
+    for (int set = 0; set < MAP_SETS; set++) begin
+      for (int way = 0; way < 4; way++) replacement_ways[set][way] = "";
+      replacement_tree[set] = 3'b000;
+      foreach (names[i]) begin
+        logic [31:0] extent = new_extent(set);
+        map_entry_t entry = random_entry();
+        entry.valid_bitmap = 8'hff;
+        place_entry(extent, entry);
+        replacement_pool[set][names[i]] = extent;
+      end
+    end
+
+    foreach (fills[i]) replacement_step(fills[i], i + 1, 0);
+    foreach (touches[i]) replacement_step(touches[i], i + 1, 1);
+  endtask
+
+  // Set 0 and the eight sets that differ from it in one address bit, four extents each, filled
+  // together and read back by hits. An entry bank whose address bit is stuck returns another
+  // set's entry, which the descriptor's old entry shows.
+  task automatic entry_banks();
+    int sets[9] = '{0, 1, 2, 4, 8, 16, 32, 64, 128};
+    logic [31:0] extents[$];
+    default_knobs();
+    completion_delay_min = 1;
+    completion_delay_max = 20;
+    foreach (sets[i]) begin
+      for (int way = 0; way < 4; way++) begin
+        logic [31:0] extent = new_extent(sets[i]);
+        map_entry_t entry = random_entry();
+        entry.valid_bitmap[7] = 1'b1;
+        place_entry(extent, entry);
+        extents.push_back(extent);
+      end
+    end
+
+    foreach (extents[i]) void'(send_trim(extents[i], 8'h01));
+    wait_quiet(10000);
+    foreach (extents[i]) void'(send_write(extents[i], random_mask(1)));
+    wait_quiet(20000);
+    foreach (extents[i]) begin
+      check(reference.fetch_count(extents[i]) == 1,
+            $sformatf("extent %h of set %0d missed on its read-back, so its set did not keep four extents",
+                      extents[i], extents[i][7:0]));
+    end
+  endtask
+
   task automatic run_miss_storm();
     logic [31:0] ways[$];
     logic [31:0] missing;
@@ -1658,6 +1781,10 @@ module resolver_tb;
     map_request_hold = 0;
     wait_quiet(5000);
     check(reference.fetch_count(trimmed) == 2, "the trimmed extent was not fetched again");
+
+    // Replacement order, then every way of sets one address bit apart
+    replacement_order();
+    entry_banks();
   endtask
 
   // Leaked reservations: with eng_data held, a full-extent write must stage all eight sectors
