@@ -5,7 +5,7 @@
 
 include tools/tools.mk
 
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(ORFS_WORK) SYNTH_DIR=$(abspath $(FLOW_BUILD)/synth) NUM_CORES=$(TOOL_THREADS)
