@@ -260,14 +260,14 @@ The action resolver decides in this order, from the write's sector mask
 ``m``, the old map entry (``valid``, ``second``, ``base_length``) and the two
 thresholds:
 
-=== ======================================================== ====================== ===================================
-#   Condition                                                Action                 New bitmaps
-=== ======================================================== ====================== ===================================
+=== ========================================================= ====================== ======================================
+#   Condition                                                 Action                 New bitmaps
+=== ========================================================= ====================== ======================================
 1   ``valid & ~m == 0`` (no old data, or all of it rewritten) recompress             valid = valid | m, second = 0
-2   ``popcount(m | second) <= overlay_threshold``            overlay                valid = valid | m, second = second | m
-3   ``base_length > split_threshold`` and ``second == 0``    split                  valid = valid | m, second = m
-4   otherwise                                                read-merge-recompress  valid = valid | m, second = 0
-=== ======================================================== ====================== ===================================
+2   ``popcount(m | second) <= overlay_threshold``             overlay                valid = valid | m, second = second | m
+3   ``base_length > split_threshold`` and ``second == 0``     split                  valid = valid | m, second = m
+4   otherwise                                                 read-merge-recompress  valid = valid | m, second = 0
+=== ========================================================= ====================== ======================================
 
 ``overlay_threshold`` is in sectors (4 bits, reset value 2; 0 turns overlay
 off). ``split_threshold`` is in 512-byte units (7 bits, reset value 32, that

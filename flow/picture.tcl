@@ -10,7 +10,7 @@ set out $::env(PICTURE_DIR)
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-set resolution 0.25
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
 
 gui::fit
 gui::set_display_controls "Misc/Instances/Blockages" visible true
