@@ -153,12 +153,12 @@ package resolver_ref_pkg;
     command_record_t commands[$];
     extent_state extents[bit [31:0]];
     int outstanding_by_entry[int];
+    int unsigned write_serial;
 
     // Extents with commands in flight, and their count, kept so that the per-cycle queries do
     // not walk every extent the run has seen
     bit open_extents[bit [31:0]];
     int open_count;
-    int unsigned write_serial;
 
     // Thresholds: every accepted threshold write appends a value, with the number of sensor
     // reads ahead of it, because it cannot take effect before the last of those is answered.
