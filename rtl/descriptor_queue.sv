@@ -29,6 +29,7 @@ module descriptor_queue
   logic [7:0]   stored;
   logic         store;
   logic         fetch;
+  logic         read_enable;
   logic         fetch_q;
   logic [127:0] fetch_data;
 
@@ -42,6 +43,7 @@ module descriptor_queue
   logic         output_fill;
   logic         leaving;
   logic         bypass;
+  logic [1:0]   occupied;
   logic [1:0]   held;
 
   descriptor_t  descriptor_q;
@@ -53,20 +55,20 @@ module descriptor_queue
   // Queue memories
   regfile_128x64 u_queue_low (
     .clk           (clk),
-    .read_enable   (fetch),
+    .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (fetch_data[63:0]),
-    .write_enable  (store),
+    .write_enable  (descriptor_push_valid),
     .write_address (write_address),
     .write_data    (descriptor_push_data[63:0])
   );
 
   regfile_128x64 u_queue_high (
     .clk           (clk),
-    .read_enable   (fetch),
+    .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (fetch_data[127:64]),
-    .write_enable  (store),
+    .write_enable  (descriptor_push_valid),
     .write_address (write_address),
     .write_data    (descriptor_push_data[127:64])
   );
@@ -78,8 +80,15 @@ module descriptor_queue
   assign store = descriptor_push_valid && !bypass;
 
   // A fetch is started only if its data will find room a cycle later
-  assign held = 2'(eng_desc_valid) + 2'(prefetch_valid) + 2'(fetch_q) - 2'(leaving);
+  assign occupied = 2'(eng_desc_valid) + 2'(prefetch_valid) + 2'(fetch_q);
+  assign held = occupied - 2'(leaving);
   assign fetch = (stored != '0) && (held <= 2'd1);
+
+  // Every push is written and the head word is read whenever a fetch may
+  // follow, so that eng_desc_ready reaches no macro pin. A bypassed
+  // descriptor leaves its copy in the free word that the next push takes,
+  // and a read without a fetch is not used.
+  assign read_enable = (stored != '0) && (occupied <= 2'd2);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -170,5 +179,6 @@ module descriptor_queue
   // Invariants
   queue_no_overflow: assert property (@(posedge clk) disable iff (reset_q) !store || (stored < 8'd128));
   fetch_finds_room: assert property (@(posedge clk) disable iff (reset_q) !fetch_q || !prefetch_valid || output_load);
+  fetch_reads: assert property (@(posedge clk) disable iff (reset_q) !fetch || read_enable);
 
 endmodule

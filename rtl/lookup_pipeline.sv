@@ -103,6 +103,7 @@ module lookup_pipeline
   logic [3:0]       fill_pin;
   logic [3:0]       candidate_pins_q;
   logic [2:0]       candidate_tree_q;
+  logic             result_same_set_q;
   logic [3:0]       result_pin;
   logic [3:0]       fill_pins;
 
@@ -176,16 +177,20 @@ module lookup_pipeline
   assign plru_read_set = fill_set;
   assign fill_pin = (stage_fill_q && stage_cached_q && stage_extent_q[7:0] == fill_set) ? 4'(index_one_hot(6'(stage_way_q))) : 4'd0;
 
+  // The compare stage's set is matched against the fill's a cycle early,
+  // which keeps the 8-bit compare off the victim path. The fill's set holds
+  // over that cycle, because the fill slot moves on only in lookup cycles.
   always_ff @(posedge clk) begin
     if (!lookup_slot_q) begin
       candidate_pins_q <= pin_query_ways | fill_pin;
       candidate_tree_q <= plru_read_bits;
+      result_same_set_q <= lookup_extent_q[7:0] == fill_set;
     end
   end
 
   // A hit in the stage reaches the table only at the end of this cycle, so
   // its way counts as pinned here.
-  assign result_pin = (stage_lookup_q && stage_cached_q && stage_extent_q[7:0] == fill_set) ? 4'(index_one_hot(6'(stage_way_q))) : 4'd0;
+  assign result_pin = (stage_lookup_q && stage_cached_q && result_same_set_q) ? 4'(index_one_hot(6'(stage_way_q))) : 4'd0;
   assign fill_pins = candidate_pins_q | result_pin;
 
   // Update pick, without the retiring entry
@@ -325,5 +330,7 @@ module lookup_pipeline
   assert property (@(posedge clk) disable iff (reset_q) stage_lookup_q |-> lookup_slot_q);
   assert property (@(posedge clk) disable iff (reset_q) lookup_valid_q |-> $onehot0(way_hit));
   assert property (@(posedge clk) disable iff (reset_q) fill_take && !(&fill_pins) |-> !fill_pins[victim_way(candidate_tree_q, fill_pins)]);
+  assert property (@(posedge clk) disable iff (reset_q) fill_take |-> fill_set == $past(fill_set));
+  assert property (@(posedge clk) disable iff (reset_q) fill_take && stage_lookup_q |-> result_same_set_q == (stage_extent_q[7:0] == fill_set));
 
 endmodule
