@@ -38,3 +38,12 @@ both.
 The layout at the 54% outline after placement (runs/layout.png) and the
 global router's congestion markers over it (runs/congestion.png) were drawn
 by flow/picture.tcl at 0.5 um a pixel from the global route's DEF.
+
+The violating path was not the pin query itself, which already ended in a
+register, but the 8-bit compare of the fill's set with the set of the hit in
+the compare stage, which fed the victim choice. That compare is now
+registered a cycle early beside the pin query (commit ea388da), since the
+fill's set cannot change between the two cycles. Placed worst setup slack
+went from -57.7 to +49.4 ps with no negative slack left; the next paths are
+the tag read and compare (+49 to +61 ps) and the egress's in-flight count
+from ``eng_data_tready`` (+64 ps). Placed cells: 56,460, utilization 53.9%.
