@@ -22,3 +22,8 @@ SIMULATE_FOUR_STATE = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --threads $(3)
 
 # Four-state simulation of the project's own checks; the scripts fill in @FILES@ and @TOP@
 CHECK_SIMULATOR ?= $(SIMULATOR_EXE) sim --threads 4 -nospecify -f @FILES@ --top @TOP@
+
+# Clock tree and routing: settings kept in the database, and the tree builder's own skew bound,
+# without which it spends skew on timing and moves the port registers off the mean arrival
+PLACE_ROUTE_SETTINGS := $(abspath $(TOOLS_DIR)/place_route_settings.tcl)
+CLOCK_TREE_TOOL_OPTIONS = -max_skew 30
