@@ -59,6 +59,25 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 
+# Clock tree: BUFx12 on M5, with the SRAM clock pins hung on the register tree afterwards
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export PLACE_ROUTE_SETTINGS
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CLOCK_TREE_TOOL_OPTIONS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM clocks aim 40 ps ahead of the registers' mean at the slow corner. Their buffer takes about
+# 70 ps at the pin load, and each micron of feed wire about 0.37 ps more (both from trial trees).
+export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_BUFFER_DELAY = 70
+export SRAM_CLOCK_WIRE_COST = 0.37
+
+# Timing repair, ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
 # Routing: signals on M2 to M7, M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

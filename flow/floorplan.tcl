@@ -60,7 +60,36 @@ proc height_of {inst} {
     microns [[$inst getMaster] getHeight]
 }
 
+# A macro's pins must lie on the tracks of their layer, or the router finds no way into them. Its y
+# comes down to the nearest place where its first pin on a horizontal layer sits on a track.
+proc on_track {inst y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
+                set pin_y [expr {round($y * $dbu) + ([$box yMin] + [$box yMax]) / 2}]
+                set track_y {}
+                foreach track [[$block findTrackGrid $layer] getGridY] {
+                    if {$track <= $pin_y} {
+                        set track_y $track
+                    }
+                }
+                if {$track_y eq ""} {
+                    error "floorplan: no $layer track below the pins of [$inst getName]"
+                }
+                return [expr {$y - ($pin_y - $track_y) / double($dbu)}]
+            }
+        }
+    }
+    return $y
+}
+
 proc place {inst x y orientation} {
+    set y [on_track $inst $y]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -85,6 +114,11 @@ foreach layer {M1 M2 M3 M4 M5} {
 # a 12 um channel. Banks 0 and 1 start at the west edge, banks 2 and 3 east of the sensor halo.
 set channel 12.0
 set x $core_left
+
+# Macros side by side either abut or stand apart by the wide-metal spacing of their M4
+# obstructions (72 nm). The site grid alone left 20 nm between them, which the router flags.
+set macro_gap 0.072
+
 foreach bank {0 1 2 3} {
     if {$bank == 2} {
         set x [grid_x [lindex $keepout 2] up]
@@ -94,7 +128,7 @@ foreach bank {0 1 2 3} {
     place $low $x $core_bottom MY
     set x [grid_x [expr {$x + [width_of $low] + $channel}] up]
     place $high $x $core_bottom R0
-    set x [grid_x [expr {$x + [width_of $high]}] up]
+    set x [grid_x [expr {$x + [width_of $high] + $macro_gap}] up]
     if {$bank == 1 && $x > [lindex $keepout 0]} {
         error "floorplan: staging banks 0 and 1 end at x = $x, inside the sensor halo"
     }
@@ -113,14 +147,14 @@ foreach way {0 1 2 3} {
     place $tag $x [grid_y [expr {$core_top - [height_of $tag]}] down] MY
     set x [grid_x [expr {$x + [width_of $tag] + $channel}] up]
     place $entry $x [grid_y [expr {$core_top - [height_of $entry]}] down] R0
-    set x [grid_x [expr {$x + [width_of $entry]}] up]
+    set x [grid_x [expr {$x + [width_of $entry] + $macro_gap}] up]
 }
 
 # Descriptor queue on the east edge, upper half, pins facing west
 set y $core_top
 foreach half {high low} {
     set queue [find_macro "u_descriptor_queue\\.u_queue_${half}\\.u_macro"]
-    set y [grid_y [expr {$y - [height_of $queue]}] down]
+    set y [grid_y [expr {$y - [height_of $queue] - $macro_gap}] down]
     place $queue [grid_x [expr {$core_right - [width_of $queue]}] down] $y R0
 }
 if {$y < $core_bottom + $die_height / 2} {

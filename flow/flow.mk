@@ -1,4 +1,4 @@
-# Physical flow of resolver through placement and global route, included by the top Makefile
+# Physical flow of resolver from synthesis to GDS, included by the top Makefile
 #
 # Each stage reruns only when the content of its inputs changes: a stage's .hash file is rewritten
 # only when the sums of its inputs differ, and the stage's result depends on that file alone.
@@ -29,6 +29,13 @@ FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan/resolver.def
 PLACED_DEF := $(FLOW_BUILD)/place/resolver.def
 PLACED_NETLIST := $(FLOW_BUILD)/place/resolver.v
 POWER_SOURCES := $(FLOW_BUILD)/floorplan/power_sources.toml
+CTS_DEF := $(FLOW_BUILD)/cts/resolver.def
+ROUTED_DEF := $(FLOW_BUILD)/route/resolver.def
+FINAL_DEF := $(FLOW_BUILD)/final/resolver.def
+FINAL_GDS := $(FLOW_BUILD)/final/resolver.gds
+FINAL_NETLIST := $(FLOW_BUILD)/final/resolver.v
+FINAL_SPEF := $(FLOW_BUILD)/final/resolver.spef
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/resolver/base
 
 ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef
 FLOW_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
@@ -43,6 +50,9 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/sca
     $(SENSOR_VIEWS)
 PLACE_INPUTS = $(FLOORPLAN_DEF) flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 GROUTE_INPUTS = $(PLACED_DEF) flow/groute.tcl
+CTS_INPUTS = $(PLACED_DEF) flow/cts_prepare.tcl flow/cts.tcl constraints/func.sdc tools/place_route_settings.tcl
+ROUTE_INPUTS = $(CTS_DEF)
+FINAL_INPUTS = $(ROUTED_DEF) flow/layer_rc.tcl flow/gds_pins.py
 
 # Content stamps, after the previous stage
 $(FLOW_BUILD)/%.hash: FORCE
@@ -53,12 +63,15 @@ $(FLOW_BUILD)/%.hash: FORCE
 $(FLOW_BUILD)/floorplan.hash: $(SYNTH_NETLIST)
 $(FLOW_BUILD)/place.hash: $(FLOORPLAN_DEF)
 $(FLOW_BUILD)/groute.hash: $(PLACED_DEF)
+$(FLOW_BUILD)/cts.hash: $(PLACED_DEF)
+$(FLOW_BUILD)/route.hash: $(CTS_DEF)
+$(FLOW_BUILD)/final.hash: $(ROUTED_DEF)
 
 # Stage time, appended to the build's record
 STAGE_START = start=$$(date +%s)
 STAGE_END = echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/stage_times.txt
 
-.PHONY: synth floorplan place groute flow-pictures flow-ci FORCE
+.PHONY: synth floorplan place groute cts route final flow-picture flow-pictures flow-ci FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -99,6 +112,61 @@ $(FLOW_BUILD)/groute/resolver.def: $(FLOW_BUILD)/groute.hash
 	    GROUTE_REPORT=$(abspath $(@D)/congestion.rpt) GROUTE_GUIDES=$(abspath $(@D)/route.guide) \
 	    GROUTE_DEF=$(abspath $@) > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }; \
 	$(call STAGE_END,groute)
+
+cts: $(CTS_DEF)
+$(CTS_DEF): $(FLOW_BUILD)/cts.hash
+	mkdir -p $(@D)
+	$(STAGE_START); \
+	$(ORFS) do-cts > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }; \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_cts \
+	    EXPORT_ODB=4_cts.odb EXPORT_DEF=$(abspath $@) > $(@D)/export.log 2>&1 || exit 1; \
+	$(call STAGE_END,cts)
+
+# Global and detailed route, antenna repair and filler cells
+route: $(ROUTED_DEF)
+$(ROUTED_DEF): $(FLOW_BUILD)/route.hash
+	mkdir -p $(@D)
+	$(STAGE_START); \
+	$(ORFS) do-route > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }; \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_route \
+	    EXPORT_ODB=5_route.odb EXPORT_DEF=$(abspath $@) > $(@D)/export.log 2>&1 || exit 1; \
+	$(call STAGE_END,route)
+
+# The kit's layer map puts pin shapes on datatype 251 and drawn metal on 0
+GDS_PIN_DATATYPE := 251
+GDS_DRAWN_DATATYPE := 0
+
+# Final report, extraction and the GDS merged with the kit's cells. The SRAMs and the sensor have
+# no layout in the kit, so they stay empty cells (GDS_ALLOW_EMPTY).
+final: $(FINAL_GDS)
+$(FINAL_GDS): $(FLOW_BUILD)/final.hash
+	mkdir -p $(@D)
+	$(STAGE_START); \
+	$(ORFS) do-finish > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }; \
+	$(ORFS) do-gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=export_final \
+	    EXPORT_ODB=6_final.odb EXPORT_DEF=$(abspath $(FINAL_DEF)) > $(@D)/export.log 2>&1 || exit 1; \
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_NETLIST); \
+	cp $(ORFS_RESULTS)/6_final.spef $(FINAL_SPEF); \
+	$(PYTHON_EXE) flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $@ $(GDS_PIN_DATATYPE) $(GDS_DRAWN_DATATYPE) \
+	    > $(@D)/gds_pins.log 2>&1 \
+	    || { cat $(@D)/gds_pins.log; exit 1; }; \
+	$(call STAGE_END,final)
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_GDS) ;
+
+# Bump feed points for sign-off, kept in signoff/ so that its configuration reads without a build
+.PHONY: signoff-power-sources
+signoff-power-sources: $(FLOORPLAN_DEF)
+	cp $(POWER_SOURCES) signoff/power_sources.toml
+
+# Layout picture of the routed block, drawn by OpenROAD
+flow-picture: $(FINAL_DEF)
+	mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_LEFS="$(abspath $(FLOW_LEFS))" PICTURE_DEF=$(abspath $(FINAL_DEF)) \
+	PICTURE_IMAGE=$(abspath $(FLOW_BUILD)/pictures/routed.png) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init flow/picture_routed.tcl > $(FLOW_BUILD)/pictures/routed.log 2>&1
+	test -s $(FLOW_BUILD)/pictures/routed.png
 
 # Layout and congestion pictures of the trial global route, drawn by OpenROAD
 flow-pictures: $(FLOW_BUILD)/groute/resolver.def

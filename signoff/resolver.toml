@@ -1,10 +1,20 @@
-include = "signoff/resolver.limits.toml"
+include = ["signoff/resolver.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The flow's build folder (FLOW_BUILD)
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/resolver.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$build/synth/resolver.v"
+def = "$build/final/resolver.def"
+gds = "$build/final/resolver.gds"
+
+# Activity of the workload run between the times that it prints; bump feed points in the include
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,133 @@
+# After the clock tree: sensor clock, SRAM clock pins, constraints again, timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sensor clock
+# The builder leaves a clock with a single sink unbuilt, and sign-off wants a tree on every clock,
+# so the sensor's clock pin gets a buffer of its own when nothing stands between it and the divider.
+set sensor_clock_net [get_nets -of_objects [get_pins u_sensor_interface.u_clock_divider.u_clock_buffer/Y]]
+set sensor_clock_loads [get_pins -of_objects $sensor_clock_net -filter "direction == input"]
+if {[llength $sensor_clock_loads] == 1 && [get_full_name $sensor_clock_loads] eq "u_sensor/clk"} {
+    set sensor_pin [[$block findInst u_sensor] findITerm clk]
+    lassign [$sensor_pin getAvgXY] found pin_x pin_y
+    set halo $::env(SENSOR_HALO)
+    insert_buffer -load_pins $sensor_clock_loads -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name sensor_clock_buffer -net_name sensor_clock \
+        -location [list [expr {$pin_x / double($dbu) - $halo - 2.0}] [expr {$pin_y / double($dbu)}]]
+    puts "sensor clock: buffer inserted before u_sensor/clk"
+}
+
+# Constraints of the built tree
+# Port delays count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Rising clk arrival at a pin, midway between early and late, at the slow corner
+proc slow_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Whether a tree buffer hangs on clk through buffers alone, with no clock gate above it
+proc on_free_tree {inst} {
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+}
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a clock buffer of its own at its clock pins, fed from the ungated tree net that
+# brings the pins closest to SRAM_CLOCK_LEAD before the registers' mean. The early SRAM clock
+# covers most of the 50 ps hold at its inputs, so fewer hold buffers crowd the pin edges. The
+# buffer keeps the feed wire and the pin load off the tree net, whose other registers would
+# otherwise run late. A net feeds two SRAMs at most.
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+set buffer_delay $::env(SRAM_CLOCK_BUFFER_DELAY)
+set wire_cost [expr {$::env(SRAM_CLOCK_WIRE_COST) / double($dbu)}]
+set tree_drivers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {![sta::is_clock $output] || ![on_free_tree $inst]} continue
+    set arrival [slow_arrival $output]
+    if {$arrival eq ""} continue
+    lassign [[$inst findITerm Y] getAvgXY] found x y
+    lappend tree_drivers [list [[$inst findITerm Y] getNet] $x $y $arrival]
+}
+puts [format "SRAM clocks: register mean %.1f ps, target %.1f ps, %d tree drivers" \
+    $register_mean $target [llength $tree_drivers]]
+
+set sram_pins {}
+foreach pin $::sram_clock_pins {
+    dict lappend sram_pins [lindex $pin 0] [lindex $pin 1]
+}
+set fed {}
+dict for {inst_name pin_names} $sram_pins {
+    set inst [$block findInst $inst_name]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+    set best {}
+    set best_cost {}
+    foreach driver $tree_drivers {
+        lassign $driver net x y arrival
+        if {[dict exists $fed [$net getName]] && [dict get $fed [$net getName]] >= 2} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set cost [expr {abs($arrival + $buffer_delay + $wire_cost * $distance - $target)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+            set best $driver
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no ungated clock tree net left for $inst_name"
+    }
+    lassign $best net x y arrival
+    dict incr fed [$net getName]
+
+    set loads {}
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $net
+        lappend loads [get_pins $inst_name/$pin_name]
+    }
+    insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name sram_clock_buffer -net_name sram_clock \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    puts [format "  %s from %s at %.1f ps, %.0f um away" $inst_name [$net getName] $arrival \
+        [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clock clk
+foreach inst_name [dict keys $sram_pins] {
+    puts [format "  %s clock at %.1f ps" $inst_name [slow_arrival [get_pins $inst_name/[lindex [dict get $sram_pins $inst_name] 0]]]]
+}
+
+# Timing repair on the built tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
