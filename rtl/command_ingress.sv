@@ -56,9 +56,11 @@ module command_ingress
   assign command = command_t'(host_cmd_data);
   assign take = host_cmd_valid && host_cmd_ready;
 
+  // The register loads whenever ready is high, taken or not, so that
+  // host_cmd_valid reaches no clock gate. It is empty in every such cycle.
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (host_cmd_ready),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );

@@ -57,9 +57,10 @@ module completion_handler
     end
   end
 
+  // Loaded in every accepting cycle, so that eng_cpl_valid reaches no clock gate
   clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (accept_q),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );

@@ -3,7 +3,9 @@
 // are found in the slot table one ahead of the sector being read, and each
 // beat is requested as soon as it is staged. A credit count keeps no more
 // beats in flight than the output buffer and the port register can hold, so
-// eng_data_tready may drop in any cycle.
+// eng_data_tready may drop in any cycle. The credit count sees each handshake
+// a cycle late, from registers at the pin, and the buffer has one entry more
+// to cover that cycle.
 module data_egress
   import resolver_pkg::*;
 #(
@@ -38,8 +40,9 @@ module data_egress
   output logic                          eng_data_tlast
 );
 
-  // Seven cycles from a request to the port register, plus that register
-  localparam int BUFFER_DEPTH = 7;
+  // Seven cycles from a request to the port register, that register, and
+  // the cycle in which the handshake is registered
+  localparam int BUFFER_DEPTH = 8;
   localparam logic [3:0] CREDITS = 4'(BUFFER_DEPTH + 1);
 
   logic                          reset_q;
@@ -68,6 +71,9 @@ module data_egress
   logic                          request;
   logic                          sector_done;
   logic [3:0]                    in_flight;
+  logic                          tready_q;
+  logic                          tvalid_q;
+  logic                          transfer_q;
 
   logic [BUFFER_DEPTH-1:0]       buffer_clk;
   logic [BUFFER_DEPTH-1:0][255:0] buffer_data;
@@ -84,7 +90,7 @@ module data_egress
   logic                          output_clk;
   logic                          output_load;
   logic                          output_fill;
-  logic                          transfer;
+  logic                          output_next;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
@@ -188,13 +194,18 @@ module data_egress
   end
 
   // Credits
-  assign transfer = eng_data_tvalid && eng_data_tready;
+  always_ff @(posedge clk) begin
+    tready_q <= eng_data_tready;
+    tvalid_q <= eng_data_tvalid;
+  end
+
+  assign transfer_q = tvalid_q && tready_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + 4'(request) - 4'(transfer);
+      in_flight <= in_flight + 4'(request) - 4'(transfer_q);
     end
   end
 
@@ -204,11 +215,14 @@ module data_egress
   assign buffer_pop = output_load && !buffer_empty;
   assign buffer_push = merge_valid && !(output_load && buffer_empty);
   assign output_fill = buffer_pop || (output_load && merge_valid);
+  assign output_next = !buffer_empty || merge_valid;
 
+  // Every beat is written at the tail, which moves only when the beat is not
+  // bypassed, so that eng_data_tready reaches no clock gate.
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer
     clock_gate u_buffer_gate (
       .clk         (clk),
-      .enable      (buffer_push && buffer_tail == 3'(i)),
+      .enable      (merge_valid && buffer_tail == 3'(i)),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk[i])
     );
@@ -252,21 +266,25 @@ module data_egress
     end
   end
 
-  // Port register
+  // Port register. The gate opens whenever a beat is on hand, and the
+  // register holds while one waits for eng_data_tready, so that the
+  // port reaches no gate.
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_fill),
+    .enable      (output_next),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (buffer_empty) begin
-      eng_data_tdata <= merge_data;
-      eng_data_tlast <= merge_last;
-    end else begin
-      eng_data_tdata <= head_data;
-      eng_data_tlast <= head_last;
+    if (output_load) begin
+      if (buffer_empty) begin
+        eng_data_tdata <= merge_data;
+        eng_data_tlast <= merge_last;
+      end else begin
+        eng_data_tdata <= head_data;
+        eng_data_tlast <= head_last;
+      end
     end
   end
 

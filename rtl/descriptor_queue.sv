@@ -41,6 +41,7 @@ module descriptor_queue
   logic         output_clk;
   logic         output_load;
   logic         output_fill;
+  logic         output_next;
   logic         leaving;
   logic         bypass;
   logic [1:0]   occupied;
@@ -108,12 +109,14 @@ module descriptor_queue
     end
   end
 
-  // Prefetch register
+  // Prefetch register. Every fetched word is loaded, so that eng_desc_ready
+  // reaches no clock gate. A word that goes straight on to the port register
+  // leaves prefetch_valid low.
   assign prefetch_load = fetch_q && (prefetch_valid || !output_load);
 
   clock_gate u_prefetch_gate (
     .clk         (clk),
-    .enable      (prefetch_load),
+    .enable      (fetch_q),
     .test_enable (scan_en),
     .gated_clk   (prefetch_clk)
   );
@@ -130,23 +133,28 @@ module descriptor_queue
     end
   end
 
-  // Port register
+  // Port register. The gate opens whenever a descriptor is on hand, and the
+  // register holds while one waits for eng_desc_ready, so that the
+  // port reaches no gate.
   assign output_fill = output_load && (prefetch_valid || fetch_q || bypass);
+  assign output_next = prefetch_valid || fetch_q || descriptor_push_valid;
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_fill),
+    .enable      (output_next),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (prefetch_valid) begin
-      descriptor_q <= prefetch_data;
-    end else if (fetch_q) begin
-      descriptor_q <= fetch_data;
-    end else begin
-      descriptor_q <= descriptor_push_data;
+    if (output_load) begin
+      if (prefetch_valid) begin
+        descriptor_q <= prefetch_data;
+      end else if (fetch_q) begin
+        descriptor_q <= fetch_data;
+      end else begin
+        descriptor_q <= descriptor_push_data;
+      end
     end
   end
 

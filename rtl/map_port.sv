@@ -56,6 +56,7 @@ module map_port
   logic             pop;
   logic             bypass;
   logic             output_load;
+  logic             output_fill;
   logic [2:0]       queue_count_q;
   logic [1:0]       queue_write_q;
   logic [1:0]       queue_read_q;
@@ -109,7 +110,8 @@ module map_port
   assign push_extent = write_through_valid ? write_through_extent : fetch_read_extent;
   assign push_map_entry = write_through_valid ? write_through_map_entry : '0;
   assign pop = request_valid_q && map_req_ready;
-  assign output_load = (!request_valid_q || pop) && (queue_count_q != 3'd0 || push);
+  assign output_fill = queue_count_q != 3'd0 || push;
+  assign output_load = (!request_valid_q || pop) && output_fill;
   assign bypass = push && queue_count_q == 3'd0 && (!request_valid_q || pop);
   assign occupancy = queue_count_q + 3'(request_valid_q);
 
@@ -117,6 +119,9 @@ module map_port
   // still take a place, so the update asks for two free places.
   assign request_room = occupancy <= 3'(QUEUE_DEPTH - 1);
 
+  // Every push is written into the free place at the write pointer, which
+  // moves only when the push is not bypassed, so that map_req_ready reaches
+  // no clock gate.
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
     logic        store;
     logic        entry_clk;
@@ -124,7 +129,7 @@ module map_port
     logic [31:0] extent_q;
     map_entry_t  map_entry_q;
 
-    assign store = push && !bypass && queue_write_q == 2'(k);
+    assign store = push && queue_write_q == 2'(k);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -169,22 +174,26 @@ module map_port
     end
   end
 
+  // The gate opens whenever a request is on hand, and the register holds
+  // while one waits for map_req_ready, so that the port reaches no gate.
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_fill),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (queue_count_q != 3'd0) begin
-      request_kind_q <= queue_write_through[queue_read_q] ? MAP_REQUEST_WRITE_THROUGH : MAP_REQUEST_FETCH;
-      request_extent_q <= queue_extent[queue_read_q];
-      request_map_entry_q <= queue_map_entry[queue_read_q];
-    end else begin
-      request_kind_q <= push_write_through ? MAP_REQUEST_WRITE_THROUGH : MAP_REQUEST_FETCH;
-      request_extent_q <= push_extent;
-      request_map_entry_q <= push_map_entry;
+    if (output_load) begin
+      if (queue_count_q != 3'd0) begin
+        request_kind_q <= queue_write_through[queue_read_q] ? MAP_REQUEST_WRITE_THROUGH : MAP_REQUEST_FETCH;
+        request_extent_q <= queue_extent[queue_read_q];
+        request_map_entry_q <= queue_map_entry[queue_read_q];
+      end else begin
+        request_kind_q <= push_write_through ? MAP_REQUEST_WRITE_THROUGH : MAP_REQUEST_FETCH;
+        request_extent_q <= push_extent;
+        request_map_entry_q <= push_map_entry;
+      end
     end
   end
 
@@ -222,9 +231,10 @@ module map_port
     end
   end
 
+  // Loaded in every accepting cycle, so that map_rsp_valid reaches no clock gate
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (map_rsp_valid && accept_q),
+    .enable      (accept_q),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );

@@ -107,7 +107,10 @@ module resolver
   assign eng_data_tvalid = eng_data_tvalid_unit && port_enable;
   assign eng_cpl_ready = eng_cpl_ready_unit && port_enable;
 
-  // Handshakes as the units see them
+  // Handshakes as the units see them, gated by the registered enable alone so
+  // that the synchronizer's asynchronous assertion reaches no flop. A transfer
+  // that a unit counts in the cycles before its reset stage acts is cleared by
+  // that reset, and the neighbour saw the ready or valid output low.
   logic host_cmd_valid_seen;
   logic host_wdata_tvalid_seen;
   logic host_rsp_ready_seen;
@@ -117,14 +120,14 @@ module resolver
   logic eng_data_tready_seen;
   logic eng_cpl_valid_seen;
 
-  assign host_cmd_valid_seen = host_cmd_valid && port_enable;
-  assign host_wdata_tvalid_seen = host_wdata_tvalid && port_enable;
-  assign host_rsp_ready_seen = host_rsp_ready && port_enable;
-  assign map_req_ready_seen = map_req_ready && port_enable;
-  assign map_rsp_valid_seen = map_rsp_valid && port_enable;
-  assign eng_desc_ready_seen = eng_desc_ready && port_enable;
-  assign eng_data_tready_seen = eng_data_tready && port_enable;
-  assign eng_cpl_valid_seen = eng_cpl_valid && port_enable;
+  assign host_cmd_valid_seen = host_cmd_valid && ready_q;
+  assign host_wdata_tvalid_seen = host_wdata_tvalid && ready_q;
+  assign host_rsp_ready_seen = host_rsp_ready && ready_q;
+  assign map_req_ready_seen = map_req_ready && ready_q;
+  assign map_rsp_valid_seen = map_rsp_valid && ready_q;
+  assign eng_desc_ready_seen = eng_desc_ready && ready_q;
+  assign eng_data_tready_seen = eng_data_tready && ready_q;
+  assign eng_cpl_valid_seen = eng_cpl_valid && ready_q;
 
   // Command ingress to overlap table
   logic        lookup_slot;
