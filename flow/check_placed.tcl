@@ -68,7 +68,6 @@ if {$mode eq "func"} {
         fail "check_placement: $message"
     }
     set core [$block getCoreArea]
-    set site [[lindex [$block getRows] 0] getSite]
     set macros {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -83,8 +82,11 @@ if {$mode eq "func"} {
             [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             fail "macro $name lies outside the core"
         }
-        if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
-            fail "macro $name is off the placement grid"
+        # Macros sit on their pins' routing tracks, which the rows' grid does not share,
+        # so the manufacturing grid is the rule here.
+        set grid [[ord::get_db_tech] getManufacturingGrid]
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            fail "macro $name is off the manufacturing grid"
         }
         foreach other $macros {
             set other_box [$other getBBox]
