@@ -18,7 +18,7 @@ help:
 	@echo "make model           protocol models (outside CI)"
 	@echo "make synth place     flow stages into build/"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         the whole sign-off run"
+	@echo "make signoff         layout from the sources, the whole sign-off and the own checks"
 
 # Sources, bench and mutants
 signoff-sources:
@@ -28,5 +28,11 @@ signoff-sources:
 # The flow's CI target also runs the early sign-off on the placed DEF
 ci: signoff-sources flow-ci flow-check-test checks-selftest
 
-signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/resolver
+# The whole sign-off on a layout rebuilt from the sources, then the own checks on it.
+# Both run even when the first fails, and the target fails if either did.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff/resolver || status=1; \
+	$(MAKE) --no-print-directory checks check-clock-skew CHECK_NETLIST=$(FINAL_NETLIST) \
+	    CHECK_CLOCK_LAYOUT=$(FINAL_DEF) CHECK_CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	exit $$status
