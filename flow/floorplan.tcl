@@ -100,6 +100,10 @@ set sensor_x [grid_x [expr {0.4 * $die_width - [width_of $sensor] / 2}]]
 set sensor_y [grid_y [expr {0.5 * $die_height - [height_of $sensor] / 2}]]
 place $sensor $sensor_x $sensor_y R0
 
+# The track alignment may have moved the sensor down, so the halo follows its real place.
+set sensor_x [expr {[[$sensor getBBox] xMin] / double($dbu)}]
+set sensor_y [expr {[[$sensor getBBox] yMin] / double($dbu)}]
+
 # Sensor halo: no cells, and no routing below M6
 set halo $::env(SENSOR_HALO)
 set keepout [list [expr {$sensor_x - $halo}] [expr {$sensor_y - $halo}] \
