@@ -57,7 +57,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 
 # Clock tree: BUFx12 on M5, with the SRAM clock pins hung on the register tree afterwards
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
@@ -81,6 +81,10 @@ export HOLD_SLACK_MARGIN = 10
 # Routing: signals on M2 to M7, M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Routing: hold repair again on extracted wires after detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
+export ROUTE_HOLD_SLACK_MARGIN = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -125,7 +125,11 @@ foreach inst_name [dict keys $sram_pins] {
 }
 
 # Timing repair on the built tree
+# The HB delay cells are freed for this pass only. Most hold misses are on short scan links
+# (QN to SI), where one delay cell does the work of two to four BUFx2.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing_helper
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -88,6 +88,49 @@ proc on_track {inst y} {
     return $y
 }
 
+# The register file's pins are 24 nm squares, some of them 24 nm below an M4 supply stripe. A via
+# dropped into such a pin needs an M4 stub long enough for the minimum area, and a stub that grows
+# east runs into the stripe. The queue therefore moves west, a site at a time, until no vertical
+# track of M2, M3 or M5 crosses its pins, and the router enters them along M4 from the west.
+proc off_vertical_tracks {inst x} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin_spans {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend pin_spans [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set pin_spans [lsort -unique $pin_spans]
+    set tracks {}
+    foreach layer {M2 M3 M5} {
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        lappend tracks {*}[$grid getGridX]
+    }
+    for {set step 0} {$step < 20} {incr step} {
+        set left [expr {round($x * $dbu)}]
+        set crossed 0
+        foreach span $pin_spans {
+            lassign $span low high
+            foreach track $tracks {
+                if {$track >= $left + $low && $track <= $left + $high} {
+                    set crossed 1
+                    break
+                }
+            }
+            if {$crossed} break
+        }
+        if {!$crossed} {
+            return $x
+        }
+        set x [grid_x [expr {$x - $::site_width}] down]
+    }
+    error "floorplan: no place off the vertical tracks for [$inst getName]"
+}
+
 proc place {inst x y orientation} {
     set y [on_track $inst $y]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -159,7 +202,7 @@ set y $core_top
 foreach half {high low} {
     set queue [find_macro "u_descriptor_queue\\.u_queue_${half}\\.u_macro"]
     set y [grid_y [expr {$y - [height_of $queue] - $macro_gap}] down]
-    place $queue [grid_x [expr {$core_right - [width_of $queue]}] down] $y R0
+    place $queue [off_vertical_tracks $queue [grid_x [expr {$core_right - [width_of $queue]}] down]] $y R0
 }
 if {$y < $core_bottom + $die_height / 2} {
     error "floorplan: the descriptor queue reaches below half the height"

@@ -48,11 +48,11 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/sensor_grid.tcl flow/bumps.tcl flow/export.tcl flow/power_sources.tcl \
     $(SENSOR_VIEWS)
-PLACE_INPUTS = $(FLOORPLAN_DEF) flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+PLACE_INPUTS = $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
 GROUTE_INPUTS = $(PLACED_DEF) flow/groute.tcl
-CTS_INPUTS = $(PLACED_DEF) flow/cts_prepare.tcl flow/cts.tcl constraints/func.sdc tools/place_route_settings.tcl
-ROUTE_INPUTS = $(CTS_DEF)
-FINAL_INPUTS = $(ROUTED_DEF) flow/layer_rc.tcl flow/gds_pins.py
+CTS_INPUTS = $(PLACED_DEF) flow/config.mk flow/cts_prepare.tcl flow/cts.tcl constraints/func.sdc tools/place_route_settings.tcl
+ROUTE_INPUTS = $(CTS_DEF) flow/config.mk flow/route_hold.tcl
+FINAL_INPUTS = $(ROUTED_DEF) flow/config.mk flow/layer_rc.tcl flow/gds_pins.py
 
 # Content stamps, after the previous stage
 $(FLOW_BUILD)/%.hash: FORCE

@@ -1,8 +1,6 @@
 # Buffer tree on scan_en, built on the placed loads
 
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set fanout 32
 
 set root [[$block findBTerm scan_en] getNet]
 if {$root eq "NULL"} {
@@ -62,28 +60,41 @@ proc groups {loads fanout} {
     concat [groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] [groups [lrange $sorted $half end] $fanout]
 }
 
+# Flops in groups of 32 on BUFx4, those buffers in groups of 32 again, then BUFx12 in groups of
+# four up to a single buffer. A wide top level left one net with 17 loads across the whole die,
+# far over the slew limit, and repair_design skips scan_en because of its case analysis.
+proc level_fanout {level} {
+    expr {$level < 2 ? 32 : 4}
+}
+
+proc level_master {level} {
+    [ord::get_db] findMaster [expr {$level < 2 ? "BUFx4_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+}
+
+proc add_buffer {block master name loads x y} {
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [string map {_buffer ""} $name]]
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    list $buffer $net
+}
+
 set loads [$root getITerms]
 set tree {}
 set level 0
 set buffers 0
-while {[llength $loads] > $fanout} {
+while {[llength $loads] > 1} {
     set next {}
-    foreach group [groups $loads $fanout] {
-        set name "scan_enable_buffer_${level}_$buffers"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block "scan_enable_${level}_$buffers"]
-        foreach pin $group {
-            $pin disconnect
-            $pin connect $net
-        }
-        [$buffer findITerm Y] connect $net
-        [$buffer findITerm A] connect $root
-
+    foreach group [groups $loads [level_fanout $level]] {
         set places [lmap pin $group { pin_place $pin }]
         set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
         set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        lassign [add_buffer $block [level_master $level] "scan_enable_buffer_${level}_$buffers" $group $x $y] buffer net
         lappend tree $buffer $net
         lappend next [$buffer findITerm A]
         incr buffers
@@ -92,9 +103,19 @@ while {[llength $loads] > $fanout} {
     incr level
 }
 
+# Root buffer beside the port, so the weak input driver sees a short net
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+set root_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+lassign [add_buffer $block [level_master 2] scan_enable_buffer_root $loads $root_x $root_y] buffer net
+[$buffer findITerm A] connect $root
+lappend tree $buffer $net
+incr buffers
+
 # Placement and repair keep the tree as built
 foreach object [concat $tree $root] {
     $object setDoNotTouch 1
 }
 
-puts "scan enable tree: $removed buffers removed, $buffers buffers in $level levels"
+puts "scan enable tree: $removed buffers removed, $buffers buffers in [expr {$level + 1}] levels"

@@ -1,0 +1,34 @@
+# After global placement: scan enable tree, then a buffer on every input port that still meets logic
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# buffer_ports left eng_data_tready driving two gates directly, which sign-off fails. Each input
+# that still reaches anything but a buffer or inverter gets a buffer beside its pin.
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk scan_en}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -load_pins $loads -buffer_cell BUFx3_ASAP7_75t_SL \
+        -buffer_name port_buffer -net_name [$bterm getName]_buffered \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts "port buffers: [$bterm getName]"
+    incr added
+}
+puts "port buffers: $added added"
