@@ -35,7 +35,7 @@ way register; it is being shortened in the RTL. The remaining overflow is
 still on M6 over the staging and map banks, so detailed routing waits for
 both.
 
-The layout at the 54% outline after placement (runs/layout.png) and the
+The layout at the 54% outline after placement (runs/congestion.png shows it) and the
 global router's congestion markers over it (runs/congestion.png) were drawn
 by flow/picture.tcl at 0.5 um a pixel from the global route's DEF.
 

@@ -6,3 +6,5 @@ depth-40,f23b388,synthesis,-0.305,-,-,-,-,"55,651",-
 trial-320x150,61dc7e5,global route,-0.004 (placed) / -0.075 (routed estimate),-0.008 (placed),-,"2,954",-,"56,612",-
 outline-330x157,893166e,global route,-0.058 (placed) / -0.146 (routed estimate),-0.058 (placed),-,"1,162",-,"56,295","26,792"
 fill-set-register,ea388da,placement,+0.049,0,-,-,-,"56,460",-
+first-signoff,86e9762,sign-off (stopped after lvs),+0.123,0,-0.003,-,5,"76,994",-
+second-signoff,826e529,sign-off,+0.168,0,+0.010,"2,380",0,"73,214","28,485"
