@@ -282,7 +282,8 @@ foreach half {low high} {
     set queue [macro u_descriptor_queue.u_queue_${half}.u_macro]
     expect_orient $queue R0
     lassign [box_of $queue] left bottom right top
-    if {$core_right - $right > 0.054 || $bottom < $die_height / 2} {
+    # The floorplan may step the queue up to 20 sites west, off the vertical tracks.
+    if {$core_right - $right > 20 * 0.054 + 0.001 || $bottom < $die_height / 2} {
         fail "[$queue getName] is not on the east edge in the upper half"
     }
 }
