@@ -105,3 +105,13 @@ The clock-pin slew is on the sensor clock divider's falling-edge counter,
 which the tree builder leaves unbuffered. Neither was changed in this round,
 and ``goals`` stays open on the stated bench throughput (995 beats per
 1,000 cycles).
+
+A rebuild with ``make signoff`` from a clean checkout of commit 2047307, at
+six threads, ended in SIGNOFF OPEN: 24 checks passed, and ir, clocks, goals
+and record are open as listed. Its figures differ a little from the second
+run's, which used eight threads: worst setup +0.079 ns at func SS, hold
++0.010 ns at FF, 73,214 placed cells, 57.2% utilization after routing, and
+125 mW at the typical corner (102 mW in the macros). The own checks passed on
+its routed netlist, among them scan shift through 16 chains of 969 and 970
+flops and 1,079 port registers within 21.1 ps of their mean insertion delay
+of 338.6 ps.

@@ -8,3 +8,4 @@ outline-330x157,893166e,global route,-0.058 (placed) / -0.146 (routed estimate),
 fill-set-register,ea388da,placement,+0.049,0,-,-,-,"56,460",-
 first-signoff,86e9762,sign-off (stopped after lvs),+0.123,0,-0.003,-,5,"76,994",-
 second-signoff,826e529,sign-off,+0.168,0,+0.010,"2,380",0,"73,214","28,485"
+make-signoff-clean,2047307,sign-off (SIGNOFF OPEN),+0.079,0,+0.010,-,0,"73,214",-
