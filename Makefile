@@ -20,10 +20,10 @@ help:
 	@echo "make ci              what CI runs"
 	@echo "make signoff         layout from the sources, the whole sign-off and the own checks"
 
-# Sources, bench and mutants
+# Sources, bench, coverage (from the RTL freeze on) and mutants
 signoff-sources:
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
 # The flow's CI target also runs the early sign-off on the placed DEF
 ci: signoff-sources flow-ci flow-check-test checks-selftest
