@@ -97,3 +97,9 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline frozen with the RTL: 330 x 157 um, 54% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+min = 51800
+max = 51820
