@@ -124,6 +124,8 @@ foreach inst_name [dict keys $sram_pins] {
     puts [format "  %s clock at %.1f ps" $inst_name [slow_arrival [get_pins $inst_name/[lindex [dict get $sram_pins $inst_name] 0]]]]
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Timing repair on the built tree
 # The HB delay cells are freed for this pass only. Most hold misses are on short scan links
 # (QN to SI), where one delay cell does the work of two to four BUFx2.
