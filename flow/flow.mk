@@ -160,13 +160,18 @@ $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_GDS) ;
 signoff-power-sources: $(FLOORPLAN_DEF)
 	cp $(POWER_SOURCES) signoff/power_sources.toml
 
-# Layout picture of the routed block, drawn by OpenROAD
+# Layout pictures of the routed block. OpenROAD draws every layer, and KLayout draws the labelled
+# macros, halo, cell area and pin sides for the README.
 flow-picture: $(FINAL_DEF)
 	mkdir -p $(FLOW_BUILD)/pictures
 	PICTURE_LEFS="$(abspath $(FLOW_LEFS))" PICTURE_DEF=$(abspath $(FINAL_DEF)) \
 	PICTURE_IMAGE=$(abspath $(FLOW_BUILD)/pictures/routed.png) QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init flow/picture_routed.tcl > $(FLOW_BUILD)/pictures/routed.log 2>&1
 	test -s $(FLOW_BUILD)/pictures/routed.png
+	PICTURE_LEFS="$(abspath $(FLOW_LEFS))" PICTURE_DEF=$(abspath $(FINAL_DEF)) \
+	PICTURE_IMAGE=$(abspath $(FLOW_BUILD)/pictures/block.png) \
+	    $(PYTHON_EXE) flow/picture_block.py > $(FLOW_BUILD)/pictures/block.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/pictures/block.log; exit 1; }
 
 # Layout and congestion pictures of the trial global route, drawn by OpenROAD
 flow-pictures: $(FLOW_BUILD)/groute/resolver.def
