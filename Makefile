@@ -7,6 +7,7 @@ include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/resolver.toml
@@ -18,6 +19,7 @@ help:
 	@echo "make model           protocol models (outside CI)"
 	@echo "make synth place     flow stages into build/"
 	@echo "make ci              what CI runs"
+	@echo "make views           hand-off views of the routed block into build/flow/views"
 	@echo "make signoff         layout from the sources, the whole sign-off and the own checks"
 
 # Sources, bench, coverage (from the RTL freeze on) and mutants

@@ -2,57 +2,318 @@
 Integration notes
 =================
 
-The resolver is delivered as one flat block with its GDS, LEF, Liberty,
-netlist, SPEF and SDC, built by ``make`` from this repository. This page
-lists what the chip around it must provide.
+The resolver is one flat, hard block of 330 x 157 um that sits between the
+host front end on its west side and the compression engine on its east side,
+with the map manager to the north. Commands and write data come in from the
+host, descriptors and the write data leave towards the engine, and
+completions come back from it. The chip gives the block one clock, one reset
+and four supplies, which arrive on bumps that land directly on the block's
+M9. This page gives what the chip needs beyond the hand-off views.
+
+Hand-off views
+==============
+
+``make views`` builds the views from the routed layout into the ``views``
+folder of the flow's build (``build/flow/views`` by default). The target
+fails when a tool step fails, when a view is missing or empty, and when the
+abstract or a timing model lacks a port of the netlist or gives it another
+direction.
+
+=============================== ============================================
+File                            Contents
+=============================== ============================================
+``resolver.gds``                the merged layout at the 330 x 157 um outline
+``resolver.lef``                abstract: size, the 1,206 signal pins on M4,
+                                M5 and M6 at their edges, the supply pins on
+                                M9 under the bump pads, obstructions on M1 to
+                                M9 over the whole block but for 0.08 um
+                                around each pin
+``resolver_ss.lib``             timing model in ``func`` at SS (0.63 V,
+                                100 C)
+``resolver_tt.lib``             the same at TT (0.70 V, 25 C)
+``resolver_ff.lib``             the same at FF (0.77 V, 0 C)
+``resolver.v``                  routed netlist without supply pins, taps,
+                                decaps and fillers
+``resolver_power.v``            routed netlist with ``VDD``, ``VSS``,
+                                ``VDD_SENSOR`` and ``VSS_SENSOR`` and every
+                                cell, for comparison with the layout
+``resolver.spef``               parasitics from the platform's extraction
+                                rules
+``resolver_func.sdc``,          the block's constraints by mode, as applied
+``resolver_shift.sdc``          to the routed block
+=============================== ============================================
+
+The kit's extraction rules hold one model, so the one SPEF serves every
+corner. Each timing model is written in a session of its own, because with
+several corners loaded the fast model would get the slow clock-to-output
+times. The models come from the functional constraints without their
+``set_driving_cell`` lines, since the writer would otherwise count the
+driver of ``clk`` into every arc. They hold the block's clock insertion on
+``clk`` and the block's own derates inside their setup and hold checks, but
+no clock uncertainty, and their delay arcs carry no derate. The chip applies
+its own uncertainty and derates to them as to its other cells.
+
+The written SDC files resolve the sign-off helper that the committed
+constraints source: each port budget names, as its reference pin, the
+register whose clock arrives nearest the mean at the slow corner.
+
+Pins
+====
+
+Every data port is registered at the pin. The interface specification gives
+the ports and their meaning.
+
+====== ==================================== ====== ================================
+Edge   Ports                                Layers Span
+====== ==================================== ====== ================================
+west   ``host_*``, ``scan_in``,             M4, M6 from 2 um above the staging
+       ``scan_out``, ``scan_en``,                  banks to the north-west corner
+       ``test_mode``
+north  ``clk``, ``rst_n``                   M5     within 5 um of the middle
+north  ``map_*``                            M5     east of ``clk`` and ``rst_n``
+                                                   to 2 um from the north-east
+                                                   corner
+east   ``eng_*``                            M4, M6 from 2 um above the south-east
+                                                   corner to 2 um below the
+                                                   descriptor queue
+====== ==================================== ====== ================================
+
+The pin placer chooses the order within each span to shorten the wires, so
+bits do not follow their index. The abstract gives every pin's place, and a
+new layout can move pins within their spans, so the neighbours take the
+places from the abstract of each release.
+
+The pins lie on the block's own M4 to M6 tracks, which follow the platform's
+track offsets from the block's origin. The block is therefore placed in R0
+with its origin on a multiple of 2.88 um in x and 8.64 um in y from the
+chip's origin, the least common multiple of the kit's track pitches (and, in
+y, of the 0.27 um M2 pattern). Off that grid the pins fall between the chip's
+tracks, and the router finds no access to them.
+
+Some bits carry nothing. ``map_req_data[125:96]`` are reserved and driven
+low. ``host_cmd_data[99:40]``, ``map_rsp_data[127:64]`` (reserved bits and
+the extent echo, since responses are matched to fetches by order) and
+``eng_cpl_data[9:0]`` are never read.
 
 Neighbours
 ==========
 
-The host front end sits west of the block, the compression engine east and
-the map manager north; the pins lie on those edges. Each neighbour must keep
-the rules in the interface specification (doc/interface.rst, What each
-neighbour must do). Two of them are easy to miss:
+The interface specification (What each neighbour must do) is the binding
+text. In short:
 
-- The engine must complete each write within 100 cycles of its last beat for
-  the block to sustain one beat per cycle.
-- The host, the map manager and the engine share ``rst_n`` with the resolver
-  and must drop every transfer outstanding with it before the resolver's
-  ready outputs rise again, 261 cycles after ``rst_n`` rises. The resolver
-  cannot tell a late completion for a reused entry from a new one.
+================== ==========================================================
+Neighbour          Must
+================== ==========================================================
+host front end     send each write's data in the acceptance order of the
+                   writes, each sector in ascending order, 128 beats a
+                   sector with ``tlast`` on the write's last beat, and never
+                   hold a command back until earlier data have been taken
+map manager        apply requests and answer fetches in arrival order, one
+                   response per fetch (``map_rsp_ready`` is high whenever
+                   the block is out of reset)
+compression engine complete each descriptor exactly once, naming its entry,
+                   in any order, and within 100 cycles of the write's last
+                   beat; the stated rates of one command every two cycles
+                   and one beat a cycle assume that time
+all three          drop every transfer outstanding with the resolver when
+                   ``rst_n`` is asserted, before the resolver's ready
+                   outputs rise again
+================== ==========================================================
+
+The last rule matters because the block cannot tell a late completion for a
+reused entry from a new one. A slower engine lowers the data rate but breaks
+nothing else.
 
 Clocks and reset
 ================
 
-``clk`` enters on the north edge near the middle. The block divides it by 16
-for the sensor internally (``sensor_clk``), so the chip provides one clock.
-``rst_n`` is asynchronous on assertion and needs at least 8 ``clk`` cycles
-low. Port timing budgets are 400 ps on the west and east edges and 550 ps on
-the north edge, counted from the mean clock arrival at the block's port
-registers.
+``clk`` runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``. The block
+makes ``sensor_clk`` itself by dividing ``clk`` by 16 on its falling edge
+(62.5 MHz in ``func``), and no port runs on it, so the chip defines no clock
+for it. The SDC views create it on the divider's buffer. There are no
+asynchronous clocks.
 
-Test
-====
+The timing models carry the block's clock insertion on ``clk``
+(``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
+balances against as it would a macro's clock pin. In the clean rebuild at
+commit 2047307 (runs table, make-signoff-clean) the 1,079 port registers lay
+within 21.1 ps of their mean insertion delay of 338.6 ps.
 
-``scan_en`` and ``test_mode`` are low in functional mode. In shift mode
-(``clk`` at 100 MHz) ``test_mode`` bypasses the reset synchronizer and the 16
-chains run from ``scan_in[i]`` to ``scan_out[i]``. The sensor clock divider's
-four flops are in no chain, because shifting them would stop the sensor
-clock; the chip's test program must allow for them.
+``rst_n`` is active low and asserts asynchronously. It must stay low for at
+least 8 ``clk`` cycles: two for the synchronizer, two for the reset pipeline,
+one for the divider's falling-edge flops, and margin. When ``rst_n`` falls,
+every ``*_valid`` and ``*_ready`` output goes low at once through a
+combinational path, which the models contain as arcs from ``rst_n``. After
+release the block clears its tag banks, and the ready outputs rise 261
+cycles after ``rst_n`` rises. In test mode the synchronizer is bypassed.
+
+Port budgets
+============
+
+The block was closed against these budgets, counted from the mean clock
+arrival at its registers. Each input was timed with a
+``BUFx2_ASAP7_75t_L`` driving it and each output with 4 fF, a register input
+20 um away.
+
+=========================== ================ ================
+Ports                       Input delay (ps) Output delay (ps)
+=========================== ================ ================
+``host_*`` (west)           0 to 400         0 to 400
+``scan_in``, ``scan_out``   0 to 400         0 to 400
+``map_*`` (north)           0 to 550         0 to 550
+``eng_*`` (east)            0 to 400         0 to 400
+=========================== ================ ================
+
+A neighbour's output may change no earlier than the block's mean clock
+arrival and must settle within 400 ps of it (550 ps on the map port). The
+block's outputs change no earlier than that arrival either, and settle
+400 ps (550 ps) before the next one, which is what the neighbour has for its
+wire and setup. A neighbour that drives more weakly or loads more
+heavily is checked with the timing models at the chip.
+
+Supplies, bumps and drop
+========================
+
+=============== ===============================================================
+Supply          Use
+=============== ===============================================================
+``VDD``,        digital grid: M1 and M2 rails, M5 and M6 straps, an M8 and M9
+``VSS``         mesh
+``VDD_SENSOR``, the sensor alone, at core voltage from its own quiet supply, on
+``VSS_SENSOR``  the sensor's own M8 and M9 straps inside a 44 um window that
+                the digital mesh leaves over it
+=============== ===============================================================
+
+The chip must keep ``VDD_SENSOR`` and ``VSS_SENSOR`` apart from ``VDD`` and
+``VSS`` up to the package.
+
+Bumps sit on the block and land on its M9 straps. The ``VDD`` sites lie on a
+50 um grid anchored 12.5 um south-west of the sensor's centre, and the
+``VSS`` sites on the same grid moved 25 um in x and y. The ``VDD`` site next
+to the sensor (south-west) belongs to ``VDD_SENSOR`` and the ``VSS`` site
+next to it (north-east) to ``VSS_SENSOR``. A site whose 16 um pad would
+reach past the core is left out. The abstract's supply pins are the pieces of
+M9 strap under each pad, and the power-sources step writes five feed points
+along each of them into signoff/power_sources.toml for the drop analysis.
+The current map is:
+
+============== ============================================ ====================== =====
+Net            x (um)                                       y (um)                 Pad
+============== ============================================ ====================== =====
+``VDD``        19.518, 69.518, 119.518, 169.518, 219.518,   15.924, 65.924,        16 um
+               269.518, 319.518                             115.924, except
+                                                            (119.518, 65.924)
+``VSS``        44.518, 94.518, 144.518, 194.518, 244.518,   40.924, 90.924,        16 um
+               294.518                                      140.924, except
+                                                            (144.518, 90.924)
+``VDD_SENSOR`` 119.518                                      65.924                 16 um
+``VSS_SENSOR`` 144.518                                      90.924                 16 um
+============== ============================================ ====================== =====
+
+The static drop limit is 2% of 0.7 V, 14 mV, on each rail, the sensor's
+included. The block is signed off against the whole of it, measured from the
+bump pads to the cells, so the package and the bumps have no share left
+within the 2%. The chip must budget them separately or give the block a
+smaller share. The block does not yet meet its own. The second whole sign-off (runs table, second-signoff) found
+6.94% on ``VDD`` and 9.30% on ``VSS``, worst at the descriptor queue in the
+north-east corner.
 
 Power
 =====
 
-The block has four supply nets. ``VDD`` and ``VSS`` feed the digital grid
-from bumps on a 50 um pitch (``VSS`` offset by 25 um in x and y). The sensor
-runs from ``VDD_SENSOR`` and ``VSS_SENSOR``, fed by its own bump pair 12.5 um
-south-west and north-east of the sensor's centre, inside a 44 um window that
-the digital mesh leaves. The chip's bump map must keep that pair on the
-sensor's rails and off the digital grid. The static drop limit of 2% is the
-block's share of the chip's budget.
+The block draws 125 mW at the typical corner, 102 mW of it in the macros, in
+the clean rebuild at commit 2047307 (runs table, make-signoff-clean). The
+activity is that of the testbench's workload run (seed 1) over its
+24,000-cycle window: hits, writes and trims mixed at one command every two
+cycles and one data beat a cycle, with no backpressure.
+
+Sensor
+======
+
+The thermal plan fixes the sensor's centre at 40% of the width and half the
+height, (132.0, 78.5) um, and the floorplan check holds it within 0.3 um. It
+is placed in R0. Within 5 um of it there are no cells and no routing below
+M6, and the digital M8 and M9 mesh leaves a 44 um window over it (7 um on
+each side) for the sensor's own supply straps and its two bump pads. Because
+the abstract covers every layer, the chip routes nothing over the sensor,
+and it must not put any other bump or supply in that window.
+
+Sensor views from the data sheet
+--------------------------------
+
+The analog team gives the sensor as a data sheet statement only, so its
+abstract, timing views and model are ours. The Sensor views notes give every
+value.
+
+=========================== ====================================================
+Data sheet                  View
+=========================== ====================================================
+30 x 30 um                  abstract of that size, signal pins on M6 on its west
+                            edge facing the sensor interface, obstructions on M1
+                            to M7, supply pins on M7
+outputs valid 3 ns after    clock-to-output of 3.0 ns in the slow view; the
+its clock                   sheet gives only a latest time, so the typical
+                            (2.0 ns) and fast (1.0 ns) times are assumed
+inputs 2 ns setup, 0.3 ns   the same checks in every view
+hold
+5 um halo                   not in the abstract: the floorplan keeps cells out
+                            of it and blocks M1 to M5 routing in it
+own supply                  ``VDD_SENSOR`` and ``VSS_SENSOR`` as supply pins of
+                            the abstract and power pins of the timing views,
+                            with 0.5 mW of leakage on ``VDD_SENSOR``
+=========================== ====================================================
+
+Pin capacitances and output transitions are assumed as well.
+
+Test
+====
+
+``scan_en`` and ``test_mode`` are low in ``func``. For scan, ``test_mode`` is
+high, which bypasses the reset synchronizer, and ``clk`` runs at 100 MHz.
+With ``scan_en`` high each chain shifts from ``scan_in[i]`` to
+``scan_out[i]``, and with ``scan_en`` low the flops capture. ``scan_en`` also
+drives the clock gates' test enables. There are 16 chains, stitched by
+location, of 969 and 970 flops in the clean rebuild at commit 2047307 (runs
+table, make-signoff-clean). Each scan flop shifts out on its inverted
+output, so a chain's polarity follows its length and any inverting buffer on
+it; the project's scan shift check reports both.
+
+The four flops of the sensor clock divider
+(``u_sensor_interface.u_clock_divider.count[3:0]``, falling edge) are in no
+chain, because shifting them would stop the sensor clock. The test program
+must treat them as state that it does not control, and the sensor as a black
+box whose outputs are unknown.
+
+Figures that are estimates
+==========================
+
+The kit's SRAMs have typical views only, and the sensor's views come from its
+data sheet. These figures rest on them:
+
+=================== ===========================================================
+View                Estimated figures
+=================== ===========================================================
+GDS                 The 18 SRAMs and the sensor are empty cells, because the
+                    kit has no layout for them. The chip merges their real
+                    layouts.
+LEF                 None. The SRAMs and the sensor lie under the block's full
+                    obstructions.
+Liberty             The clock insertion on ``clk``, since buffers of the tree
+                    drive the SRAM clock pins, whose load comes from the
+                    typical views at every corner. The port arcs themselves
+                    pass through no SRAM and not the sensor. The block's
+                    internal SRAM and sensor paths, which the models leave out,
+                    were closed on typical views with a 10% derate.
+netlist, SPEF       None.
+SDC                 The 10% derate on the SRAM and sensor instances, which
+                    stands for their missing corners.
+power and drop      The macros' 102 mW and the sensor's 0.5 mW, and with them
+                    the drop figures.
+=================== ===========================================================
 
 Layers
 ======
 
-Signals use M1 to M7; M8 and M9 carry power only, so the chip may route its
-own M8 and M9 over the block away from the sensor window.
+Signals use M1 to M7. M8 and M9 hold the power mesh and the bump landings,
+so the chip routes nothing over the block and reaches its pins at the edges
+on M4, M5 and M6.
