@@ -113,6 +113,11 @@ proc last_scan_sink {bterm} {
         if {![string match BUF* $master]} {
             return NULL
         }
+        # Repair may have put the output buffer on a net that the last flop's QN shares with
+        # functional loads. The chain then ends at the pin on that net, which alone moves.
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            return $sink
+        }
         set sink [$inst findITerm A]
         set net [$sink getNet]
     }
