@@ -505,20 +505,47 @@ channel row.
 Power
 -----
 
-The digital grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9
-mesh. ``VDD`` and ``VSS`` bumps each lie on a 50 um grid, the ``VSS`` grid
-offset by 25 um in x and y, and are modelled as feed points on the M9 straps
-under a 16 um pad. The bump map is anchored on the sensor: the ``VDD`` site
-12.5 um south-west of its centre and the ``VSS`` site 12.5 um north-east of
-it belong to ``VDD_SENSOR`` and ``VSS_SENSOR``. Their two pads span 41 um, so
-the digital mesh leaves a 44 um window over the sensor, where the sensor's
+The digital grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an M8
+and M9 mesh. ``VDD`` and ``VSS`` bumps each lie on a 50 um grid, the ``VSS``
+grid offset by 25 um in x and y, and are modelled as feed points on the M9
+straps under a 16 um pad. The bump map is anchored on the sensor: the ``VDD``
+site 12.5 um south-west of its centre and the ``VSS`` site 12.5 um north-east
+of it belong to ``VDD_SENSOR`` and ``VSS_SENSOR``. Their two pads span 41 um,
+so the digital mesh leaves a 44 um window over the sensor, where the sensor's
 own M8 and M9 straps reach its M7 supply pins.
 
-The static drop limit is 2% of 0.7 V, 14 mV, on each rail. Power at the
-typical corner is about 44 mW in the macros, 0.5 mW in the sensor and about
-30 mW of logic.
+The static drop limit is 2% of 0.7 V, 14 mV, on each rail. The power that
+the grid must carry is the sign-off's figure on the workload, about 125 mW
+at the typical corner, of which about 102 mW is in the macros (their
+Liberty power plus the specification's 3 mW per staging macro and 2 mW per
+other macro). That is 180 mA on each rail, 9 mA a bump on average, and up
+to 25 uA/um2 over a register file against about 1 uA/um2 over logic. We
+split the 14 mV as follows and size each layer from its share:
+
+=========================== ======= ==================================================
+Part                        Budget  Grid
+=========================== ======= ==================================================
+bump to M8 (feed and mesh)  3 mV    M8 and M9 straps 1.6 um wide, one of each net every
+                                    50/9 um (5.56 um), so that a strap of each net runs
+                                    through every bump of that net and three lie under
+                                    each pad; 0.4 x 5.56 / 1.6 = 1.4 ohm a square for
+                                    one net in one direction
+M7 and its vias             3 mV    0.288 um straps, one pair every 10.8 um (two M6
+                                    pitches), so no M6 strap carries current more than
+                                    5.4 um; about 7% of M7's tracks
+M5, M6 and macro pins       6 mV    M6 0.288 um and M5 0.12 um, a pair every 5.4 um;
+                                    over each SRAM its own M5 straps every 1.08 um,
+                                    with a via into every M4 supply pin at each
+rails                       2 mV    M1 and M2 rails, joined to M5 every 5.4 um
+=========================== ======= ==================================================
+
+M8 and M9 carry no signals, so the mesh can be dense. The first grid had one
+M7, M8 and M9 strap of each net every 50 um, under the bump columns and rows
+only, and dropped 48.6 mV on ``VDD``, 31 mV of it in M7 and its vias (runs,
+Static IR drop).
 
 Verification
+============Verification
 ============
 
 Two Murphi models (``make model``) check the ordering protocol and the lookup

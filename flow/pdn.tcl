@@ -29,10 +29,10 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # Offset of a strap pair whose VDD strap is centred on a VDD bump column or row
-proc strap_offset {centre origin} {
-    set offset [expr {fmod($centre - $origin, $::bump_pitch)}]
+proc strap_offset {centre origin pitch} {
+    set offset [expr {fmod($centre - $origin - $::mesh_width / 2, $pitch)}]
     if {$offset < 0} {
-        set offset [expr {$offset + $::bump_pitch}]
+        set offset [expr {$offset + $pitch}]
     }
     return [format %.3f $offset]
 }
@@ -45,17 +45,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 to M9 under the bumps: VDD under the VDD sites, VSS 25 um further
+# M8 and M9 mesh, aligned to the bumps
+# Each net's straps repeat every 50/9 um, so that a VDD strap runs through every VDD bump and a
+# VSS strap through every VSS bump 25 um further, and three straps of a net lie under each 16 um
+# pad. M8 and M9 carry no signals.
+set mesh_pitch [format %.4f [expr {$bump_pitch / 9.0}]]
+set mesh_width 1.6
 set bump_column [expr {$sensor_x - $bump_offset}]
 set bump_row [expr {$sensor_y - $bump_offset}]
-set strap 1.6
-set via_strap 0.544
-add_pdn_stripe -grid core -layer M7 -width $via_strap -spacing [expr {$bump_pitch / 2 - $via_strap}] \
-    -pitch $bump_pitch -offset [strap_offset $bump_column $core_left] -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr {$bump_pitch / 2 - $strap}] \
-    -pitch $bump_pitch -offset [strap_offset $bump_row $core_bottom] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$bump_pitch / 2 - $strap}] \
-    -pitch $bump_pitch -offset [strap_offset $bump_column $core_left] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [strap_offset $bump_row $core_bottom $mesh_pitch] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [strap_offset $bump_column $core_left $mesh_pitch] -starts_with POWER
+
+# M7 straps between M6 and the mesh, one pair every two M6 pitches. M7 also carries signals.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -64,6 +68,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins on M4, under the M5 straps
+# SRAM supply pins on M4, strapped along their length
+# A macro draws up to 25 uA/um2, several times the logic, so each of its M4 pins gets a via every
+# 1.08 um from M5 straps of its own, which pass the current to every M6 strap above it. M7 straps
+# over the macro, a pair every M6 pitch, take it up to the mesh, because M6 alone carried a
+# register file's current 10 um sideways to the nearest core M7 strap.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}

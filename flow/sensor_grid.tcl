@@ -82,25 +82,26 @@ add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
-# Supply pins on M9 where each bump pad covers its net's strap
+# Supply pins on M9 where each bump pad covers its net's straps
 set top_layer [$tech findLayer M9]
 foreach site [bump_sites] {
     lassign $site name x y
     set net [$block findNet $name]
-    set x [expr {round($x * $dbu)}]
+    set pad_left [expr {round(($x - $bump_pad / 2) * $dbu)}]
+    set pad_right [expr {round(($x + $bump_pad / 2) * $dbu)}]
     set pad_bottom [expr {round(($y - $bump_pad / 2) * $dbu)}]
     set pad_top [expr {round(($y + $bump_pad / 2) * $dbu)}]
-    set strap ""
+    set straps {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $top_layer && [$box xMin] <= $x && [$box xMax] >= $x &&
-                [$box yMax] > $pad_bottom && [$box yMin] < $pad_top} {
-                set strap $box
+            if {![$box isVia] && [$box getTechLayer] eq $top_layer && [$box xMin] >= $pad_left &&
+                [$box xMax] <= $pad_right && [$box yMax] > $pad_bottom && [$box yMin] < $pad_top} {
+                lappend straps $box
             }
         }
     }
-    if {$strap eq ""} {
-        error "sensor grid: no $name strap on M9 under the bump at [expr {$x / double($dbu)}], $y"
+    if {[llength $straps] == 0} {
+        error "sensor grid: no $name strap on M9 under the bump at $x, $y"
     }
     set pin [$net get1stBTerm]
     if {$pin eq "NULL"} {
@@ -109,8 +110,10 @@ foreach site [bump_sites] {
         $pin setIoType INOUT
         $pin setSpecial
     }
-    set shape [odb::dbBPin_create $pin]
-    odb::dbBox_create $shape $top_layer [$strap xMin] [expr {max([$strap yMin], $pad_bottom)}] \
-        [$strap xMax] [expr {min([$strap yMax], $pad_top)}]
-    $shape setPlacementStatus FIRM
+    foreach strap $straps {
+        set shape [odb::dbBPin_create $pin]
+        odb::dbBox_create $shape $top_layer [$strap xMin] [expr {max([$strap yMin], $pad_bottom)}] \
+            [$strap xMax] [expr {min([$strap yMax], $pad_top)}]
+        $shape setPlacementStatus FIRM
+    }
 }
