@@ -82,9 +82,10 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Routing: hold repair again on extracted wires after detailed route
+# Routing: hold and slew repair again on extracted wires after detailed route
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 5
+export ROUTE_SLEW_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -29,6 +29,11 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
+# Slew on the routed wires
+# A hold buffer sized on estimated wires drove one routed net 7 ps over the slew limit at the slow
+# corner, so the limits are repaired here as well, with a margin for the sign-off's derates.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 detailed_placement
 
 # Wires of every net whose pins changed or moved go, so the router draws them again

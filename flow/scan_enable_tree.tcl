@@ -60,15 +60,17 @@ proc groups {loads fanout} {
     concat [groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] [groups [lrange $sorted $half end] $fanout]
 }
 
-# Flops in groups of 32 on BUFx4, those buffers in groups of 32 again, then BUFx12 in groups of
-# four up to a single buffer. A wide top level left one net with 17 loads across the whole die,
-# far over the slew limit, and repair_design skips scan_en because of its case analysis.
+# Flops in groups of 32 on BUFx4, those buffers in groups of 16 on BUFx12, then BUFx12 in groups
+# of four up to a single buffer. A wide top level left one net with 17 loads across the whole die,
+# far over the slew limit, and repair_design skips scan_en because of its case analysis. BUFx4 in
+# groups of 32 at the second level came within 10 ps of the limit and went over it once M7 carried
+# more supply straps.
 proc level_fanout {level} {
-    expr {$level < 2 ? 32 : 4}
+    expr {$level == 0 ? 32 : $level == 1 ? 16 : 4}
 }
 
 proc level_master {level} {
-    [ord::get_db] findMaster [expr {$level < 2 ? "BUFx4_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+    [ord::get_db] findMaster [expr {$level == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
 }
 
 proc add_buffer {block master name loads x y} {
