@@ -31,10 +31,15 @@ signoff-sources:
 ci: signoff-sources flow-ci flow-check-test checks-selftest
 
 # The whole sign-off on a layout rebuilt from the sources, then the own checks on it.
-# Both run even when the first fails, and the target fails if either did.
+# Both run even when the first fails, and the target fails if either did. The sign-off reads the
+# bump feed points from signoff/, so they must be the ones that this floorplan gives.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
+	cmp -s $(POWER_SOURCES) signoff/power_sources.toml \
+	    || { echo "signoff/power_sources.toml differs from $(POWER_SOURCES): make signoff-power-sources"; exit 1; }
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff/resolver || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff/resolver $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-clock-skew CHECK_NETLIST=$(FINAL_NETLIST) \
 	    CHECK_CLOCK_LAYOUT=$(FINAL_DEF) CHECK_CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status
