@@ -105,6 +105,13 @@ staging buffer and comes back whenever the input pauses, so it is one sector
 for each wait of this kind rather than a lasting loss of rate, but the
 specification's window counts it, and we found no rule that removes the wait
 without breaking the 10-cycle latency or descriptor order on ``eng_data``.
-A third attempt was not made. The reading also noted that the interface
-specification states no rule for ``eng_data`` order and ``tlast`` beyond
-the plan's. That gap is still open.
+A third attempt was not made, because the two attempts bracket the
+choice. Data arrive in acceptance order and leave in descriptor order, so a
+write W that passes a chained write C leaves ``eng_data`` idle for as long
+as C's beats still take the input ahead of W's. Only a pass over writes
+whose data are all in avoids that (attempt 1), and forbidding the others
+breaks the 10-cycle latency for a hit behind a miss or a chain, which the
+specification requires. Any rule in between trades the one against the
+other, case by case. The reading also noted that the interface
+specification stated no rule for ``eng_data`` order and ``tlast``. It now has
+one, in the table of cases where requests meet.
