@@ -74,6 +74,9 @@ export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_BUFFER_DELAY = 70
 export SRAM_CLOCK_WIRE_COST = 0.37
 
+# A register clock pin further than this (um) from its clock buffer gets a buffer of its own
+export CLOCK_SINK_REACH = 40
+
 # Timing repair, ps
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10

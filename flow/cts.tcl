@@ -18,6 +18,38 @@ if {[llength $sensor_clock_loads] == 1 && [get_full_name $sensor_clock_loads] eq
     puts "sensor clock: buffer inserted before u_sensor/clk"
 }
 
+# Registers far from their clock buffer
+# The builder clustered the sensor clock divider's last flop, a lone falling-edge register, with
+# two clock gates of the overlap table, so its leaf wire ran 96 um and its clock pin saw 65 ps of
+# slew. A register more than CLOCK_SINK_REACH from the buffer that drives its clock gets a buffer
+# of its own beside it.
+set reach [expr {$::env(CLOCK_SINK_REACH) * $dbu}]
+set far_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+        set inst [$iterm getInst]
+        insert_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -buffer_cell BUFx4_ASAP7_75t_L -buffer_name far_sink_buffer -net_name far_sink \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr far_sinks
+    }
+}
+puts "clock tree: $far_sinks registers far from their clock buffer buffered"
+
 # Constraints of the built tree
 # Port delays count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
@@ -58,27 +90,40 @@ proc on_free_tree {inst} {
 }
 
 # SRAM clock pins on the register tree
-# Each SRAM gets a clock buffer of its own at its clock pins, fed from the ungated tree net that
-# brings the pins closest to SRAM_CLOCK_LEAD before the registers' mean. The early SRAM clock
-# covers most of the 50 ps hold at its inputs, so fewer hold buffers crowd the pin edges. The
-# buffer keeps the feed wire and the pin load off the tree net, whose other registers would
-# otherwise run late. A net feeds two SRAMs at most.
+# Each SRAM gets a clock buffer of its own at its clock pins, fed from the ungated trunk net whose
+# arrival brings the pins closest to SRAM_CLOCK_LEAD before the registers' mean. The early SRAM
+# clock covers most of the 50 ps hold at its inputs, so fewer hold buffers crowd the pin edges.
+# Only trunk nets, which drive tree buffers alone, feed SRAMs: a feed wire of up to 200 um on a
+# net that also clocks registers slows their clock edge past the slew limit. The feed starts at
+# the net's nearest pin, and a net feeds two SRAMs at most.
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 set buffer_delay $::env(SRAM_CLOCK_BUFFER_DELAY)
 set wire_cost [expr {$::env(SRAM_CLOCK_WIRE_COST) / double($dbu)}]
-set tree_drivers {}
+set trunk_nets {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
     if {![sta::is_clock $output] || ![on_free_tree $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    set points {}
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![string match BUF* [$master getName]]} {
+            set trunk 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y]
+    }
+    if {!$trunk} continue
     set arrival [slow_arrival $output]
     if {$arrival eq ""} continue
-    lassign [[$inst findITerm Y] getAvgXY] found x y
-    lappend tree_drivers [list [[$inst findITerm Y] getNet] $x $y $arrival]
+    lappend trunk_nets [list $net $points $arrival]
 }
-puts [format "SRAM clocks: register mean %.1f ps, target %.1f ps, %d tree drivers" \
-    $register_mean $target [llength $tree_drivers]]
+puts [format "SRAM clocks: register mean %.1f ps, target %.1f ps, %d trunk nets" \
+    $register_mean $target [llength $trunk_nets]]
 
 set sram_pins {}
 foreach pin $::sram_clock_pins {
@@ -90,20 +135,27 @@ dict for {inst_name pin_names} $sram_pins {
     lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
     set best {}
     set best_cost {}
-    foreach driver $tree_drivers {
-        lassign $driver net x y arrival
+    foreach trunk $trunk_nets {
+        lassign $trunk net points arrival
         if {[dict exists $fed [$net getName]] && [dict get $fed [$net getName]] >= 2} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance {}
+        foreach point $points {
+            lassign $point x y
+            set to_point [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance eq "" || $to_point < $distance} {
+                set distance $to_point
+            }
+        }
         set cost [expr {abs($arrival + $buffer_delay + $wire_cost * $distance - $target)}]
         if {$best_cost eq "" || $cost < $best_cost} {
-            set best $driver
+            set best [list $net $arrival $distance]
             set best_cost $cost
         }
     }
     if {$best eq ""} {
-        error "cts: no ungated clock tree net left for $inst_name"
+        error "cts: no ungated trunk net left for $inst_name"
     }
-    lassign $best net x y arrival
+    lassign $best net arrival distance
     dict incr fed [$net getName]
 
     set loads {}
@@ -115,7 +167,7 @@ dict for {inst_name pin_names} $sram_pins {
         -buffer_name sram_clock_buffer -net_name sram_clock \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
     puts [format "  %s from %s at %.1f ps, %.0f um away" $inst_name [$net getName] $arrival \
-        [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+        [expr {$distance / double($dbu)}]]
 }
 detailed_placement
 estimate_parasitics -placement
