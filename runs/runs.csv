@@ -9,3 +9,12 @@ fill-set-register,ea388da,placement,+0.049,0,-,-,-,"56,460",-
 first-signoff,86e9762,sign-off (stopped after lvs),+0.123,0,-0.003,-,5,"76,994",-
 second-signoff,826e529,sign-off,+0.168,0,+0.010,"2,380",0,"73,214","28,485"
 make-signoff-clean,2047307,sign-off (SIGNOFF OPEN),+0.079,0,+0.010,-,0,"73,214",-
+rebuild-first-grid,5121f41,sign-off (power ir timing only),+0.079,0,+0.010,"2,532",-,"73,233",-
+congestion-new-grid,5121f41+grid,global route (trial),+0.064 (estimate),0,-,"1,332",-,-,-
+congestion-channel-blockages,5121f41+grid,global route (trial),-0.025 (estimate),-0.040,-,"2,120",-,-,-
+congestion-egress-fence,5121f41+grid,global route (trial),-0.086 (estimate),-1.457,-,"1,798",-,-,-
+congestion-egress-fence-full,5121f41+grid,global route (trial),-0.093 (estimate),-1.833,-,"3,711",-,-,-
+congestion-egress-fence-all,5121f41+grid,global route (trial),-0.095 (estimate),-0.686,-,"2,523",-,-,-
+congestion-banks-flipped,5121f41+grid,global route (trial),-0.029 (estimate),-0.029,-,"1,409",-,-,-
+grid-sram-m5,bec4120+grid,sign-off (power ir timing only),+0.068,0,+0.009,"2,535",-,"62,825",-
+grid-sram-m7,bec4120+grid,sign-off (power ir only),-,-,-,"2,380",-,-,-
