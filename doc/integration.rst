@@ -192,10 +192,11 @@ Bumps sit on the block and land on its M9 straps. The ``VDD`` sites lie on a
 ``VSS`` sites on the same grid moved 25 um in x and y. The ``VDD`` site next
 to the sensor (south-west) belongs to ``VDD_SENSOR`` and the ``VSS`` site
 next to it (north-east) to ``VSS_SENSOR``. A site whose 16 um pad would
-reach past the core is left out. The abstract's supply pins are the pieces of
-M9 strap under each pad, and the power-sources step writes five feed points
-along each of them into signoff/power_sources.toml for the drop analysis.
-The current map is:
+reach past the core is left out. One M9 strap of each net runs through every
+bump of that net, and three straps of the net lie under each pad. The
+abstract's supply pins are the pieces of those straps under each pad, and
+the power-sources step writes five feed points along each of them into
+signoff/power_sources.toml for the drop analysis. The map is:
 
 ============== ============================================ ====================== =====
 Net            x (um)                                       y (um)                 Pad
@@ -214,9 +215,13 @@ The static drop limit is 2% of 0.7 V, 14 mV, on each rail, the sensor's
 included. The block is signed off against the whole of it, measured from the
 bump pads to the cells, so the package and the bumps have no share left
 within the 2%. The chip must budget them separately or give the block a
-smaller share. The block does not yet meet its own. The second whole sign-off (runs table, second-signoff) found
-6.94% on ``VDD`` and 9.30% on ``VSS``, worst at the descriptor queue in the
-north-east corner.
+smaller share. The block takes 7.0 mV (1.00%) on ``VDD``, 12.0 mV (1.72%) on
+``VSS`` and 1.8 mV on each sensor rail, worst at the descriptor queue in
+the north-east corner (runs, Static IR drop). No bump site nearer to the
+corners or to the north and east edges fits the lattice without a pad
+crossing the die edge. The north-east corner lies 42 um from its nearest
+``VDD`` bump, against 35 um at the middle of a bump square, and the mesh
+carries it within the figure above.
 
 Power
 =====
@@ -272,9 +277,11 @@ Test
 high, which bypasses the reset synchronizer, and ``clk`` runs at 100 MHz.
 With ``scan_en`` high each chain shifts from ``scan_in[i]`` to
 ``scan_out[i]``, and with ``scan_en`` low the flops capture. ``scan_en`` also
-drives the clock gates' test enables. There are 16 chains, stitched by
-location, of 969 and 970 flops in the clean rebuild at commit 2047307 (runs
-table, make-signoff-clean). Each scan flop shifts out on its inverted
+drives the clock gates' test enables. There are 16 chains of 969 and 970
+flops, stitched by location after placement and again, group by leaf clock
+net, once the clock tree is built (runs, Hold buffers on scan links). The
+order of the flops in a chain therefore follows the layout, and the test
+program must take it from the routed netlist. Each scan flop shifts out on its inverted
 output, so a chain's polarity follows its length and any inverting buffer on
 it; the project's scan shift check reports both.
 
