@@ -135,9 +135,9 @@ asynchronous clocks.
 
 The timing models carry the block's clock insertion on ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
-balances against as it would a macro's clock pin. In the clean rebuild at
-commit 2047307 (runs table, make-signoff-clean) the 1,079 port registers lay
-within 21.1 ps of their mean insertion delay of 338.6 ps.
+balances against as it would a macro's clock pin. In the recorded run at
+commit defa89c (runs table, release-record) the 1,080 port registers lay
+within 27.2 ps of their mean insertion delay of 354.5 ps at the slow corner.
 
 ``rst_n`` is active low and asserts asynchronously. It must stay low for at
 least 8 ``clk`` cycles: two for the synchronizer, two for the reset pipeline,
@@ -215,9 +215,10 @@ The static drop limit is 2% of 0.7 V, 14 mV, on each rail, the sensor's
 included. The block is signed off against the whole of it, measured from the
 bump pads to the cells, so the package and the bumps have no share left
 within the 2%. The chip must budget them separately or give the block a
-smaller share. The block takes 7.0 mV (1.00%) on ``VDD``, 12.0 mV (1.72%) on
-``VSS`` and 1.8 mV on each sensor rail, worst at the descriptor queue in
-the north-east corner (runs, Static IR drop). No bump site nearer to the
+smaller share. In the recorded run at commit defa89c the block takes 7.2 mV
+(1.02%) on ``VDD``, worst at a cell beside staging bank 2, 12.0 mV (1.72%)
+on ``VSS``, worst at the descriptor queue in the north-east corner, and 1.8
+mV on each sensor rail (runs, Static IR drop). No bump site nearer to the
 corners or to the north and east edges fits the lattice without a pad
 crossing the die edge. The north-east corner lies 42 um from its nearest
 ``VDD`` bump, against 35 um at the middle of a bump square, and the mesh
@@ -226,8 +227,8 @@ carries it within the figure above.
 Power
 =====
 
-The block draws 125 mW at the typical corner, 102 mW of it in the macros, in
-the clean rebuild at commit 2047307 (runs table, make-signoff-clean). The
+The block draws 125.3 mW at the typical corner, 101.7 mW of it in the
+macros, in the recorded run at commit defa89c (runs table, release-record). The
 activity is that of the testbench's workload run (seed 1) over its
 24,000-cycle window: hits, writes and trims mixed at one command every two
 cycles and one data beat a cycle, with no backpressure.

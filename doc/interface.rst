@@ -159,13 +159,13 @@ Any packet behind a sensor read                   Waits until the sensor read ha
 Write passing older waiting writes                Issued only under the reservation rule; when
                                                   the staging buffer cannot take the older writes'
                                                   data, the write waits (counted as backpressure).
-Data of several handed-over writes on            Sent in descriptor order, never interleaved:
-``eng_data``                                      a write's sectors in ascending order, 128 beats
-                                                  each, ``eng_data_tlast`` on its last beat. A
-                                                  beat may leave once it is staged, so when a
-                                                  write passed one whose data come first on the
-                                                  input, ``eng_data`` idles until its own beats
-                                                  arrive.
+Data of several handed-over writes on             Sent in descriptor order, never interleaved:
+``eng_data``                                      a write's sectors in ascending order, 128
+                                                  beats each, ``eng_data_tlast`` on its last
+                                                  beat. A beat may leave once it is staged, so
+                                                  when a write passed one whose data come first
+                                                  on the input, ``eng_data`` idles until its
+                                                  own beats arrive.
 Reset while a sensor conversion runs              The conversion is abandoned; the next sensor
                                                   read restarts the sensor.
 ================================================= ===============================================

@@ -16,10 +16,11 @@ The first grid had one M7, M8 and M9 strap of each net every 50 um, under
 the bump columns and rows only. To see where the 48.6 mV went, we ran the
 sign-off's own drop analysis again on its database and power, each time
 with the layers above a level made ideal (resistance near zero). What each
-step takes away is the drop in those layers:
+step takes away is the drop in those layers. Each column of the grid adds
+to the one before it:
 
 =============================== =========== =========== =========== ===========
-Drop on VDD in                  first grid  new M7 to   + SRAM M5   + SRAM M7
+Drop on VDD in                  first grid  new M7 to   SRAM M5     SRAM M7
                                             M9          straps      straps
 =============================== =========== =========== =========== ===========
 M8, M9 and their vias           0.5 mV      1.7 mV      1.7 mV      \-
@@ -51,7 +52,7 @@ the descriptor queue, a 8.36 um wide register file at the east edge, whose
 current otherwise ran 10 um along M6 to the nearest core M7 strap.
 
 =============================== ============ ============ ============ ============
-Rail                            first grid   new M7 to M9 + SRAM M5    + SRAM M7
+Rail                            first grid   new M7 to M9 SRAM M5      SRAM M7
 =============================== ============ ============ ============ ============
 ``VDD``                         6.94%        2.37%        2.06%        1.00%
                                 (48.6 mV)    (16.6 mV)    (14.5 mV)    (7.0 mV)
@@ -61,9 +62,12 @@ Rail                            first grid   new M7 to M9 + SRAM M5    + SRAM M7
 =============================== ============ ============ ============ ============
 
 The first and the last two columns are the sign-off's ``ir`` check
-(``signoff run signoff/resolver.toml --only power,ir``) on full layouts; the
-second is the same analysis run by hand on that step's database with its
-15 feed points a pad. With only the middle strap of each pad as feed
+(``signoff run signoff/resolver.toml --only power,ir``) on full layouts, the
+runs rebuild-first-grid, grid-sram-m5 and grid-sram-m7 of the runs table;
+the second is the same analysis run by hand on that step's database with
+its 15 feed points a pad. The recorded run at defa89c, whose layout is
+grid-sram-m7's with the clock changes, gave 1.02% (7.2 mV, at a cell beside
+bank 2) and 1.72% (12.0 mV). With only the middle strap of each pad as feed
 points, as the first bump script gave, the second step read 2.79% and
 2.75%. The sensor's own rails are unchanged. ``VSS`` stays higher than
 ``VDD`` because the bump map gives it 17 sites against 20.

@@ -18,3 +18,4 @@ congestion-egress-fence-all,5121f41+grid,global route (trial),-0.095 (estimate),
 congestion-banks-flipped,5121f41+grid,global route (trial),-0.029 (estimate),-0.029,-,"1,409",-,-,-
 grid-sram-m5,bec4120+grid,sign-off (power ir timing only),+0.068,0,+0.009,"2,535",-,"62,825",-
 grid-sram-m7,bec4120+grid,sign-off (power ir only),-,-,-,"2,380",-,-,-
+release-record,defa89c,sign-off (SIGNOFF OPEN),+0.066,0,+0.010,"2,508",0,"62,348","10,519"

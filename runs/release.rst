@@ -1,0 +1,50 @@
+==================
+Release 1.0 run
+==================
+
+``make signoff TOOL_THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean
+clone of commit defa89c, with ``build/`` linked to an empty folder. It
+rebuilt the block from synthesis to GDS in about 2.5 minutes, ran the whole
+sign-off in func and shift at SS, TT and FF, then the own checks, and took
+22 minutes in all. It wrote the figures in runs/signoff.csv::
+
+  PASS  slack        42 of 42 items passed, 272 s
+  PASS  clocks       10 of 10 items passed, 1082 s
+  PASS  ir           4 of 4 items passed, 899 s
+  PASS  routing      6 of 6 items passed, 665 s
+  PASS  drc          3 of 3 items passed, 767 s
+  PASS  lvs          7 of 7 items passed, 339 s
+  OPEN  goals        5 of 6 items passed, 0 s
+  N/A   record       22 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN resolver (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open goal is ``bench_beats_per_kcycle`` at 995 against 1,000 (runs,
+Output data rate). The own checks passed on the routed netlist::
+
+  FOUR STATE PASSED: build/flow/final/resolver.v
+  VT MIX PASSED: SLVT 0.93% of 62348 cells, limit 28%
+  SCAN SHIFT PASSED: 16 chains of 969 to 970 flops
+  CLOCK SKEW PASSED: 1080 port registers within 27.2 ps of their mean (limit 50.0 ps)
+
+``make views`` then built every hand-off view from the same build in 40 s
+and its check passed (``VIEWS CHECK PASSED``).
+
+============================== ====================== ======================
+Figure                         Clean rebuild, 2047307 Release run, defa89c
+============================== ====================== ======================
+setup, func SS                 +0.079 ns              +0.066 ns
+hold, func FF                  +0.010 ns              +0.010 ns
+placed cells                   73,214                 62,348
+routed utilization             57.2%                  55.7%
+hold buffers                   15,742 (826e529)       3,502
+static drop VDD, VSS           6.94%, 9.30%           1.02%, 1.72%
+clock-pin slew, TT             84 ps                  44.1 ps
+power, TT                      125 mW                 125.3 mW
+global route overflow          2,380 (826e529)        2,508
+router violations, DRC, LVS    0, clean, pass         0, clean, pass
+sign-off verdict               OPEN, 24 pass          OPEN, 27 pass
+============================== ====================== ======================
+
+The sign-off ran with ``--record``, so its own record check was not
+compared; the next whole run compares its figures with this file. The
+``--release`` run was not made, because it needs SIGNOFF PASS.
