@@ -533,13 +533,17 @@ bump to M8 (feed and mesh)  3 mV    M8 and M9 straps 1.6 um wide, one of each ne
 M7 and its vias             3 mV    0.288 um straps, one pair every 10.8 um (two M6
                                     pitches), so no M6 strap carries current more than
                                     5.4 um; about 7% of M7's tracks
-M5, M6 and macro pins       6 mV    M6 0.288 um and M5 0.12 um, a pair every 5.4 um;
+M5, M6 and macro pins       6 mV    M6 0.16 um and M5 0.12 um, a pair every 5.4 um;
                                     over each SRAM its own M5 straps every 1.08 um,
-                                    with a via into every M4 supply pin at each
+                                    with a via into every M4 supply pin at each, and
+                                    its own M7 pair every 5.4 um (2.7 um over the
+                                    register files)
 rails                       2 mV    M1 and M2 rails, joined to M5 every 5.4 um
 =========================== ======= ==================================================
 
-M8 and M9 carry no signals, so the mesh can be dense. The first grid had one
+M8 and M9 carry no signals, so the mesh can be dense. M6 is the one
+horizontal signal layer over the macros, so its straps are as narrow as the
+5.4 um path to M7 allows. The first grid had one
 M7, M8 and M9 strap of each net every 50 um, under the bump columns and rows
 only, and dropped 48.6 mV on ``VDD``, 31 mV of it in M7 and its vias (runs,
 Static IR drop).

@@ -43,7 +43,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 is the one horizontal signal layer over the macros and the most congested, so its straps are
+# the narrowest width above the minimum that the layer allows. With M7 every 10.8 um no M6 strap
+# carries current further than 5.4 um.
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M8 and M9 mesh, aligned to the bumps
 # Each net's straps repeat every 50/9 um, so that a VDD strap runs through every VDD bump and a
@@ -73,10 +76,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # 1.08 um from M5 straps of its own, which pass the current to every M6 strap above it. M7 straps
 # over the macro, a pair every M6 pitch, take it up to the mesh, because M6 alone carried a
 # register file's current 10 um sideways to the nearest core M7 strap.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {2 2 2 2}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M7 M8}
+
+# Register files: the descriptor queue at the east edge draws the densest current, so its M7
+# pairs stand every 2.7 um and no M6 strap carries its current further than 1.35 um.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile.*} -halo {2 2 2 2}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfile -layer M7 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfile -layers {M7 M8}

@@ -44,8 +44,8 @@ band near the pins does not.
 Attempts
 ========
 
-Three changes were tried at placement and trial global route, each from
-this diagnosis. None reached zero.
+Four changes were tried at placement and trial global route, each from
+this diagnosis. None reached zero; the fourth is kept.
 
 1. Soft placement blockages over the 12 um channels of the staging banks
    and the map cache, so that the placer keeps logic out of the pin
@@ -66,6 +66,18 @@ this diagnosis. None reached zero.
    the macro rows. The south column shrank, and the corridor above the
    sensor took the difference.
 
+4. Narrower M6 supply straps. The power straps took 5.75 of every 84 M6
+   tracks a strap pitch, 13.6% of the one horizontal layer over the
+   macros. Once M7 straps ran every 10.8 um, and over every SRAM every
+   5.4 um, no M6 strap carried current further than 5.4 um, so the core's
+   M6 straps went from 0.288 to 0.160 um (the next width that the kit
+   allows), freeing two tracks in five of those. The descriptor queue, the
+   densest load, then read 1.97% on ``VSS``. Full-width M6 straps in a grid
+   of its own made it worse (2.03%), because they end at the macro's halo
+   and cut it off from the core straps beside it. M7 pairs every 2.7 um over
+   the register files, with the narrow core M6 running through, brought it
+   to 1.78%. Overflow fell by about half.
+
 =================================== ============= =================
 Trial global route                  Overflow      Worst setup (ps)
 =================================== ============= =================
@@ -76,10 +88,16 @@ baseline, new grid                  1,332         +64.3
 2. egress fence, full height        3,711         \-92.6
 2. egress fence, whole egress       2,523         \-95.1
 3. banks turned upside down         1,409         \-28.8
+baseline, grid with SRAM straps     1,483         +53.3
+4. narrower M6 straps               494           +71.1
 =================================== ============= =================
 
-All runs are from commit 5121f41's synthesis with 4 threads (the baselines
-with ``make groute``, the attempts in a copy of the tree with the one change).
+The first seven rows are from commit 5121f41's synthesis with 4 threads (the
+baselines with ``make groute``, the attempts in a copy of the tree with the
+one change). The last two are the tree of commit c252c1f before and after
+attempt 4. In the flow's global route after the clock tree, attempt 4 took
+the overflow from 2,508 to 1,430 tracks, and detailed routing again ended
+with no violation.
 The worst setup is the trial route's estimate with ideal clocks. Run to run,
 the overflow moved by about 15% when nothing but the scan order changed, so
 differences below that are noise.
@@ -87,12 +105,13 @@ differences below that are noise.
 What is left
 ============
 
-The two places are where the sensor's 40 um keep-out meets the macro rows,
-so every east-west net between the halves of the die passes either over a
-macro on M6 or through the 14 um corridor above the sensor halo. We have not
-found a placement or pin change that spreads the read chain over the full
-height of the banks. Moving the staging banks so that the read chain never
-turns back (all four east of the sensor, which fits only with 10 um
-channels) is a change of the architecture and was not tried. The layout goes
-on to detailed routing with the overflow, and the router's result is judged
-by sign-off's routing check.
+After attempt 4, 494 tracks remain at the trial global route and 1,430 after
+the clock tree, in the same two places. They lie where the sensor's 40 um
+keep-out meets the macro rows, so every east-west net between the halves of
+the die passes either over a macro on M6 or through the 14 um corridor above
+the sensor halo. We have not found a placement or pin change that spreads
+the read chain over the full height of the banks. Moving the staging banks
+so that the read chain never turns back (all four east of the sensor, which
+fits only with 10 um channels) is a change of the architecture and was not
+tried. The layout goes on to detailed routing with the overflow, and the
+router's result is judged by sign-off's routing check.

@@ -19,3 +19,6 @@ congestion-banks-flipped,5121f41+grid,global route (trial),-0.029 (estimate),-0.
 grid-sram-m5,bec4120+grid,sign-off (power ir timing only),+0.068,0,+0.009,"2,535",-,"62,825",-
 grid-sram-m7,bec4120+grid,sign-off (power ir only),-,-,-,"2,380",-,-,-
 release-record,defa89c,sign-off (SIGNOFF OPEN),+0.066,0,+0.010,"2,508",0,"62,348","10,519"
+m6-narrow,c252c1f+m6,sign-off (power ir timing only),+0.054,0,+0.010,"1,460",0,-,-
+m6-narrow-regfile-m6,c252c1f+m6,sign-off (power ir timing only; VSS drop 2.03% fails),+0.053,0,+0.010,"1,201",0,-,-
+m6-narrow-regfile-m7,c252c1f+m6,sign-off (power ir only),-,-,-,"1,430",0,-,-
