@@ -65,9 +65,15 @@ The first and the last two columns are the sign-off's ``ir`` check
 (``signoff run signoff/resolver.toml --only power,ir``) on full layouts, the
 runs rebuild-first-grid, grid-sram-m5 and grid-sram-m7 of the runs table;
 the second is the same analysis run by hand on that step's database with
-its 15 feed points a pad. The recorded run at defa89c, whose layout is
+its 15 feed points a pad. The run recorded at defa89c, whose layout is
 grid-sram-m7's with the clock changes, gave 1.02% (7.2 mV, at a cell beside
-bank 2) and 1.72% (12.0 mV). With only the middle strap of each pad as feed
+bank 2) and 1.72% (12.0 mV).
+
+To relieve M6, the core's M6 straps then went from 0.288 to 0.160 um (runs,
+Congestion). That alone took ``VSS`` at the descriptor queue to 1.97%, and
+M7 pairs every 2.7 um over the register files brought it back to 1.78%. The
+release run at 57e1962 gave 1.18% (8.2 mV) on ``VDD`` and 1.78% (12.5 mV) on
+``VSS``, still worst at the descriptor queue. With only the middle strap of each pad as feed
 points, as the first bump script gave, the second step read 2.79% and
 2.75%. The sensor's own rails are unchanged. ``VSS`` stays higher than
 ``VDD`` because the bump map gives it 17 sites against 20.

@@ -42,19 +42,22 @@ Hold buffers counted by the pin that each chain of them ends on
 ============================ ================ ================
 Hold buffers ending on       Before           After
 ============================ ================ ================
-scan SI                      12,327           708
-functional D                 1,377            2,347
-other logic                  277              380
-SRAM inputs                  249              67
-output ports                 29               0
-total                        14,259           3,502
+scan SI                      12,327           595
+functional D                 1,377            2,451
+other logic                  277              1,225
+SRAM inputs                  249              668
+output ports                 29               9
+total                        14,259           4,948
 ============================ ================ ================
 
 Before is the rebuild of commit 5121f41 with the first grid. After is the
-layout of the recorded ``make signoff`` at commit defa89c, with the new
+layout of the recorded ``make signoff`` at commit 57e1962, with the new
 grid, the SRAM clocks fed from trunk nets and the chains stitched again.
+At commit defa89c, before the M6 straps were narrowed, the same count gave
+3,502 (708 on scan SI); the narrower straps changed the routing, and the
+extra hold buffers sit on functional and SRAM inputs.
 The first sign-off's table counted 15,742 buffers on commit 826e529, but
 its method is not written down, so those columns may not compare exactly.
 The placed cells of the routed block, as the sign-off counts them, fell from
-73,214 to 62,348, against the plan's 62,000, and routed utilization from
-57.2% to 55.7%. Worst hold stayed at +0.010 ns at FF.
+73,214 to 63,494, against the plan's 62,000, and routed utilization from
+57.2% to 55.8%. Worst hold stayed at +0.010 ns at FF.
