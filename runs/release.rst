@@ -29,6 +29,13 @@ Output data rate). The own checks passed on the routed netlist::
 ``make views`` then built every hand-off view from the same build in 57 s
 and its check passed (``VIEWS CHECK PASSED``).
 
+A second ``make signoff TOOL_THREADS=8`` from a clean clone of the tagged
+release commit (8791756, ``v1.0``) gave the same verdict in 25 minutes, with
+the record check comparing every figure with runs/signoff.csv::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
 An earlier candidate, commit c252c1f with full-width M6 straps, gave the
 same verdict twice: recorded at defa89c, and again from a clean clone of
 c252c1f, where the record check found every figure within 2% of the

@@ -23,3 +23,4 @@ m6-narrow,c252c1f+m6,sign-off (power ir timing only),+0.054,0,+0.010,"1,460",0,-
 m6-narrow-regfile-m6,c252c1f+m6,sign-off (power ir timing only; VSS drop 2.03% fails),+0.053,0,+0.010,"1,201",0,-,-
 m6-narrow-regfile-m7,c252c1f+m6,sign-off (power ir only),-,-,-,"1,430",0,-,-
 release-record-2,57e1962,sign-off (SIGNOFF OPEN),+0.056,0,+0.010,"1,430",0,"63,494","10,601"
+release-confirm,8791756 (v1.0),sign-off (SIGNOFF OPEN; record within 2%),+0.056,0,+0.010,"1,430",0,"63,494","10,601"
