@@ -74,8 +74,9 @@ if {$flop_count < 2 * $chain_count} {
 }
 
 # Chain ends at the ports
-# The ports reach the chains through port buffers. The net that feeds the first SI and the pin
-# that takes the last QN stay the ends of each chain.
+# The ports reach the chains through port buffers, or through inverters that repair put where the
+# last QN also drives logic (the scan shift check counts them). The net that feeds the first SI
+# and the pin that takes the last QN stay the ends of each chain.
 proc first_scan_net {net} {
     while {1} {
         set next NULL
@@ -86,7 +87,7 @@ proc first_scan_net {net} {
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 return $net
             }
-            if {[string match BUF* $master]} {
+            if {[string match BUF* $master] || [string match INV* $master]} {
                 set next [[$inst findITerm Y] getNet]
             }
         }
@@ -110,7 +111,7 @@ proc last_scan_sink {bterm} {
         if {[string match SDFH* $master]} {
             return $sink
         }
-        if {![string match BUF* $master]} {
+        if {![string match BUF* $master] && ![string match INV* $master]} {
             return NULL
         }
         # Repair may have put the output buffer on a net that the last flop's QN shares with
