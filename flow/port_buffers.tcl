@@ -32,3 +32,11 @@ foreach bterm [$block getBTerms] {
     incr added
 }
 puts "port buffers: $added added"
+
+# Timing repair after the tree removed the buffers of eng_data_tready and map_req_ready, whose
+# enables are setup-critical, and left the ports driving logic again. The buffers stay put.
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
