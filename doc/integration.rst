@@ -66,16 +66,16 @@ the ports and their meaning.
 ====== ==================================== ====== ================================
 Edge   Ports                                Layers Span
 ====== ==================================== ====== ================================
-west   ``host_*``, ``scan_in``,             M4, M6 from 2 um above the staging
-       ``scan_out``, ``scan_en``,                  banks to the north-west corner
+west   ``host_*``, ``scan_in``,             M4, M6 the whole edge, from 2 um above
+       ``scan_out``, ``scan_en``,                  the south-west corner
        ``test_mode``
 north  ``clk``, ``rst_n``                   M5     within 5 um of the middle
-north  ``map_*``                            M5     east of ``clk`` and ``rst_n``
-                                                   to 2 um from the north-east
-                                                   corner
-east   ``eng_*``                            M4, M6 from 2 um above the south-east
-                                                   corner to 2 um below the
-                                                   descriptor queue
+north  ``map_*``                            M5     from 2 um east of the map cache
+                                                   to 2 um west of the descriptor
+                                                   queue (about 213 to 289 um)
+east   ``eng_*``                            M4, M6 from 2 um above the staging
+                                                   banks to 2 um below the
+                                                   north-east corner
 ====== ==================================== ====== ================================
 
 The pin placer chooses the order within each span to shorten the wires, so

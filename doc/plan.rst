@@ -468,20 +468,37 @@ Object                      Place
 sensor                      centre at 40% of the width and half the height;
                             5 um halo with no cells and a routing blockage on
                             M1 to M5
-staging banks 0 and 1       south edge from the west edge; each bank a pair
-                            (low half MY, high half R0) facing a 12 um channel
-staging banks 2 and 3       south edge east of the sensor, same pairing
+staging banks               south edge east of the sensor halo, ending at the
+                            east edge of the core, banks 0 to 3 from west to
+                            east; each bank a pair (low half R180, high half
+                            MX) facing a 10 um channel, so that the read data
+                            pins, low on the unturned pin edge, face the band
+                            above the banks
 map cache                   north edge from about x = 60 um; each way a tag
                             bank (MY) and an entry bank (R0) facing a 12 um
                             channel
-descriptor queue            east edge, upper half, R0 so that the pins face
-                            west
-west pins, command and      west edge above the staging banks
-write ingress, registers
-overlap table, lookup,      north-east, between the map cache and the
-resolver, completion        descriptor queue
-data egress                 east edge, lower half
+descriptor queue            12 um in from the east edge, centred on the
+                            highest row of ``VDD`` bumps (y = 116 um); low
+                            half MY and high half R0 facing an 8 um channel
+band above the sensor       soft placement blockage from 20 um west to 20 um
+                            east of the halo, between the halo and the map
+                            cache, which keeps the one passage across the
+                            sensor column on every layer for wires
+west pins                   the whole west edge
+map pins                    north edge between the map cache and the
+                            descriptor queue, where no macro lies under them
+engine pins                 east edge above the staging banks
+command and write ingress,  west of the sensor
+overlap table, lookup
+data egress                 above the staging banks at the east edge, where
+                            the read chain ends
 =========================== ===================================================
+
+The staging banks were first split by the sensor (banks 0 and 1 west, 2 and
+3 east). Read data then crossed the sensor column twice and the global route
+overflowed by 1,430 tracks after the clock tree. With all banks east, the
+read chain runs one way into the egress; the trials that led to this
+arrangement are in the floorplan record (runs, Floorplan by data flow).
 
 Sizes
 -----
@@ -498,8 +515,8 @@ trial outline. The map cache's banks are 42 um tall, leaving 24 um between
 them and the staging banks for the command path, and the sensor with its
 halo (40 um) sits across that band at mid-height.
 
-Channels between paired macros are 12 um wide, under the 14 um at which the
-stock tap insertion gives up, so the floorplan script puts taps into every
+Channels between paired macros are 8 to 12 um wide, under the 14 um at which
+the stock tap insertion gives up, so the floorplan script puts taps into every
 channel row.
 
 Power
@@ -530,9 +547,9 @@ bump to M8 (feed and mesh)  3 mV    M8 and M9 straps 1.6 um wide, one of each ne
                                     through every bump of that net and three lie under
                                     each pad; 0.4 x 5.56 / 1.6 = 1.4 ohm a square for
                                     one net in one direction
-M7 and its vias             3 mV    0.288 um straps, one pair every 10.8 um (two M6
-                                    pitches), so no M6 strap carries current more than
-                                    5.4 um; about 7% of M7's tracks
+M7 and its vias             3 mV    0.288 um straps, one pair every 5.4 um (one M6
+                                    pitch), so no M6 strap carries current more than
+                                    2.7 um; about 14% of M7's tracks
 M5, M6 and macro pins       6 mV    M6 0.16 um and M5 0.12 um, a pair every 5.4 um;
                                     over each SRAM its own M5 straps every 1.08 um,
                                     with a via into every M4 supply pin at each, and
@@ -543,13 +560,11 @@ rails                       2 mV    M1 and M2 rails, joined to M5 every 5.4 um
 
 M8 and M9 carry no signals, so the mesh can be dense. M6 is the one
 horizontal signal layer over the macros, so its straps are as narrow as the
-5.4 um path to M7 allows. The first grid had one
-M7, M8 and M9 strap of each net every 50 um, under the bump columns and rows
-only, and dropped 48.6 mV on ``VDD``, 31 mV of it in M7 and its vias (runs,
-Static IR drop).
+2.7 um path to M7 allows. The first grid had one M7, M8 and M9 strap of
+each net every 50 um, under the bump columns and rows only, and dropped
+48.6 mV on ``VDD``, 31 mV of it in M7 and its vias (runs, Static IR drop).
 
 Verification
-============Verification
 ============
 
 Two Murphi models (``make model``) check the ordering protocol and the lookup

@@ -44,6 +44,23 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/sensor_grid.tcl
 
+# Staging macros: all four banks east of the sensor, flush with the east edge, each bank's halves
+# facing a 10 um channel and turned upside down (see floorplan.tcl and the floorplan record)
+export STAGING_ARRANGEMENT ?= all_east
+export STAGING_CHANNEL ?= 10
+export STAGING_FLIP ?= 1
+export STAGING_LIFT ?= 0
+
+# Descriptor queue halves as a pair on the highest VDD bump row, the map cache along the north
+# edge from 3/16 of the width, its pins between it and the queue, and a soft blockage 20 um either
+# side of the sensor halo over the band above it
+export QUEUE_PLACE ?= pair
+export MAP_CACHE_PLACE ?= west
+export MAP_CACHE_INSET ?= 20
+export MAP_PINS ?= between
+export SENSOR_CORRIDOR_BLOCKAGE ?= 20
+export SENSOR_RING_BLOCKAGE ?= 0
+
 # Sensor keep-outs: no cells and no routing below M6 within the halo, and no digital M8 and M9
 # within the window margin, which gives the 44 um window that the sensor pads need
 export SENSOR_HALO = 5

@@ -62,16 +62,21 @@ proc height_of {inst} {
 
 # A macro's pins must lie on the tracks of their layer, or the router finds no way into them. Its y
 # comes down to the nearest place where its first pin on a horizontal layer sits on a track.
-proc on_track {inst y} {
+proc on_track {inst y {orientation R0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set height [[$inst getMaster] getHeight]
     foreach mterm [[$inst getMaster] getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL"} continue
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
                 set layer [$box getTechLayer]
                 if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
-                set pin_y [expr {round($y * $dbu) + ([$box yMin] + [$box yMax]) / 2}]
+                set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$orientation in {MX R180}} {
+                    set offset [expr {$height - $offset}]
+                }
+                set pin_y [expr {round($y * $dbu) + $offset}]
                 set track_y {}
                 foreach track [[$block findTrackGrid $layer] getGridY] {
                     if {$track <= $pin_y} {
@@ -80,6 +85,14 @@ proc on_track {inst y} {
                 }
                 if {$track_y eq ""} {
                     error "floorplan: no $layer track below the pins of [$inst getName]"
+                }
+                # Down to the track would leave the core: take the next track up instead.
+                if {$y - ($pin_y - $track_y) / double($dbu) < $::core_bottom - 1e-6} {
+                    foreach track [[$block findTrackGrid $layer] getGridY] {
+                        if {$track > $pin_y} {
+                            return [expr {$y + ($track - $pin_y) / double($dbu)}]
+                        }
+                    }
                 }
                 return [expr {$y - ($pin_y - $track_y) / double($dbu)}]
             }
@@ -132,7 +145,7 @@ proc off_vertical_tracks {inst x} {
 }
 
 proc place {inst x y orientation} {
-    set y [on_track $inst $y]
+    set y [on_track $inst $y $orientation]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -157,55 +170,187 @@ foreach layer {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_dbu
 }
 
-# Staging banks along the south edge, each a low half (MY) and a high half (R0) whose pins face
-# a 12 um channel. Banks 0 and 1 start at the west edge, banks 2 and 3 east of the sensor halo.
-set channel 12.0
-set x $core_left
+# Passages past the sensor
+# Soft blockages keep logic out of the band between the halo and the north macros, the one place
+# where wires cross the sensor column on every layer, and optionally out of a ring round the halo.
+if {$::env(SENSOR_CORRIDOR_BLOCKAGE) > 0} {
+    set margin $::env(SENSOR_CORRIDOR_BLOCKAGE)
+    set corridor [odb::dbBlockage_create $block [expr {round(([lindex $keepout 0] - $margin) * $dbu)}] \
+        [expr {round([lindex $keepout 3] * $dbu)}] [expr {round(([lindex $keepout 2] + $margin) * $dbu)}] \
+        [expr {round(($core_top - 42.0) * $dbu)}]]
+    $corridor setSoft
+}
+if {$::env(SENSOR_RING_BLOCKAGE) > 0} {
+    set ring $::env(SENSOR_RING_BLOCKAGE)
+    set outer [list [expr {[lindex $keepout 0] - $ring}] [expr {[lindex $keepout 1] - $ring}] \
+        [expr {[lindex $keepout 2] + $ring}] [expr {[lindex $keepout 3] + $ring}]]
+    foreach side [list \
+        [list [lindex $outer 0] [lindex $outer 1] [lindex $keepout 0] [lindex $outer 3]] \
+        [list [lindex $keepout 2] [lindex $outer 1] [lindex $outer 2] [lindex $outer 3]] \
+        [list [lindex $keepout 0] [lindex $outer 1] [lindex $keepout 2] [lindex $keepout 1]]] {
+        set box [lmap value $side { expr {round($value * $dbu)} }]
+        [odb::dbBlockage_create $block {*}$box] setSoft
+    }
+}
+
+# Staging macros along the south edge in pairs, whose pins face a channel between them
+#   all_east    each bank's halves as a pair, all four banks east of the halo, so the read chain
+#               runs one way into the egress
+#   bank_pairs  each bank's halves as a pair, banks 0 and 1 west, banks 2 and 3 east (release 1.0)
+#   bit_slice   the low halves (bits 0 to 127) west of the sensor and the high halves east of it
+set arrangement $::env(STAGING_ARRANGEMENT)
+set channel $::env(STAGING_CHANNEL)
+proc staging {bank half} {
+    find_macro "u_staging_buffer\\.u_bank${bank}_${half}\\.u_macro"
+}
+switch $arrangement {
+    bit_slice {
+        set west_pairs [list [list 0 low 1 low] [list 2 low 3 low]]
+        set east_pairs [list [list 0 high 1 high] [list 2 high 3 high]]
+    }
+    bank_pairs {
+        set west_pairs [list [list 0 low 0 high] [list 1 low 1 high]]
+        set east_pairs [list [list 2 low 2 high] [list 3 low 3 high]]
+    }
+    all_east {
+        set west_pairs {}
+        set east_pairs [list [list 0 low 0 high] [list 1 low 1 high] [list 2 low 2 high] [list 3 low 3 high]]
+    }
+    default {
+        error "floorplan: STAGING_ARRANGEMENT $arrangement is not bit_slice, bank_pairs or all_east"
+    }
+}
 
 # Macros side by side either abut or stand apart by the wide-metal spacing of their M4
 # obstructions (72 nm). The site grid alone left 20 nm between them, which the router flags.
 set macro_gap 0.072
 
-foreach bank {0 1 2 3} {
-    if {$bank == 2} {
-        set x [grid_x [lindex $keepout 2] up]
+# The read data pins lie low on each macro's pin edge. Turned upside down (STAGING_FLIP), the
+# macros face them to the free band above the banks, where the egress sits. STAGING_LIFT instead
+# raises the macros and keeps logic out of the strip below them with a soft blockage.
+set flip $::env(STAGING_FLIP)
+set staging_bottom [grid_y [expr {$core_bottom + $::env(STAGING_LIFT)}] up]
+proc place_pairs {pairs x {dry_run 0}} {
+    set right $x
+    foreach pair $pairs {
+        lassign $pair west_bank west_half east_bank east_half
+        set west [staging $west_bank $west_half]
+        set east [staging $east_bank $east_half]
+        if {!$dry_run} {
+            place $west $x $::staging_bottom [expr {$::flip ? "R180" : "MY"}]
+        }
+        set x [grid_x [expr {$x + [width_of $west] + $::channel}] up]
+        if {!$dry_run} {
+            place $east $x $::staging_bottom [expr {$::flip ? "MX" : "R0"}]
+            if {$::staging_bottom > $::core_bottom} {
+                set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                set strip [odb::dbBlockage_create [ord::get_db_block] [[$west getBBox] xMin] \
+                    [expr {round($::core_bottom * $dbu)}] [[$east getBBox] xMax] [[$west getBBox] yMin]]
+                $strip setSoft
+            }
+        }
+        set right [expr {$x + [width_of $east]}]
+        set x [grid_x [expr {$right + $::macro_gap}] up]
     }
-    set low [find_macro "u_staging_buffer\\.u_bank${bank}_low\\.u_macro"]
-    set high [find_macro "u_staging_buffer\\.u_bank${bank}_high\\.u_macro"]
-    place $low $x $core_bottom MY
-    set x [grid_x [expr {$x + [width_of $low] + $channel}] up]
-    place $high $x $core_bottom R0
-    set x [grid_x [expr {$x + [width_of $high] + $macro_gap}] up]
-    if {$bank == 1 && $x > [lindex $keepout 0]} {
-        error "floorplan: staging banks 0 and 1 end at x = $x, inside the sensor halo"
-    }
+    return [list $x $right]
 }
-if {$x > $core_right} {
-    error "floorplan: staging banks end at x = $x, beyond the core"
+set x [lindex [place_pairs $west_pairs $core_left] 0]
+if {$x > [lindex $keepout 0]} {
+    error "floorplan: the staging macros west of the sensor end at x = $x, inside the sensor halo"
 }
 
-# Map cache along the north edge from 3/16 of the width (60 um of the trial 320 um), leaving the
-# north-west corner to the command ingress. Each way is a tag bank (MY) and an entry bank (R0)
-# facing a 12 um channel.
-set x [grid_x [expr {3.0 / 16.0 * $die_width}]]
-foreach way {0 1 2 3} {
-    set tag [find_macro "u_map_cache\\.u_tag_way${way}\\.u_macro"]
-    set entry [find_macro "u_map_cache\\.u_entry_way${way}\\.u_macro"]
-    place $tag $x [grid_y [expr {$core_top - [height_of $tag]}] down] MY
-    set x [grid_x [expr {$x + [width_of $tag] + $channel}] up]
-    place $entry $x [grid_y [expr {$core_top - [height_of $entry]}] down] R0
-    set x [grid_x [expr {$x + [width_of $entry] + $macro_gap}] up]
+# With all banks east, they end at the core's east edge, and the room left over opens a passage
+# between the halo and bank 0 for wires that pass the sensor on its east side.
+set x [grid_x [lindex $keepout 2] up]
+if {$arrangement eq "all_east"} {
+    set x [grid_x [expr {$x + $core_right - [lindex [place_pairs $east_pairs $x 1] 1]}] down]
+    while {[lindex [place_pairs $east_pairs $x 1] 1] > $core_right} {
+        set x [grid_x [expr {$x - $site_width}] down]
+    }
+}
+set right [lindex [place_pairs $east_pairs $x] 1]
+if {$right > $core_right} {
+    error "floorplan: staging macros end at x = $right, beyond the core"
 }
 
-# Descriptor queue on the east edge, upper half, pins facing west
-set y $core_top
-foreach half {high low} {
-    set queue [find_macro "u_descriptor_queue\\.u_queue_${half}\\.u_macro"]
-    set y [grid_y [expr {$y - [height_of $queue] - $macro_gap}] down]
-    place $queue [off_vertical_tracks $queue [grid_x [expr {$core_right - [width_of $queue]}] down]] $y R0
+# Map cache, each way a tag bank (MY) and an entry bank (R0) facing a 12 um channel
+#   west        north edge from 3/16 of the width (60 um of the trial 320 um)
+#   east        north edge from the sensor halo's east edge
+#   northwest   ways 2 and 3 under ways 0 and 1, MAP_CACHE_INSET from the west edge
+set rows [list [list 0 1 2 3]]
+switch $::env(MAP_CACHE_PLACE) {
+    west { set start [grid_x [expr {3.0 / 16.0 * $die_width}]] }
+    east { set start [grid_x [lindex $keepout 2] up] }
+    northwest {
+        set start [grid_x [expr {$core_left + $::env(MAP_CACHE_INSET)}] up]
+        set rows [list [list 0 1] [list 2 3]]
+    }
+    default { error "floorplan: MAP_CACHE_PLACE $::env(MAP_CACHE_PLACE) is not west, east or northwest" }
 }
-if {$y < $core_bottom + $die_height / 2} {
-    error "floorplan: the descriptor queue reaches below half the height"
+set top $core_top
+set map_cache_right 0.0
+foreach ways $rows {
+    set x $start
+    foreach way $ways {
+        set tag [find_macro "u_map_cache\\.u_tag_way${way}\\.u_macro"]
+        set entry [find_macro "u_map_cache\\.u_entry_way${way}\\.u_macro"]
+        set y [grid_y [expr {$top - [height_of $tag]}] down]
+        place $tag $x $y MY
+        set x [grid_x [expr {$x + [width_of $tag] + 12.0}] up]
+        place $entry $x $y R0
+        set x [grid_x [expr {$x + [width_of $entry] + $macro_gap}] up]
+    }
+    set map_cache_right [expr {max($map_cache_right, $x)}]
+    set top [expr {[[$tag getBBox] yMin] / double($dbu) - $macro_gap}]
+}
+if {$map_cache_right > [lindex $keepout 0] && $::env(MAP_CACHE_PLACE) eq "northwest"} {
+    error "floorplan: the map cache ends at x = $map_cache_right, inside the sensor halo"
+}
+
+# Descriptor queue on the east edge, upper half, pins facing west. With all banks east, the engine
+# pins take the east edge above them, so the queue moves 12 um in from the east edge, its halves
+# facing an 8 um channel. It draws the densest current of the block, and at the north edge it lay
+# 37 um from the nearest VDD bump (VDD drop 1.58%), so it is centred on the highest row of VDD
+# bumps instead. QUEUE_PLACE stack keeps the 1.0 column of two R0 halves, 12 um in.
+if {$arrangement eq "all_east" && $::env(QUEUE_PLACE) eq "stack"} {
+    set y $core_top
+    foreach half {high low} {
+        set queue [find_macro "u_descriptor_queue\\.u_queue_${half}\\.u_macro"]
+        set y [grid_y [expr {$y - [height_of $queue] - $macro_gap}] down]
+        set x [off_vertical_tracks $queue [grid_x [expr {$core_right - 12.0 - [width_of $queue]}] down]]
+        place $queue $x $y R0
+    }
+} elseif {$arrangement eq "all_east"} {
+    source [file join [file dirname [info script]] bumps.tcl]
+    set low [find_macro "u_descriptor_queue\\.u_queue_low\\.u_macro"]
+    set high [find_macro "u_descriptor_queue\\.u_queue_high\\.u_macro"]
+    set row {}
+    foreach site [bump_sites] {
+        lassign $site supply site_x site_y
+        if {$supply eq "VDD" && $site_y + [height_of $high] / 2 <= $core_top && ($row eq "" || $site_y > $row)} {
+            set row $site_y
+        }
+    }
+    set y [grid_y [expr {$row - [height_of $high] / 2}]]
+    set x [grid_x [expr {$core_right - 12.0 - [width_of $high]}] down]
+    set x [off_vertical_tracks $high $x]
+    place $high $x $y R0
+    set x [grid_x [expr {$x - 8.0 - [width_of $low]}] down]
+    place $low $x $y MY
+} else {
+    set y $core_top
+    foreach half {high low} {
+        set queue [find_macro "u_descriptor_queue\\.u_queue_${half}\\.u_macro"]
+        set y [grid_y [expr {$y - [height_of $queue] - $macro_gap}] down]
+        set x [off_vertical_tracks $queue [grid_x [expr {$core_right - [width_of $queue]}] down]]
+        if {$x < $map_cache_right} {
+            error "floorplan: the descriptor queue at x = $x overlaps the map cache"
+        }
+        place $queue $x $y R0
+    }
+    if {$y < $core_bottom + $die_height / 2} {
+        error "floorplan: the descriptor queue reaches below half the height"
+    }
 }
 
 # Every kit and sensor macro must now be placed

@@ -61,8 +61,10 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset [strap_offset $bump_column $core_left $mesh_pitch] -starts_with POWER
 
-# M7 straps between M6 and the mesh, one pair every two M6 pitches. M7 also carries signals.
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -starts_with POWER
+# M7 straps between M6 and the mesh, a pair every M6 pitch. M7 also carries signals, but little:
+# every 10.8 um, the cells in the descriptor queue's 8 um channel, which holds one M5 pair, saw
+# 8.8 mV on VDD.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -242,28 +242,69 @@ proc expect_orient {inst orient} {
     }
 }
 set row_height 0.27
-set staging_top 0.0
-foreach bank {0 1 2 3} {
-    set low [macro u_staging_buffer.u_bank${bank}_low.u_macro]
-    set high [macro u_staging_buffer.u_bank${bank}_high.u_macro]
-    expect_orient $low MY
-    expect_orient $high R0
-    lassign [box_of $low] low_left low_bottom low_right low_top
-    lassign [box_of $high] high_left high_bottom high_right high_top
-    if {abs($high_left - $low_right - $channel_width) > 0.06} {
-        fail [format "staging bank %d has a channel of %.3f um" $bank [expr {$high_left - $low_right}]]
+foreach key {STAGING_ARRANGEMENT STAGING_CHANNEL STAGING_FLIP MAP_CACHE_PLACE} {
+    if {![dict exists $settings $key]} {
+        stop "$::env(FLOORPLAN_CONFIG) sets no $key"
     }
-    if {abs($low_bottom - $core_bottom) > 0.001 || abs($high_bottom - $core_bottom) > 0.001} {
-        fail "staging bank $bank is not on the south edge of the core"
-    }
-    if {($bank < 2 && $high_right > [lindex $keepout 0]) || ($bank >= 2 && $low_left < [lindex $keepout 2])} {
-        fail "staging bank $bank is on the wrong side of the sensor"
-    }
-    set staging_top [expr {max($staging_top, $low_top, $high_top)}]
 }
-if {abs([lindex [box_of [macro u_staging_buffer.u_bank0_low.u_macro]] 0] - $core_left) > 0.001} {
+set arrangement [dict get $settings STAGING_ARRANGEMENT]
+set staging_channel [dict get $settings STAGING_CHANNEL]
+set west_orient [expr {[dict get $settings STAGING_FLIP] ? "R180" : "MY"}]
+set east_orient [expr {[dict get $settings STAGING_FLIP] ? "MX" : "R0"}]
+switch $arrangement {
+    bit_slice {
+        set pairs {{0 low 1 low west} {2 low 3 low west} {0 high 1 high east} {2 high 3 high east}}
+    }
+    bank_pairs {
+        set pairs {{0 low 0 high west} {1 low 1 high west} {2 low 2 high east} {3 low 3 high east}}
+    }
+    all_east {
+        set pairs {{0 low 0 high east} {1 low 1 high east} {2 low 2 high east} {3 low 3 high east}}
+    }
+    default {
+        stop "STAGING_ARRANGEMENT $arrangement is not a plan of the specification"
+    }
+}
+
+# Staging pairs: west and east macro facing their channel, on the south edge
+set staging_top 0.0
+set west_staging 0
+set staging_right 0.0
+foreach pair $pairs {
+    lassign $pair west_bank west_half east_bank east_half side
+    set west [macro u_staging_buffer.u_bank${west_bank}_${west_half}.u_macro]
+    set east [macro u_staging_buffer.u_bank${east_bank}_${east_half}.u_macro]
+    expect_orient $west $west_orient
+    expect_orient $east $east_orient
+    lassign [box_of $west] west_left west_bottom west_right west_top
+    lassign [box_of $east] east_left east_bottom east_right east_top
+    if {abs($east_left - $west_right - $staging_channel) > 0.06} {
+        fail [format "staging pair %s has a channel of %.3f um" [lrange $pair 0 3] [expr {$east_left - $west_right}]]
+    }
+    # Turned macros may stand one M4 track up, so that their pins meet the tracks inside the core.
+    if {abs($west_bottom - $core_bottom) > 0.1 || abs($east_bottom - $core_bottom) > 0.1} {
+        fail "staging pair [lrange $pair 0 3] is not on the south edge of the core"
+    }
+    if {($side eq "west" && $east_right > [lindex $keepout 0]) || ($side eq "east" && $west_left < [lindex $keepout 2])} {
+        fail "staging pair [lrange $pair 0 3] is not $side of the sensor"
+    }
+    if {$side eq "west"} {
+        set west_staging 1
+    }
+    set staging_top [expr {max($staging_top, $west_top, $east_top)}]
+    set staging_right [expr {max($staging_right, $east_right)}]
+}
+if {$arrangement eq "all_east"} {
+    if {$core_right - $staging_right > 0.2} {
+        fail "the staging macros end [format %.2f [expr {$core_right - $staging_right}]] um short of the core's east edge"
+    }
+} elseif {abs([lindex [box_of [macro u_staging_buffer.u_bank0_low.u_macro]] 0] - $core_left) > 0.001} {
     fail "staging bank 0 does not start at the west edge of the core"
 }
+
+# Map cache: tag MY and entry R0 facing a 12 um channel, the top row on the north edge
+set map_cache_place [dict get $settings MAP_CACHE_PLACE]
+set north_ways [expr {$map_cache_place eq "northwest" ? {0 1} : {0 1 2 3}}]
 foreach way {0 1 2 3} {
     set tag [macro u_map_cache.u_tag_way${way}.u_macro]
     set entry [macro u_map_cache.u_entry_way${way}.u_macro]
@@ -272,19 +313,31 @@ foreach way {0 1 2 3} {
     if {abs([lindex [box_of $entry] 0] - [lindex [box_of $tag] 2] - $channel_width) > 0.06} {
         fail "map cache way $way has no 12 um channel"
     }
-    foreach inst [list $tag $entry] {
-        if {$core_top - [lindex [box_of $inst] 3] > $row_height} {
-            fail "[$inst getName] is not on the north edge of the core"
+    if {$way in $north_ways} {
+        foreach inst [list $tag $entry] {
+            if {$core_top - [lindex [box_of $inst] 3] > $row_height} {
+                fail "[$inst getName] is not on the north edge of the core"
+            }
         }
     }
 }
+
+# Descriptor queue: on the east edge in the upper half, or beside it where the staging macros take
+# the east edge
 foreach half {low high} {
     set queue [macro u_descriptor_queue.u_queue_${half}.u_macro]
-    expect_orient $queue R0
     lassign [box_of $queue] left bottom right top
-    # The floorplan may step the queue up to 20 sites west, off the vertical tracks.
-    if {$core_right - $right > 20 * 0.054 + 0.001 || $bottom < $die_height / 2} {
-        fail "[$queue getName] is not on the east edge in the upper half"
+    if {$arrangement eq "all_east"} {
+        expect_orient $queue [expr {$half eq "low" ? "MY" : "R0"}]
+        if {$core_right - $right > 40.0 || $bottom < $die_height / 2} {
+            fail "[$queue getName] is not within 40 um of the east edge in the upper half"
+        }
+    } else {
+        expect_orient $queue R0
+        # The floorplan may step the queue up to 20 sites west, off the vertical tracks.
+        if {$core_right - $right > 20 * 0.054 + 0.001 || $bottom < $die_height / 2} {
+            fail "[$queue getName] is not on the east edge in the upper half"
+        }
     }
 }
 
@@ -312,8 +365,8 @@ foreach pin [$block getBTerms] {
     set middle [expr {[um [$box yMin]] / 2 + [um [$box yMax]] / 2}]
     set centre [expr {[um [$box xMin]] / 2 + [um [$box xMax]] / 2}]
     if {[string match host_* $name] || [string match scan_* $name] || $name eq "test_mode"} {
-        if {$side ne "west" || $middle < $staging_top} {
-            fail "pin $name is on the $side side, not on the west above the staging banks"
+        if {$side ne "west" || ($west_staging && $middle < $staging_top)} {
+            fail "pin $name is on the $side side, not on the west above any staging macro"
         }
     } elseif {[string match map_* $name]} {
         if {$side ne "north"} {
