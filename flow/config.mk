@@ -80,16 +80,26 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export PLACE_ROUTE_SETTINGS
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CLOCK_TREE_TOOL_OPTIONS)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+    -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CLOCK_TREE_TOOL_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
-# SRAM clocks aim 40 ps ahead of the registers' mean at the slow corner. Their buffer takes about
-# 70 ps at the pin load, and each micron of feed wire about 0.37 ps more (both from trial trees).
+# SRAM clocks aim 40 ps ahead of the registers' mean at the slow corner. The tap buffer on the
+# trunk net takes about 20 ps, the buffer at the pins about 70 ps at the pin load, and each micron
+# of feed wire about 0.37 ps more (all from trial trees).
 export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_TOLERANCE = 10
+export SRAM_CLOCK_TAP_DELAY = 20
 export SRAM_CLOCK_BUFFER_DELAY = 70
 export SRAM_CLOCK_WIRE_COST = 0.37
+
+# Clock gates whose registers launch short paths into other gated registers, each pattern with the
+# number of buffers put ahead of its gates (about 20 ps each at the slow corner, 11 ps at the fast)
+export CLOCK_DELAY_GATES = u_overlap_table.g_entry*.u_action_gate.u_macro 2 \
+    u_staging_buffer.u_channel*_gate.u_macro 1
 
 # A register clock pin further than this (um) from its clock buffer gets a buffer of its own
 export CLOCK_SINK_REACH = 40

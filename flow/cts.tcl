@@ -93,12 +93,15 @@ proc on_free_tree {inst} {
 # Each SRAM gets a clock buffer of its own at its clock pins, fed from the ungated trunk net whose
 # arrival brings the pins closest to SRAM_CLOCK_LEAD before the registers' mean. The early SRAM
 # clock covers most of the 50 ps hold at its inputs, so fewer hold buffers crowd the pin edges.
-# Only trunk nets, which drive tree buffers alone, feed SRAMs: a feed wire of up to 200 um on a
-# net that also clocks registers slows their clock edge past the slew limit. The feed starts at
-# the net's nearest pin, and a net feeds two SRAMs at most.
+# Only trunk nets, which drive tree buffers alone, feed SRAMs, and a net feeds six SRAMs at most.
+# The choice never aims late, and an SRAM clock that comes out more than SRAM_CLOCK_TOLERANCE
+# early is delayed at its pins, because the trunk levels of the tree lie 40 to 70 ps apart.
+# The feed wire is driven by a tap buffer at the trunk net's nearest pin. Hung on the trunk net
+# itself, the feeds of up to 200 um slowed the 13,000 registers below those nets by 28 ps on
+# average and up to 78 ps, which tripled the skew that the tree builder left.
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
-set buffer_delay $::env(SRAM_CLOCK_BUFFER_DELAY)
+set buffer_delay [expr {$::env(SRAM_CLOCK_TAP_DELAY) + $::env(SRAM_CLOCK_BUFFER_DELAY)}]
 set wire_cost [expr {$::env(SRAM_CLOCK_WIRE_COST) / double($dbu)}]
 set trunk_nets {}
 foreach inst [$block getInsts] {
@@ -137,25 +140,27 @@ dict for {inst_name pin_names} $sram_pins {
     set best_cost {}
     foreach trunk $trunk_nets {
         lassign $trunk net points arrival
-        if {[dict exists $fed [$net getName]] && [dict get $fed [$net getName]] >= 2} continue
+        if {[dict exists $fed [$net getName]] && [dict get $fed [$net getName]] >= 6} continue
         set distance {}
         foreach point $points {
             lassign $point x y
             set to_point [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance eq "" || $to_point < $distance} {
                 set distance $to_point
+                set tap_point $point
             }
         }
-        set cost [expr {abs($arrival + $buffer_delay + $wire_cost * $distance - $target)}]
+        set early [expr {$target - $arrival - $buffer_delay - $wire_cost * $distance}]
+        set cost [expr {$early >= 0 ? $early : 1000.0 - $early}]
         if {$best_cost eq "" || $cost < $best_cost} {
-            set best [list $net $arrival $distance]
+            set best [list $net $arrival $distance $tap_point]
             set best_cost $cost
         }
     }
     if {$best eq ""} {
         error "cts: no ungated trunk net left for $inst_name"
     }
-    lassign $best net arrival distance
+    lassign $best net arrival distance tap_point
     dict incr fed [$net getName]
 
     set loads {}
@@ -166,8 +171,36 @@ dict for {inst_name pin_names} $sram_pins {
     insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
         -buffer_name sram_clock_buffer -net_name sram_clock \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    foreach iterm [[[$inst findITerm [lindex $pin_names 0]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set sram_buffer [$iterm getInst]
+        }
+    }
+    lassign $tap_point tap_x tap_y
+    insert_buffer -load_pins [get_pins [$sram_buffer getName]/A] -buffer_cell BUFx12_ASAP7_75t_L \
+        -buffer_name sram_clock_tap -net_name sram_feed \
+        -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
     puts [format "  %s from %s at %.1f ps, %.0f um away" $inst_name [$net getName] $arrival \
         [expr {$distance / double($dbu)}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clocks that came out early get delay buffers at their pins, one a round
+set tolerance $::env(SRAM_CLOCK_TOLERANCE)
+for {set round 0} {$round < 8} {incr round} {
+    set padded 0
+    dict for {inst_name pin_names} $sram_pins {
+        set loads [lmap pin_name $pin_names { get_pins $inst_name/$pin_name }]
+        if {[slow_arrival [lindex $loads 0]] >= $target - $tolerance} continue
+        lassign [[[$block findInst $inst_name] findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+        insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name sram_clock_delay -net_name sram_clock \
+            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        incr padded
+    }
+    if {$padded == 0} break
+    estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement
@@ -175,6 +208,27 @@ report_clock_latency -clock clk
 foreach inst_name [dict keys $sram_pins] {
     puts [format "  %s clock at %.1f ps" $inst_name [slow_arrival [get_pins $inst_name/[lindex [dict get $sram_pins $inst_name] 0]]]]
 }
+
+# Useful skew
+# Some gated registers launch short paths into registers behind another gate: the action registers
+# of each overlap-table entry load the entry's map register at completion through one mux, and the
+# staging channels feed the egress buffers directly. These paths took over a third of the hold
+# buffers. Buffers ahead of their gates launch them later. Setup from these registers had over
+# 300 ps to spare. Hold into the action registers had 45 ps at the fast corner, and the shortest
+# paths into a staging channel come from the other channels, whose gates move with it.
+foreach {pattern buffers} $::env(CLOCK_DELAY_GATES) {
+    foreach gate [get_cells $pattern] {
+        lassign [[[$block findInst [get_full_name $gate]] findITerm CLK] getAvgXY] found gate_x gate_y
+        for {set stage 0} {$stage < $buffers} {incr stage} {
+            set delay [insert_buffer -load_pins [get_pins [get_full_name $gate]/CLK] \
+                -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_delay -net_name clock_delay \
+                -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]]
+            set_dont_touch $delay
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
