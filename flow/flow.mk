@@ -50,7 +50,8 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/sca
     $(SENSOR_VIEWS)
 PLACE_INPUTS = $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
 GROUTE_INPUTS = $(PLACED_DEF) flow/groute.tcl
-CTS_INPUTS = $(PLACED_DEF) flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/place_route_settings.tcl
+# The placement hooks' dont-touch marks travel in the database, not in the DEF
+CTS_INPUTS = $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/place_route_settings.tcl
 ROUTE_INPUTS = $(CTS_DEF) flow/config.mk flow/route_hold.tcl
 FINAL_INPUTS = $(ROUTED_DEF) flow/config.mk flow/layer_rc.tcl flow/gds_pins.py
 
