@@ -1,26 +1,34 @@
-run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow (tracks),DRC,cells,area (um2)
-depth-32,f23b388,synthesis,-0.225,-,-,-,-,"46,858",-
-depth-35,f23b388,synthesis,-0.295,-,-,-,-,"49,806",-
-depth-36,f23b388,synthesis,-0.228,-,-,-,-,"50,843",-
-depth-40,f23b388,synthesis,-0.305,-,-,-,-,"55,651",-
-trial-320x150,61dc7e5,global route,-0.004 (placed) / -0.075 (routed estimate),-0.008 (placed),-,"2,954",-,"56,612",-
-outline-330x157,893166e,global route,-0.058 (placed) / -0.146 (routed estimate),-0.058 (placed),-,"1,162",-,"56,295","26,792"
-fill-set-register,ea388da,placement,+0.049,0,-,-,-,"56,460",-
-first-signoff,86e9762,sign-off (stopped after lvs),+0.123,0,-0.003,-,5,"76,994",-
-second-signoff,826e529,sign-off,+0.168,0,+0.010,"2,380",0,"73,214","28,485"
-make-signoff-clean,2047307,sign-off (SIGNOFF OPEN),+0.079,0,+0.010,-,0,"73,214",-
-rebuild-first-grid,5121f41,sign-off (power ir timing only),+0.079,0,+0.010,"2,532",-,"73,233",-
-congestion-new-grid,5121f41+grid,global route (trial),+0.064 (estimate),0,-,"1,332",-,-,-
-congestion-channel-blockages,5121f41+grid,global route (trial),-0.025 (estimate),-0.040,-,"2,120",-,-,-
-congestion-egress-fence,5121f41+grid,global route (trial),-0.086 (estimate),-1.457,-,"1,798",-,-,-
-congestion-egress-fence-full,5121f41+grid,global route (trial),-0.093 (estimate),-1.833,-,"3,711",-,-,-
-congestion-egress-fence-all,5121f41+grid,global route (trial),-0.095 (estimate),-0.686,-,"2,523",-,-,-
-congestion-banks-flipped,5121f41+grid,global route (trial),-0.029 (estimate),-0.029,-,"1,409",-,-,-
-grid-sram-m5,bec4120+grid,sign-off (power ir timing only),+0.068,0,+0.009,"2,535",-,"62,825",-
-grid-sram-m7,bec4120+grid,sign-off (power ir only),-,-,-,"2,380",-,-,-
-release-record,defa89c,sign-off (SIGNOFF OPEN),+0.066,0,+0.010,"2,508",0,"62,348","10,519"
-m6-narrow,c252c1f+m6,sign-off (power ir timing only),+0.054,0,+0.010,"1,460",0,-,-
-m6-narrow-regfile-m6,c252c1f+m6,sign-off (power ir timing only; VSS drop 2.03% fails),+0.053,0,+0.010,"1,201",0,-,-
-m6-narrow-regfile-m7,c252c1f+m6,sign-off (power ir only),-,-,-,"1,430",0,-,-
-release-record-2,57e1962,sign-off (SIGNOFF OPEN),+0.056,0,+0.010,"1,430",0,"63,494","10,601"
-release-confirm,8791756 (v1.0),sign-off (SIGNOFF OPEN; record within 2%),+0.056,0,+0.010,"1,430",0,"63,494","10,601"
+run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow (tracks),DRC,cells,area (um2),overflow by layer (M2/M4/M6/other),worst place (um),wire length (um)
+depth-32,f23b388,synthesis,-0.225,-,-,-,-,"46,858",-,-,-,-
+depth-35,f23b388,synthesis,-0.295,-,-,-,-,"49,806",-,-,-,-
+depth-36,f23b388,synthesis,-0.228,-,-,-,-,"50,843",-,-,-,-
+depth-40,f23b388,synthesis,-0.305,-,-,-,-,"55,651",-,-,-,-
+trial-320x150,61dc7e5,global route,-0.004 (placed) / -0.075 (routed estimate),-0.008 (placed),-,"2,954",-,"56,612",-,-,-,-
+outline-330x157,893166e,global route,-0.058 (placed) / -0.146 (routed estimate),-0.058 (placed),-,"1,162",-,"56,295","26,792",-,-,-
+fill-set-register,ea388da,placement,+0.049,0,-,-,-,"56,460",-,-,-,-
+first-signoff,86e9762,sign-off (stopped after lvs),+0.123,0,-0.003,-,5,"76,994",-,-,-,-
+second-signoff,826e529,sign-off,+0.168,0,+0.010,"2,380",0,"73,214","28,485",-,-,-
+make-signoff-clean,2047307,sign-off (SIGNOFF OPEN),+0.079,0,+0.010,-,0,"73,214",-,-,-,-
+rebuild-first-grid,5121f41,sign-off (power ir timing only),+0.079,0,+0.010,"2,532",-,"73,233",-,-,-,-
+congestion-new-grid,5121f41+grid,global route (trial),+0.064 (estimate),0,-,"1,332",-,-,-,-,-,-
+congestion-channel-blockages,5121f41+grid,global route (trial),-0.025 (estimate),-0.040,-,"2,120",-,-,-,-,-,-
+congestion-egress-fence,5121f41+grid,global route (trial),-0.086 (estimate),-1.457,-,"1,798",-,-,-,-,-,-
+congestion-egress-fence-full,5121f41+grid,global route (trial),-0.093 (estimate),-1.833,-,"3,711",-,-,-,-,-,-
+congestion-egress-fence-all,5121f41+grid,global route (trial),-0.095 (estimate),-0.686,-,"2,523",-,-,-,-,-,-
+congestion-banks-flipped,5121f41+grid,global route (trial),-0.029 (estimate),-0.029,-,"1,409",-,-,-,-,-,-
+grid-sram-m5,bec4120+grid,sign-off (power ir timing only),+0.068,0,+0.009,"2,535",-,"62,825",-,-,-,-
+grid-sram-m7,bec4120+grid,sign-off (power ir only),-,-,-,"2,380",-,-,-,-,-,-
+release-record,defa89c,sign-off (SIGNOFF OPEN),+0.066,0,+0.010,"2,508",0,"62,348","10,519",-,-,-
+m6-narrow,c252c1f+m6,sign-off (power ir timing only),+0.054,0,+0.010,"1,460",0,-,-,-,-,-
+m6-narrow-regfile-m6,c252c1f+m6,sign-off (power ir timing only; VSS drop 2.03% fails),+0.053,0,+0.010,"1,201",0,-,-,-,-,-
+m6-narrow-regfile-m7,c252c1f+m6,sign-off (power ir only),-,-,-,"1,430",0,-,-,-,-,-
+release-record-2,57e1962,sign-off (SIGNOFF OPEN),+0.056,0,+0.010,"1,430",0,"63,494","10,601",-,-,-
+release-confirm,8791756 (v1.0),sign-off (SIGNOFF OPEN; record within 2%),+0.056,0,+0.010,"1,430",0,"63,494","10,601",-,-,-
+fp-1.0-arrangement,c3755c5+floorplan,global route (trial),+0.071 (estimate),-,-,494,-,-,-,29/26/435/4,"160, 0","944,533"
+fp-bit-slice,c3755c5+floorplan,global route (trial),-0.074 (estimate),-,-,468,-,-,-,59/107/295/7,"120, 140","909,197"
+fp-bit-slice-after-tree,c3755c5+floorplan,global route after the tree,-,-,-,"2,042",-,-,-,"-/-/1,379/-","120, 100",-
+fp-all-east,c3755c5+floorplan,global route (trial),-0.009 (estimate),-,-,249,-,-,-,24/70/132/23,"120, 100","907,581"
+fp-all-east-after-tree,c3755c5+floorplan,global route after the tree,-,-,-,"1,586",-,-,-,-/-/968/-,"120, 100",-
+fp-all-east-kept,724ab31,global route (trial),+0.010 (estimate),-,-,3,-,-,-,0/0/3/0,"220, 0","891,792"
+fp-all-east-kept-after-tree,724ab31,global route after the tree,-,-,-,45,-,-,-,-,-,-
+tree-1.1,632511e,detailed route,+0.076 (estimate),-,+0.011 (estimate),23,0,-,-,3/14/4/2,"200, 100 and 120, 100",-
