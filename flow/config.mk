@@ -95,6 +95,10 @@ export SRAM_CLOCK_TOLERANCE = 10
 export SRAM_CLOCK_TAP_DELAY = 20
 export SRAM_CLOCK_BUFFER_DELAY = 70
 export SRAM_CLOCK_WIRE_COST = 0.37
+# Macros whose clock buffers go this far (um) past the macro's nearer end instead of at the pins,
+# which face a narrow channel (flow/cts.tcl)
+export SRAM_CLOCK_BUFFER_OUTSIDE = u_descriptor_queue.*
+export SRAM_CLOCK_BUFFER_CLEARANCE = 3
 
 # Clock gates whose registers launch short paths into other gated registers, each pattern with the
 # number of buffers put ahead of its gates (about 20 ps each at the slow corner, 11 ps at the fast)

@@ -128,6 +128,28 @@ foreach inst [$block getInsts] {
 puts [format "SRAM clocks: register mean %.1f ps, target %.1f ps, %d trunk nets" \
     $register_mean $target [llength $trunk_nets]]
 
+# Where an SRAM's clock buffers go: at its clock pins, unless the macro matches
+# SRAM_CLOCK_BUFFER_OUTSIDE. The descriptor queue's halves face each other across an 8 um channel,
+# whose rows are 4 um stubs fed by one M5 pair at their east end. A clock buffer at the queue's pins
+# drew its current along 3 um of the 18 nm rails to that pair and set the block's worst VDD drop
+# (8.8 mV). Its buffers go past the macro's nearer end, into full rows.
+proc sram_buffer_point {inst pin_x pin_y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set point [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    foreach pattern $::env(SRAM_CLOCK_BUFFER_OUTSIDE) {
+        if {![string match $pattern [$inst getName]]} continue
+        set box [$inst getBBox]
+        set clearance [expr {round($::env(SRAM_CLOCK_BUFFER_CLEARANCE) * $dbu)}]
+        if {[$box yMax] - $pin_y < $pin_y - [$box yMin]} {
+            set y [expr {[$box yMax] + $clearance}]
+        } else {
+            set y [expr {[$box yMin] - $clearance}]
+        }
+        set point [list [expr {$pin_x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    return $point
+}
+
 set sram_pins {}
 foreach pin $::sram_clock_pins {
     dict lappend sram_pins [lindex $pin 0] [lindex $pin 1]
@@ -170,7 +192,7 @@ dict for {inst_name pin_names} $sram_pins {
     }
     insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
         -buffer_name sram_clock_buffer -net_name sram_clock \
-        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        -location [sram_buffer_point $inst $pin_x $pin_y]
     foreach iterm [[[$inst findITerm [lindex $pin_names 0]] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set sram_buffer [$iterm getInst]
@@ -193,10 +215,11 @@ for {set round 0} {$round < 8} {incr round} {
     dict for {inst_name pin_names} $sram_pins {
         set loads [lmap pin_name $pin_names { get_pins $inst_name/$pin_name }]
         if {[slow_arrival [lindex $loads 0]] >= $target - $tolerance} continue
-        lassign [[[$block findInst $inst_name] findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+        set inst [$block findInst $inst_name]
+        lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
         insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
             -buffer_name sram_clock_delay -net_name sram_clock \
-            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+            -location [sram_buffer_point $inst $pin_x $pin_y]
         incr padded
     }
     if {$padded == 0} break
