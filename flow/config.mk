@@ -75,6 +75,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# Input ports whose net to the port buffer repair may not change (flow/port_buffers.tcl)
+export PORT_NETS_KEPT = rst_n
 
 # Clock tree: BUFx12 on M5, with the SRAM clock pins hung on the register tree afterwards
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl

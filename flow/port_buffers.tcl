@@ -34,17 +34,21 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $added added"
 
 # Timing repair after the tree removed the buffers of eng_data_tready and map_req_ready, whose
-# enables are setup-critical, and left the ports driving logic again. Repair also put a buffer of
-# its own between rst_n and its port buffer and later took it out. Every input port's net and the
-# buffers or inverters on it stay as they are.
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk scan_en}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
+# enables are setup-critical, and left the ports driving logic again. The buffers stay put.
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# The ports of PORT_NETS_KEPT keep their net and the cells on it as they are. Repair put a buffer of
+# its own between rst_n and its port buffer, took both out after the tree, and left rst_n driving
+# the reset synchronizer. Other input buffers stay free: kept, they cost 600 more hold buffers,
+# which hold repair then put on each load of the buffer instead of once ahead of it.
+foreach name $::env(PORT_NETS_KEPT) {
+    set net [[$block findBTerm $name] getNet]
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-            [$iterm getInst] setDoNotTouch 1
-        }
+        [$iterm getInst] setDoNotTouch 1
     }
 }
