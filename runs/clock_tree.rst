@@ -103,7 +103,14 @@ A tighter slew target for the tree builder (45 ps) kept eight levels but
 raised the builder's skew to 33.5 ps and the hold buffers to 2,645, and was
 dropped.
 
-On the 1.1 floorplan the same tree gives the figures of the release record.
+On the 1.1 floorplan the same tree, with the descriptor queue's SRAM clock
+buffers moved out of its channel (runs, Release 1.1 run), gives 9 levels,
+a builder latency of 287 to 311 ps, a port-register mean of 296 ps and a
+skew of 19.0 ps at SS, and 2,374 hold buffers (scan SI 850, functional D
+1,098, other logic 203, SRAM inputs 222, ports 1). The count moves by
+a few hundred between builds that differ in one hook: keeping every input
+port buffer through repair took it to 2,803, and a build of the kept tree
+before the queue's buffers moved gave 2,157.
 
 What is left
 ============

@@ -116,6 +116,7 @@ um).
    6. queue on the VDD bump row,queue pair on row,"1 (0/0/1/0)","200, 0",+2.8,"891,000","36 (15)","120, 100"
    6. queue as a column 12 um in,queue stack,"11 (0/0/11/0)","300, 120",\-206.7,"881,221","14 (11)","300, 120"
    6. queue on the row and M7 every 5.4 um (kept),queue pair on row,"3 (0/0/3/0)","220, 0",+10.1,"891,792","45","not read"
+   release 1.1 (669885f: new clock tree and port buffer),queue pair on row,"12 (1/1/7/3)","220, 0",+8.5,"891,206","20 (3)","120, 100"
 
 The first all-east trial and trial 1's variants ran on earlier states of
 ``flow/floorplan.tcl`` (queue side by side, west pins above the banks); the
@@ -128,7 +129,16 @@ microns moved the overflow after the tree between 6 and 65 tracks.
 What is left
 ============
 
-The kept floorplan leaves 4 tracks at the trial route, on the south edge
-under bank 0 where the write data enter the first channels from the west,
-and 6 after the tree, one or two in each of five squares. It is not zero.
-The release run's figures are in the release record.
+The release layout (669885f, runs table, trial-1.1 and release-1.1) has
+12 tracks at the trial route, 8 of them along the south edge under the
+western banks, and 20 after the tree, in the band between the banks and the
+map cache (120 to 220 um, 80 to 120 um), each gcell edge over by one track.
+Its placement differs from the kept trial's only through the port buffer
+hook, and that moved the trial figure from 3 to 12, which is within the
+spread that the trials show. It is not zero. The detailed router closes
+with no violation, and the nets through the overflowing cells have no one
+source (release record, Global route).
+
+Not tried: moving the overlap table, which fills that band, west of the
+sensor, and spreading the cells of the band with a placement density below
+the flow's 0.62.

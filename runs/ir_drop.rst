@@ -95,3 +95,19 @@ Rail          First grid                       New grid
 ``VDD``       .. image:: ir_vdd_before.png     .. image:: ir_vdd_after.png
 ``VSS``       .. image:: ir_vss_before.png     .. image:: ir_vss_after.png
 ============= ================================ ================================
+
+Release 1.1
+===========
+
+Release 1.1 moved all staging banks east of the sensor and the descriptor
+queue onto the highest ``VDD`` bump row, and set the core's M7 pairs every
+5.4 um instead of 10.8 um (runs, Floorplan by data flow). The SRAM straps
+and the M7 pairs over the macros follow each macro's place, since they are
+drawn per macro; the bump feed points and the sensor's own rails did not
+move. A release candidate read 1.26% (8.81 mV) on ``VDD`` at the
+queue's SRAM clock buffer, which sat in the 4 um row stubs of the queue's
+channel, fed along 3 um of the 18 nm rails from one M5 pair; with those
+buffers past the macro's end the release run gave 0.94% (6.56 mV) on
+``VDD`` and 1.30% (9.1 mV) on ``VSS``, against 1.18% and 1.78% for 1.0
+(runs, Release 1.1 run, where the drop maps of both releases stand side by
+side).

@@ -32,3 +32,9 @@ fp-all-east-after-tree,c3755c5+floorplan,global route after the tree,-,-,-,"1,58
 fp-all-east-kept,724ab31,global route (trial),+0.010 (estimate),-,-,3,-,-,-,0/0/3/0,"220, 0","891,792"
 fp-all-east-kept-after-tree,724ab31,global route after the tree,-,-,-,45,-,-,-,-,-,-
 tree-1.1,632511e,detailed route,+0.076 (estimate),-,+0.011 (estimate),23,0,-,-,3/14/4/2,"200, 100 and 120, 100",-
+tree-1.1-signoff,632511e,"sign-off (SIGNOFF FAIL: electrical, port buffer of rst_n; record, setup and wire length moved from 1.0's record)",+0.088,0,+0.010,23,0,"61,744","10,458",3/14/4/2,"200, 100 and 120, 100","788,927"
+release-candidate-1,5a2e4ee,sign-off (SIGNOFF OPEN; VDD drop 1.26% above 1.0),+0.058,0,+0.011,-,0,"62,475","10,482",-,-,"787,382"
+release-candidate-2,1ac1297,"sign-off (SIGNOFF OPEN; 2,803 hold buffers)",+0.060,0,+0.010,18,0,"62,271","10,478",5/9/2/2,"180, 100 and 140, 100","787,706"
+v1.0-power-ir,8791756 (v1.0),"sign-off (power ir only; VDD 1.18%, VSS 1.78%)",-,-,-,-,-,-,-,-,-,-
+trial-1.1,669885f,global route (trial),+0.009 (estimate),-,-,12,-,-,-,1/1/7/3,"220, 0 and 160, 0","891,206"
+release-1.1,669885f,sign-off (SIGNOFF OPEN),+0.049,0,+0.010,20,0,"61,664","10,442",2/13/3/2,"120, 100","782,372"
