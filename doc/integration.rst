@@ -135,10 +135,10 @@ asynchronous clocks.
 
 The timing models carry the block's clock insertion on ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
-balances against as it would a macro's clock pin. In the release run at
-commit 57e1962 (runs table, release-record-2) the 1,081 port registers lay
-within 40.8 ps of their mean insertion delay at the slow corner (34.2 ps in
-the sign-off's own measure).
+balances against as it would a macro's clock pin. In the release 1.1 run at
+commit 669885f (runs table, release-1.1) the 1,091 port registers lay
+within 17.9 ps of their mean insertion delay of 296 ps at the slow corner
+(19.0 ps in the sign-off's own measure).
 
 ``rst_n`` is active low and asserts asynchronously. It must stay low for at
 least 8 ``clk`` cycles: two for the synchronizer, two for the reset pipeline,
@@ -216,10 +216,10 @@ The static drop limit is 2% of 0.7 V, 14 mV, on each rail, the sensor's
 included. The block is signed off against the whole of it, measured from the
 bump pads to the cells, so the package and the bumps have no share left
 within the 2%. The chip must budget them separately or give the block a
-smaller share. In the release run at commit 57e1962 the block takes 8.2 mV
-(1.18%) on ``VDD``, worst at a cell near the north edge, 12.5 mV (1.78%) on
-``VSS``, worst at the descriptor queue in the north-east corner, and 1.8 mV
-on each sensor rail (runs, Static IR drop). No bump site nearer to the
+smaller share. In the release 1.1 run at commit 669885f the block takes
+6.56 mV (0.94%) on ``VDD``, worst at a clock buffer at the north edge,
+9.1 mV (1.30%) on ``VSS``, worst at the descriptor queue near the east
+edge, and 1.7 and 1.8 mV on the sensor rails (runs, Release 1.1 run). No bump site nearer to the
 corners or to the north and east edges fits the lattice without a pad
 crossing the die edge. The north-east corner lies 42 um from its nearest
 ``VDD`` bump, against 35 um at the middle of a bump square, and the mesh
@@ -228,8 +228,8 @@ carries it within the figure above.
 Power
 =====
 
-The block draws 125.2 mW at the typical corner, 101.7 mW of it in the
-macros, in the release run at commit 57e1962 (runs table, release-record-2). The
+The block draws 124.1 mW at the typical corner, 101.6 mW of it in the
+macros, in the release 1.1 run at commit 669885f (runs table, release-1.1). The
 activity is that of the testbench's workload run (seed 1) over its
 24,000-cycle window: hits, writes and trims mixed at one command every two
 cycles and one data beat a cycle, with no backpressure.
