@@ -33,9 +33,16 @@ Output data rate). The own checks passed on the routed netlist::
 ``make views`` then built every hand-off view from the same build in 23 s
 and its check passed (``VIEWS CHECK PASSED``).
 
-Since the run used ``--record``, its own record check was not compared; the
-next whole run compares its figures with runs/signoff.csv. The
-``--release`` run was not made, because it needs SIGNOFF PASS.
+Since the run used ``--record``, its own record check was not compared. A
+second ``make signoff TOOL_THREADS=8`` from a clean clone of 2230a11, which
+holds the sources of 669885f with this record and the README, gave the same
+verdict in 19 minutes and the same figures, with the record check comparing every figure with
+runs/signoff.csv, and the same own-check lines as above::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``--release`` run was not made, because it needs SIGNOFF PASS.
 
 1.0 against 1.1
 ===============

@@ -38,3 +38,4 @@ release-candidate-2,1ac1297,"sign-off (SIGNOFF OPEN; 2,803 hold buffers)",+0.060
 v1.0-power-ir,8791756 (v1.0),"sign-off (power ir only; VDD 1.18%, VSS 1.78%)",-,-,-,-,-,-,-,-,-,-
 trial-1.1,669885f,global route (trial),+0.009 (estimate),-,-,12,-,-,-,1/1/7/3,"220, 0 and 160, 0","891,206"
 release-1.1,669885f,sign-off (SIGNOFF OPEN),+0.049,0,+0.010,20,0,"61,664","10,442",2/13/3/2,"120, 100","782,372"
+release-1.1-confirm,2230a11,sign-off (SIGNOFF OPEN; record within tolerance),+0.049,0,+0.010,20,0,"61,664","10,442",2/13/3/2,"120, 100","782,372"
