@@ -117,6 +117,9 @@ um).
    6. queue as a column 12 um in,queue stack,"11 (0/0/11/0)","300, 120",\-206.7,"881,221","14 (11)","300, 120"
    6. queue on the row and M7 every 5.4 um (kept),queue pair on row,"3 (0/0/3/0)","220, 0",+10.1,"891,792","45","not read"
    release 1.1 (669885f: new clock tree and port buffer),queue pair on row,"12 (1/1/7/3)","220, 0",+8.5,"891,206","20 (3)","120, 100"
+   7. placer's routability target 0.9,rc 0.9,"7 (0/1/4/2)","200, 0",+21.4,"894,803","26 (4)","120, 100"
+   7. placer's routability target 0.8,rc 0.8,"3 (1/0/2/0)","140, 0",+9.2,"890,564","13 (7)","180, 0"
+   7. placement density 0.55,density 0.55,"7 (0/0/6/1)","140, 40",+18.1,"898,530","63 (29)","100, 40"
 
 The first all-east trial and trial 1's variants ran on earlier states of
 ``flow/floorplan.tcl`` (queue side by side, west pins above the banks); the
@@ -139,6 +142,19 @@ spread that the trials show. It is not zero. The detailed router closes
 with no violation, and the nets through the overflowing cells have no one
 source (release record, Global route).
 
+After the release, two ways of making room for wires in the placement were
+tried on its commit (step 7, 4 threads, ``GLOBAL_PLACEMENT_ARGS`` and
+``PLACE_DENSITY`` on make's command line). The release route's tightest
+gcells were at 101% (trial) and 107% (after the tree) of what the detailed
+router can fill, so the placer's routability target, the ratio of routing
+demand to capacity at which it swells cells, went from 1.0 to 0.9 and 0.8;
+a lower density target (0.55 against 0.62) spread all cells instead. A
+target of 0.8 gave 3 and 13 tracks, 0.9 gave 7 and 26, and density 0.55
+gave 7 and 63. None reached zero, and the best lies within the spread of
+the trials, so the release keeps the flow's settings. Most of the overflow
+after the tree comes from cells that the clock-tree stage adds after
+placement (clock buffers, hold and repair buffers), which these settings do
+not see.
+
 Not tried: moving the overlap table, which fills that band, west of the
-sensor, and spreading the cells of the band with a placement density below
-the flow's 0.62.
+sensor.

@@ -39,3 +39,6 @@ v1.0-power-ir,8791756 (v1.0),"sign-off (power ir only; VDD 1.18%, VSS 1.78%)",-,
 trial-1.1,669885f,global route (trial),+0.009 (estimate),-,-,12,-,-,-,1/1/7/3,"220, 0 and 160, 0","891,206"
 release-1.1,669885f,sign-off (SIGNOFF OPEN),+0.049,0,+0.010,20,0,"61,664","10,442",2/13/3/2,"120, 100","782,372"
 release-1.1-confirm,2230a11,sign-off (SIGNOFF OPEN; record within tolerance),+0.049,0,+0.010,20,0,"61,664","10,442",2/13/3/2,"120, 100","782,372"
+gpl-target-0.9,2230a11+settings,detailed route,+0.068 (estimate),-,+0.011 (estimate),7 trial / 26 after the tree,0,-,-,0/1/4/2 trial; 2/19/4/1 after,"200, 0 and 120, 100","894,803 (trial)"
+gpl-target-0.8,2230a11+settings,detailed route,+0.059 (estimate),-,+0.011 (estimate),3 trial / 13 after the tree,0,-,-,1/0/2/0 trial; 2/3/7/1 after,"140, 0 and 180, 0","890,564 (trial)"
+density-0.55,2230a11+settings,detailed route,+0.072 (estimate),-,+0.010 (estimate),7 trial / 63 after the tree,0,-,-,0/0/6/1 trial; 9/18/29/7 after,"140, 40 and 100, 40","898,530 (trial)"
