@@ -33,13 +33,21 @@ ci: signoff-sources flow-ci flow-check-test checks-selftest
 # The whole sign-off on a layout rebuilt from the sources, then the own checks on it.
 # Both run even when the first fails, and the target fails if either did. The sign-off reads the
 # bump feed points from signoff/, so they must be the ones that this floorplan gives.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_PERIOD_PS picks the grade that the layout is timed at: 1000 (1.0 GHz, the specification's,
+# the default) or 909 (1.1 GHz, into a folder of its own). SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv, which holds the 1.0 GHz grade's alone.
 SIGNOFF_FLAGS ?=
+SIGNOFF_PERIOD_PS ?= 1000
+SIGNOFF_OUT = $(FLOW_BUILD)/signoff/resolver$(if $(filter 1000,$(SIGNOFF_PERIOD_PS)),,_$(SIGNOFF_PERIOD_PS)ps)
 signoff: final
 	cmp -s $(POWER_SOURCES) signoff/power_sources.toml \
 	    || { echo "signoff/power_sources.toml differs from $(POWER_SOURCES): make signoff-power-sources"; exit 1; }
+	if [ "$(SIGNOFF_PERIOD_PS)" != 1000 ] && echo " $(SIGNOFF_FLAGS) " | grep -q -- ' --record '; then \
+	    echo "runs/signoff.csv holds the 1.0 GHz grade: --record only with SIGNOFF_PERIOD_PS=1000"; exit 1; fi
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff/resolver $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-clock-skew CHECK_NETLIST=$(FINAL_NETLIST) \
-	    CHECK_CLOCK_LAYOUT=$(FINAL_DEF) CHECK_CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -D period_ps=$(SIGNOFF_PERIOD_PS) --out $(SIGNOFF_OUT) \
+	    $(SIGNOFF_FLAGS) || status=1; \
+	CORE_CLOCK_PERIOD_PS=$(SIGNOFF_PERIOD_PS) $(MAKE) --no-print-directory checks check-clock-skew \
+	    CHECK_NETLIST=$(FINAL_NETLIST) CHECK_CLOCK_LAYOUT=$(FINAL_DEF) CHECK_CLOCK_SPEF=$(FINAL_SPEF) \
+	    CHECKS_BUILD=$(SIGNOFF_OUT)_checks || status=1; \
 	exit $$status

@@ -1,7 +1,17 @@
 # resolver, functional mode (ps, fF)
 
-# Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Core clock. Its period sets the grade: the specification's 1000 ps (1.0 GHz) by default, or 909 ps
+# (1.1 GHz) where CORE_CLOCK_PERIOD_PS gives it. The port budgets, uncertainty and derates below are
+# the same at both grades.
+if {[info exists ::env(CORE_CLOCK_PERIOD_PS)]} {
+    set core_period $::env(CORE_CLOCK_PERIOD_PS)
+} else {
+    set core_period 1000
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_CLOCK_PERIOD_PS must be a period in ps, not '$core_period'"
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # The divider flops run on the falling edge of clk, so sensor_clk rises on every 16th falling edge.
 # It is defined on the buffer after the last divider flop, because a generated clock on the flop's own
@@ -32,7 +42,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Reset
 # rst_n is asynchronous to clk and only reaches the synchronizer, so its paths get a bound of one
 # core cycle and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Sensor interface

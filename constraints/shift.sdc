@@ -1,7 +1,18 @@
 # resolver, scan shift mode (ps, fF)
 
-# Core clock
+# Core clock, 100 MHz at both grades
 create_clock -name clk -period 10000 [get_ports clk]
+
+# The functional grade's core period in ps, which bounds the reset below: 1000 by default, or what
+# CORE_CLOCK_PERIOD_PS gives (see func.sdc)
+if {[info exists ::env(CORE_CLOCK_PERIOD_PS)]} {
+    set core_period $::env(CORE_CLOCK_PERIOD_PS)
+} else {
+    set core_period 1000
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_CLOCK_PERIOD_PS must be a period in ps, not '$core_period'"
+}
 
 # The divider flops run on the falling edge of clk, so sensor_clk rises on every 16th falling edge.
 # It is defined on the buffer after the last divider flop, because a generated clock on the flop's own
@@ -31,8 +42,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Reset
 # rst_n is asynchronous to clk. Through the bypass it reaches the first reset stage, so its paths
-# keep the functional bound of 1 ns and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# keep the functional bound of one core cycle of the grade and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Ports

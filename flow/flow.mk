@@ -6,8 +6,14 @@
 include tools/tools.mk
 
 FLOW_BUILD ?= build/flow
+
+# Core clock period (ps) that synthesis and the layout are built for: the 1.1 GHz grade. The
+# constraints read it as CORE_CLOCK_PERIOD_PS; sign-off times the same layout at either grade.
+LAYOUT_CLOCK_PERIOD_PS ?= 909
+LAYOUT_GRADE := $(FLOW_BUILD)/grade.txt
+
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS = CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(ORFS_WORK) SYNTH_DIR=$(abspath $(FLOW_BUILD)/synth) NUM_CORES=$(TOOL_THREADS)
 
 RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
@@ -44,19 +50,26 @@ FLOW_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
     views/thermal_voltage_sensor.lef
 
 # Each stage's inputs, the previous stage's result among them
-SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(SLOW_LIBS)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl \
+SYNTH_INPUTS = $(LAYOUT_GRADE) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(SLOW_LIBS)
+FLOORPLAN_INPUTS = $(LAYOUT_GRADE) $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/sensor_grid.tcl flow/bumps.tcl flow/export.tcl flow/power_sources.tcl \
     $(SENSOR_VIEWS)
-PLACE_INPUTS = $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
-GROUTE_INPUTS = $(PLACED_DEF) flow/groute.tcl
+PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
+GROUTE_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/groute.tcl
 # The placement hooks' dont-touch marks travel in the database, not in the DEF
-CTS_INPUTS = $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/place_route_settings.tcl
-ROUTE_INPUTS = $(CTS_DEF) flow/config.mk flow/route_hold.tcl
-FINAL_INPUTS = $(ROUTED_DEF) flow/config.mk flow/layer_rc.tcl flow/gds_pins.py
+CTS_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/place_route_settings.tcl
+ROUTE_INPUTS = $(LAYOUT_GRADE) $(CTS_DEF) flow/config.mk flow/route_hold.tcl
+FINAL_INPUTS = $(LAYOUT_GRADE) $(ROUTED_DEF) flow/config.mk flow/layer_rc.tcl flow/gds_pins.py
+
+# The layout's period as a stamp, rewritten only when it changes, so that each stage that reads the
+# constraints reruns for a new grade
+$(LAYOUT_GRADE): FORCE
+	@mkdir -p $(@D)
+	@echo "CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Content stamps, after the previous stage
-$(FLOW_BUILD)/%.hash: FORCE
+$(FLOW_BUILD)/%.hash: $(LAYOUT_GRADE) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -80,7 +93,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.hash
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(STAGE_START); \
-	SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
 	    $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
 	$(call STAGE_END,synth)
 

@@ -4,6 +4,8 @@ design = "design.json"
 # The flow's build folder (FLOW_BUILD)
 [vars]
 build = "build/flow"
+# Core clock period in ps: the specification's 1.0 GHz grade; -D period_ps=909 gives the 1.1 GHz grade
+period_ps = "1000"
 
 [files]
 synth = "$build/synth/resolver.v"
@@ -19,10 +21,12 @@ to_ns = "workload_end_ns"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLOCK_PERIOD_PS = "$period_ps" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_CLOCK_PERIOD_PS = "$period_ps" }
 
 # Kit memories with our own simulation models
 [[macro]]
