@@ -97,6 +97,9 @@ export SRAM_CLOCK_TOLERANCE = 10
 export SRAM_CLOCK_TAP_DELAY = 20
 export SRAM_CLOCK_BUFFER_DELAY = 70
 export SRAM_CLOCK_WIRE_COST = 0.37
+# Buffer at the clock pins of an SRAM, and of the register file with its read and write clock pins
+export SRAM_CLOCK_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_CELL_PAIR = BUFx8_ASAP7_75t_L
 # Macros whose clock buffers go this far (um) past the macro's nearer end instead of at the pins,
 # which face a narrow channel (flow/cts.tcl)
 export SRAM_CLOCK_BUFFER_OUTSIDE = u_descriptor_queue.*

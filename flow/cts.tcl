@@ -154,6 +154,17 @@ set sram_pins {}
 foreach pin $::sram_clock_pins {
     dict lappend sram_pins [lindex $pin 0] [lindex $pin 1]
 }
+
+# The buffer at an SRAM's clock pins: SRAM_CLOCK_BUFFER_CELL for one pin, and
+# SRAM_CLOCK_BUFFER_CELL_PAIR where the macro has a read and a write clock pin. The register file's
+# two pins load a buffer twice as much as one SRAM pin, and behind a BUFx4 they saw 84 ps of slew at
+# the typical corner, above the 60 ps of the register clock pins; the other SRAMs saw 42 ps.
+proc sram_buffer_cell {pin_names} {
+    if {[llength $pin_names] > 1} {
+        return $::env(SRAM_CLOCK_BUFFER_CELL_PAIR)
+    }
+    return $::env(SRAM_CLOCK_BUFFER_CELL)
+}
 set fed {}
 dict for {inst_name pin_names} $sram_pins {
     set inst [$block findInst $inst_name]
@@ -190,7 +201,7 @@ dict for {inst_name pin_names} $sram_pins {
         [$inst findITerm $pin_name] connect $net
         lappend loads [get_pins $inst_name/$pin_name]
     }
-    insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+    insert_buffer -load_pins $loads -buffer_cell [sram_buffer_cell $pin_names] \
         -buffer_name sram_clock_buffer -net_name sram_clock \
         -location [sram_buffer_point $inst $pin_x $pin_y]
     foreach iterm [[[$inst findITerm [lindex $pin_names 0]] getNet] getITerms] {
@@ -217,7 +228,7 @@ for {set round 0} {$round < 8} {incr round} {
         if {[slow_arrival [lindex $loads 0]] >= $target - $tolerance} continue
         set inst [$block findInst $inst_name]
         lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
-        insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+        insert_buffer -load_pins $loads -buffer_cell [sram_buffer_cell $pin_names] \
             -buffer_name sram_clock_delay -net_name sram_clock \
             -location [sram_buffer_point $inst $pin_x $pin_y]
         incr padded
