@@ -107,9 +107,18 @@ for label, boxes in macro_boxes.items():
 sensor = db.Box()
 for box in macro_boxes["sensor"]:
     sensor += box
-halo = top_shapes("PLACEMENT_BLOCKAGE").interacting(db.Region(sensor))
-if halo.is_empty():
-    sys.exit("picture_block: no placement blockage around the sensor")
+# The halo is the one blockage that encloses the sensor. Other blockages that touch it, such as
+# the soft band above it, are drawn and labelled apart, so that they do not widen the halo's label.
+blockage_boxes = []
+for index in layout.layer_indexes():
+    if layout.get_info(index).name == "PLACEMENT_BLOCKAGE":
+        blockage_boxes.extend(shape.bbox() for shape in top.shapes(index).each())
+halo_boxes = [box for box in blockage_boxes if box.contains(sensor.p1) and box.contains(sensor.p2)]
+if len(halo_boxes) != 1:
+    sys.exit(f"picture_block: {len(halo_boxes)} placement blockages enclose the sensor, not one")
+halo_box = halo_boxes[0]
+halo = db.Region(halo_box)
+band_boxes = [box for box in blockage_boxes if box != halo_box and box.touches(halo_box)]
 
 # Signal pins on the die edges; the supply pins in the middle of the die are left out
 pins = []
@@ -137,7 +146,7 @@ picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell(top.name)
 um = round(1 / layout.dbu)
-layer_names = ["rows", "cells", "macros", "sensor", "halo", "pins", "die", "plates", "text"]
+layer_names = ["rows", "cells", "macros", "sensor", "band", "halo", "pins", "die", "plates", "text"]
 layers = {name: picture.layer(number, 0) for number, name in enumerate(layer_names, start=1)}
 
 canvas.shapes(layers["rows"]).insert(row_area)
@@ -146,6 +155,8 @@ for label, boxes in macro_boxes.items():
     for box in boxes:
         canvas.shapes(layers["sensor" if label == "sensor" else "macros"]).insert(box)
 canvas.shapes(layers["halo"]).insert(halo)
+for box in band_boxes:
+    canvas.shapes(layers["band"]).insert(box)
 canvas.shapes(layers["die"]).insert(die)
 
 # Pin marks, drawn outward from the edge so that they stay clear of the cells
@@ -195,10 +206,19 @@ for label, boxes in macro_boxes.items():
         center = db.Point(group.left - 2 * padding - width // 2, group.center().y)
     place_text(label, center, plate=True)
 
-# Halo width, measured from the blockage around the sensor
-margin = (halo.bbox().width() - sensor.width()) / 2 * picture.dbu
-halo_label = db.Point(halo.bbox().center().x, halo.bbox().bottom - 2 * padding - text_height // 2)
+# Halo width, measured from the halo's own blockage on each side of the sensor
+margins = {halo_box.left - sensor.left, sensor.right - halo_box.right,
+           halo_box.bottom - sensor.bottom, sensor.top - halo_box.top}
+if len(margins) != 1:
+    sys.exit(f"picture_block: the halo is not even round the sensor ({sorted(margins)})")
+margin = -margins.pop() * picture.dbu
+halo_label = db.Point(halo_box.center().x, halo_box.bottom - 2 * padding - text_height // 2)
 place_text(f"{margin:g} um halo", halo_label, plate=True)
+
+# Soft blockage bands that touch the halo, each labelled with its size
+for box in band_boxes:
+    place_text(f"soft blockage {round(box.width() * picture.dbu, 1):g} x {round(box.height() * picture.dbu, 1):g} um",
+               box.center(), plate=True)
 
 # Side labels beyond the pin marks
 label_offset = mark_length + 2 * padding + text_height // 2
@@ -227,6 +247,7 @@ styles = [
     ("cells", 0xc8ccd3, 0xc8ccd3, 0),
     ("macros", 0x5b84c4, 0x22406e, 1),
     ("sensor", 0xe0a030, 0x7a4f00, 1),
+    ("band", 0xffffff, 0x8a8f99, 1),
     ("halo", 0xffffff, 0xc0282d, 2),
     ("pins", 0x2f6f3e, 0x2f6f3e, 1),
     ("die", 0xffffff, 0x404040, 1),
@@ -246,7 +267,7 @@ for name, fill, frame, width in styles:
     properties.fill_color = fill
     properties.frame_color = frame
     properties.width = width
-    properties.dither_pattern = 1 if name in ("halo", "die") else 0
+    properties.dither_pattern = 1 if name in ("halo", "band", "die") else 0
     view.insert_layer(view.end_layers(), properties)
 
 frame = canvas.bbox().enlarged(2 * um, 2 * um)
