@@ -117,3 +117,16 @@ checks-selftest: $(CHECK_CELL_MODELS)
 	@$(call EXPECT_PASS,clock_skew_balanced,$(call CLOCK_SKEW_SAMPLE,balanced),^CLOCK SKEW PASSED)
 	@$(call EXPECT_FAILURE,clock_skew_unbalanced,$(call CLOCK_SKEW_SAMPLE,unbalanced),spread .* from their mean)
 	@echo "checks: 8 passed, 0 failed"
+
+# Report (not a check): the slew at every macro clock pin at TT in func, from a sign-off run's
+# database and typical parasitics, e.g. SLEW_RUN=build/flow/signoff/resolver
+SLEW_RUN ?= build/flow/signoff/resolver
+SLEW_PERIOD_PS ?= 1000
+.PHONY: report-sram-clock-slew
+report-sram-clock-slew:
+	@test -f $(SLEW_RUN)/timing/func/TT/sta.tcl || { echo "SRAM CLOCK SLEW ERROR: no sign-off timing in $(SLEW_RUN)"; exit 1; }
+	@SLEW_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(SLEW_RUN)/timing/func/TT/sta.tcl | tr -d '"')" \
+	    SLEW_ODB=$(SLEW_RUN)/layout/final.odb SLEW_SPEF=$(SLEW_RUN)/parasitics/TT.spef \
+	    SLEW_SDC=constraints/func.sdc CORE_CLOCK_PERIOD_PS=$(SLEW_PERIOD_PS) \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/report_sram_clock_slew.tcl 2>&1 \
+	    | grep -E '^(slew|SRAM CLOCK SLEW)' | tee /dev/stderr | grep -q '^SRAM CLOCK SLEW: '
