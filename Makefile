@@ -38,6 +38,7 @@ ci: signoff-sources flow-ci flow-check-test checks-selftest
 # figures to runs/signoff.csv, which holds the 1.0 GHz grade's alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PERIOD_PS ?= 1000
+SIGNOFF_PERIOD_NS = $(shell awk 'BEGIN { printf "%g", $(SIGNOFF_PERIOD_PS) / 1000 }')
 SIGNOFF_OUT = $(FLOW_BUILD)/signoff/resolver$(if $(filter 1000,$(SIGNOFF_PERIOD_PS)),,_$(SIGNOFF_PERIOD_PS)ps)
 signoff: final
 	cmp -s $(POWER_SOURCES) signoff/power_sources.toml \
@@ -45,7 +46,8 @@ signoff: final
 	if [ "$(SIGNOFF_PERIOD_PS)" != 1000 ] && echo " $(SIGNOFF_FLAGS) " | grep -q -- ' --record '; then \
 	    echo "runs/signoff.csv holds the 1.0 GHz grade: --record only with SIGNOFF_PERIOD_PS=1000"; exit 1; fi
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -D period_ps=$(SIGNOFF_PERIOD_PS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -D period_ps=$(SIGNOFF_PERIOD_PS) \
+	    -D period_ns=$(SIGNOFF_PERIOD_NS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_FLAGS) || status=1; \
 	CORE_CLOCK_PERIOD_PS=$(SIGNOFF_PERIOD_PS) $(MAKE) --no-print-directory checks check-clock-skew \
 	    CHECK_NETLIST=$(FINAL_NETLIST) CHECK_CLOCK_LAYOUT=$(FINAL_DEF) CHECK_CLOCK_SPEF=$(FINAL_SPEF) \

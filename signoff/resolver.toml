@@ -4,17 +4,21 @@ design = "design.json"
 # The flow's build folder (FLOW_BUILD)
 [vars]
 build = "build/flow"
-# Core clock period in ps: the specification's 1.0 GHz grade; -D period_ps=909 gives the 1.1 GHz grade
+# Core clock period in ps for the constraints and in ns for the workload run that gives the power:
+# the specification's 1.0 GHz grade. -D period_ps=909 -D period_ns=0.909 give the 1.1 GHz grade
+# (make signoff SIGNOFF_PERIOD_PS=909 sets both from one number).
 period_ps = "1000"
+period_ns = "1"
 
 [files]
 synth = "$build/synth/resolver.v"
 def = "$build/final/resolver.def"
 gds = "$build/final/resolver.gds"
 
-# Activity of the workload run between the times that it prints; bump feed points in the include
+# Activity of the workload run between the times that it prints, with the bench's clock at the
+# grade's period; bump feed points in the include
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1 +period_ns=$period_ns"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
