@@ -112,6 +112,36 @@ a few hundred between builds that differ in one hook: keeping every input
 port buffer through repair took it to 2,803, and a build of the kept tree
 before the queue's buffers moved gave 2,157.
 
+SRAM clock pins, release 1.2
+============================
+
+Each SRAM clock pin hangs on a BUFx4 of its own (flow/cts.tcl). The
+register file of the descriptor queue has a read and a write clock pin on
+one net, 25 fF each against 25 fF for one SRAM pin, so its BUFx4 drove twice
+the load and its pins saw 84 ps of slew at TT in release 1.1, above the
+60 ps that the block holds its register clock pins to. Its buffer is now a
+BUFx8 (``SRAM_CLOCK_BUFFER_CELL_PAIR``); the place, past the macro's end
+and out of the channel, stays.
+
+Slew at every macro clock pin, func at TT, the larger of rise and fall, by
+``make report-sram-clock-slew`` on the database and typical parasitics of
+each release's sign-off run (R1.1: the release 1.1 run of 669885f; R1.2: the
+release 1.2 run, runs, Release 1.2 run; R1.1's sensor view read from this
+commit, where it has not changed). The sign-off's own register table
+gives the same figures for every pin that it lists; it lists ``rclk`` but
+not ``wclk`` of the register files.
+
+============================================ ============ ============
+Clock pin                                    R1.1 (ps)    R1.2 (ps)
+============================================ ============ ============
+descriptor queue high, ``rclk`` and ``wclk`` 84.4         49.3
+descriptor queue low, ``rclk`` and ``wclk``  84.4 to 84.7 49.2
+map cache entry ways 0 to 3                  42.1 to 43.4 42.2
+map cache tag ways 0 to 3                    42.2 to 42.3 42.2 to 42.8
+staging banks 0 to 3, low and high halves    42.3 to 43.2 42.3 to 43.2
+sensor ``clk``                               19.1         19.4
+============================================ ============ ============
+
 What is left
 ============
 
@@ -125,8 +155,8 @@ What is left
 - Scan SI buffers stayed at about 600 to 900. Stitching that weighs the
   derate, and keeping delayed-gate flops off chain ends so the channel gates
   could take a second buffer, were not tried.
-- The SRAM pin buffer drives the descriptor queue's clock pins with 81 ps of
-  slew at TT, as in 1.0; sign-off's clock-pin slew check judges the
-  registers, not the macros.
+- Sign-off's clock-pin slew check judges the registers, not the macros, so
+  the SRAM clock pins are held to 60 ps only by the report above, which
+  judges nothing.
 - Equivalence, the scan shift check and four-state simulation on this tree
   were run only in the release sign-off (release record).
