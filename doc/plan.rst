@@ -384,6 +384,17 @@ sensor's outputs change within 3 ns after its rising edge and are captured by
 ``func``, and testbench assertions check the enables. In ``shift`` the half
 cycle alone meets 2 ns setup, 0.3 ns hold and the 3 ns output delay.
 
+A faster grade of the same layout runs ``clk`` at 1.1 GHz (909 ps) in
+``func``. It is the project's own target, not a limit of this
+specification, whose 1.0 GHz stays the grade that every target here is
+stated for. Every cycle count stays the same at that grade; only the
+times follow the clock: ``sensor_clk`` runs at 68.75 MHz, the sensor's
+inputs have 14.1 ns to the next sensor edge, and its outputs are captured
+7.3 ns after the edge that launched them, still more than their 3 ns. The
+port budgets stay in nanoseconds (400 ps, and 550 ps on the map port), so
+the block's share of each port path shrinks by 91 ps. The scan clock
+stays at 100 MHz.
+
 The divider's four flops are held at zero while the block is in reset, so
 ``sensor_clk`` has no rising edge during reset and the first one comes
 8 core cycles after the reset is released. The divider sees the reset at the
