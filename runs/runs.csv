@@ -42,3 +42,9 @@ release-1.1-confirm,2230a11,sign-off (SIGNOFF OPEN; record within tolerance),+0.
 gpl-target-0.9,2230a11+settings,detailed route,+0.068 (estimate),-,+0.011 (estimate),7 trial / 26 after the tree,0,-,-,0/1/4/2 trial; 2/19/4/1 after,"200, 0 and 120, 100","894,803 (trial)"
 gpl-target-0.8,2230a11+settings,detailed route,+0.059 (estimate),-,+0.011 (estimate),3 trial / 13 after the tree,0,-,-,1/0/2/0 trial; 2/3/7/1 after,"140, 0 and 180, 0","890,564 (trial)"
 density-0.55,2230a11+settings,detailed route,+0.072 (estimate),-,+0.010 (estimate),7 trial / 63 after the tree,0,-,-,0/0/6/1 trial; 9/18/29/7 after,"140, 40 and 100, 40","898,530 (trial)"
+slack-1.1-at-909ps,669885f layout + 51e019a constraints,sign-off slack at 909 ps (FAIL),-0.042,-0.825,+0.010,-,-,"61,664",-,-,-,-
+grade-909-first,dbd0da6 working tree,sign-off slack clocks electrical at 909 ps (PASS),+0.032,0,+0.010,6 trial / 13 after the tree,0,"61,590","10,442",0/0/5/1 trial; 2/7/3/1 after,-,"772,462"
+release-1.2-first,51e019a,sign-off at 1.0 GHz (SIGNOFF OPEN),+0.123,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
+release-1.2-first-1.1GHz,51e019a,sign-off at 909 ps (SIGNOFF FAIL: power and ir because the workload ran its clock at 1 ns; record),+0.032,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
+release-1.2,5f2e1b7,sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 27 pass),+0.123,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
+release-1.2-1.1GHz,5f2e1b7,sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 27 pass),+0.032,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
