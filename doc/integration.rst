@@ -127,18 +127,22 @@ nothing else.
 Clocks and reset
 ================
 
-``clk`` runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``. The block
-makes ``sensor_clk`` itself by dividing ``clk`` by 16 on its falling edge
+``clk`` runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``. The same
+layout is also signed off at 1.1 GHz (909 ps) in ``func``, a faster grade
+that is the project's own target rather than the specification's (README,
+Targets and measured figures); the port budgets below stay in picoseconds
+at that grade. The block makes ``sensor_clk`` itself by dividing ``clk`` by 16 on its falling edge
 (62.5 MHz in ``func``), and no port runs on it, so the chip defines no clock
 for it. The SDC views create it on the divider's buffer. There are no
 asynchronous clocks.
 
 The timing models carry the block's clock insertion on ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
-balances against as it would a macro's clock pin. In the release 1.1 run at
-commit 669885f (runs table, release-1.1) the 1,091 port registers lay
-within 17.9 ps of their mean insertion delay of 296 ps at the slow corner
-(19.0 ps in the sign-off's own measure).
+balances against as it would a macro's clock pin. In the release 1.2 run at
+commit 5f2e1b7 (runs, Release 1.2 run) the 1,091 port registers lay
+within 17.3 ps of their mean insertion delay of 350 ps at the slow corner
+in the project's skew check (16.6 ps from a mean of 329 ps in the
+sign-off's own measure).
 
 ``rst_n`` is active low and asserts asynchronously. It must stay low for at
 least 8 ``clk`` cycles: two for the synchronizer, two for the reset pipeline,
@@ -216,10 +220,11 @@ The static drop limit is 2% of 0.7 V, 14 mV, on each rail, the sensor's
 included. The block is signed off against the whole of it, measured from the
 bump pads to the cells, so the package and the bumps have no share left
 within the 2%. The chip must budget them separately or give the block a
-smaller share. In the release 1.1 run at commit 669885f the block takes
-6.56 mV (0.94%) on ``VDD``, worst at a clock buffer at the north edge,
-9.1 mV (1.30%) on ``VSS``, worst at the descriptor queue near the east
-edge, and 1.7 and 1.8 mV on the sensor rails (runs, Release 1.1 run). No bump site nearer to the
+smaller share. In the release 1.2 run at commit 5f2e1b7, at 1.0 GHz, the
+block takes 7.63 mV (1.09%) on ``VDD`` and 9.61 mV (1.37%) on ``VSS``,
+both worst at a clock buffer between the descriptor queue's halves near
+the east edge, and 1.7 and 1.8 mV on the sensor rails; at 1.1 GHz it takes
+8.31 mV (1.19%) on ``VDD`` and 10.4 mV (1.49%) on ``VSS`` at the same pin (runs, Release 1.2 run). No bump site nearer to the
 corners or to the north and east edges fits the lattice without a pad
 crossing the die edge. The north-east corner lies 42 um from its nearest
 ``VDD`` bump, against 35 um at the middle of a bump square, and the mesh
@@ -228,8 +233,10 @@ carries it within the figure above.
 Power
 =====
 
-The block draws 124.1 mW at the typical corner, 101.6 mW of it in the
-macros, in the release 1.1 run at commit 669885f (runs table, release-1.1). The
+The block draws 124.3 mW at the typical corner, 101.6 mW of it in the
+macros, in the release 1.2 run at commit 5f2e1b7 at 1.0 GHz, and
+131.9 mW, 106.9 mW of it in the macros, at 1.1 GHz, with the macros at the
+specification's 1.0 GHz figures (runs, Release 1.2 run). The
 activity is that of the testbench's workload run (seed 1) over its
 24,000-cycle window: hits, writes and trims mixed at one command every two
 cycles and one data beat a cycle, with no backpressure.
