@@ -60,6 +60,10 @@ export MAP_CACHE_INSET ?= 20
 export MAP_PINS ?= between
 export SENSOR_CORRIDOR_BLOCKAGE ?= 20
 export SENSOR_RING_BLOCKAGE ?= 0
+# A soft blockage over the channel between the descriptor queue's halves (1 to set it). Tried after
+# release 1.2 and left off: the worst VSS drop at 1.1 GHz fell from 1.49% to 1.38%, but hold buffers
+# rose from 2,259 to 3,028 and the overflow after the tree from 13 to 19 tracks (runs table).
+export QUEUE_CHANNEL_BLOCKAGE ?= 0
 
 # Sensor keep-outs: no cells and no routing below M6 within the halo, and no digital M8 and M9
 # within the window margin, which gives the 44 um window that the sensor pads need

@@ -337,6 +337,15 @@ if {$arrangement eq "all_east" && $::env(QUEUE_PLACE) eq "stack"} {
     place $high $x $y R0
     set x [grid_x [expr {$x - 8.0 - [width_of $low]}] down]
     place $low $x $y MY
+    # The channel between the halves has rows of 4 um stubs fed at one end, so a clock gate or tree
+    # buffer there sets the block's worst drop. A soft blockage keeps global placement out of it.
+    if {$::env(QUEUE_CHANNEL_BLOCKAGE)} {
+        set low_box [$low getBBox]
+        set high_box [$high getBBox]
+        set channel [odb::dbBlockage_create $block [$low_box xMax] [$low_box yMin] \
+            [$high_box xMin] [$high_box yMax]]
+        $channel setSoft
+    }
 } else {
     set y $core_top
     foreach half {high low} {
