@@ -232,8 +232,15 @@ What is open
   halves, whose rows are 4 um stubs, and the tree builder put their root
   buffers beside them: the routed DEF has 19 tree buffers in that channel,
   seven of them BUFx24, and two SRAM clock tap buffers. It is the spot that
-  the queue's SRAM clock buffer left in 1.1. Keeping clock gates and tree
-  buffers out of that channel was not tried in this release.
+  the queue's SRAM clock buffer left in 1.1. After the release, a soft
+  blockage over that channel (``QUEUE_CHANNEL_BLOCKAGE``) was tried on the
+  same sources: at 1.1 GHz the worst ``VDD`` drop went from 1.19% to 1.18%
+  (now at the south edge) and ``VSS`` from 1.49% to 1.38% (at the queue's
+  upper half), setup from +0.032 to +0.040 ns and hold stayed +0.010 ns,
+  but hold buffers rose from 2,259 to 3,028 and the overflow after the tree
+  from 13 to 19 tracks (``signoff run --only slack,electrical,power,ir``
+  at 909 ps on that build; runs table, queue-channel-soft-blockage). It was
+  left off.
 - The tree has 10 levels instead of 9 and its insertion is about 35 ps
   longer; the cause was not traced. Port-register skew fell all the same.
 - Global-route overflow is 6 tracks at the trial route and 13 after the
