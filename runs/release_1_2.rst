@@ -63,6 +63,15 @@ rate). The own checks passed on the routed netlist::
   SCAN SHIFT PASSED: 16 chains of 969 to 970 flops
   CLOCK SKEW PASSED: 1091 port registers within 17.3 ps of their mean (limit 50.0 ps)
 
+A second ``make signoff TOOL_THREADS=8`` from a clean clone of a07f8fe,
+which holds the sources of 5f2e1b7 with this record, the README and the
+notes, gave the same verdict in 30 minutes with the record check comparing
+every figure with runs/signoff.csv, the same routed DEF (same SHA-256) and
+the same own-check lines::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
 F1.2, at 1.1 GHz::
 
   PASS  slack        42 of 42 items passed, 343 s

@@ -49,3 +49,4 @@ release-1.2-first-1.1GHz,51e019a,sign-off at 909 ps (SIGNOFF FAIL: power and ir 
 release-1.2,5f2e1b7,sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 27 pass),+0.123,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
 release-1.2-1.1GHz,5f2e1b7,sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 27 pass),+0.032,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
 queue-channel-soft-blockage,a07f8fe+settings,detailed route; sign-off slack electrical power ir at 909 ps (PASS),+0.040,0,+0.010,19 after the tree,0,-,-,3/11/2/3 after,-,-
+release-1.2-confirm,a07f8fe,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 28 pass),+0.123,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
