@@ -24,6 +24,8 @@ SIMULATE_FOUR_STATE = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --threads $(3)
 CHECK_SIMULATOR ?= $(SIMULATOR_EXE) sim --threads 4 -nospecify -f @FILES@ --top @TOP@
 
 # Clock tree and routing: settings kept in the database, and the tree builder's own skew bound,
-# without which it spends skew on timing and moves the port registers off the mean arrival
+# without which it spends skew on timing and moves the port registers off the mean arrival.
+# No gate copies: the builder copied the sensor clock divider's output inverter, which also feeds
+# logic, and buffered the divider's output ahead of it, and the whole tree came out a level deeper.
 PLACE_ROUTE_SETTINGS := $(abspath $(TOOLS_DIR)/place_route_settings.tcl)
-CLOCK_TREE_TOOL_OPTIONS = -max_skew 30
+CLOCK_TREE_TOOL_OPTIONS = -max_skew 30 -no_gate_clones
