@@ -530,6 +530,56 @@ Channels between paired macros are 8 to 12 um wide, under the 14 um at which
 the stock tap insertion gives up, so the floorplan script puts taps into every
 channel row.
 
+Spare cells
+-----------
+
+Spare cells sit in the base layers so that a late functional fix can be
+made by changing metal and vias alone. They are placed after the first
+global placement and before the scan chains are stitched (flow stage in
+flow/spare_cells.tcl), on legal sites and fixed, in clusters of 16 cells:
+
+========================= ===== =============================================
+Cell (LVT)                Count Typical use in a fix
+========================= ===== =============================================
+INVx2                     2     inversion, a mux select, drive
+NAND2x1, NOR2x1           2, 2  gating a decision with a new condition
+AOI21x1, OAI21x1          1, 1  a term added to an existing condition
+AO21x2, OA21x2            1, 1  forcing or masking a bit of a word, with drive
+                                for an existing net
+AO22x2                    1     a 2-to-1 mux (the kit has no mux cell)
+XOR2x1, XNOR2x1           1, 1  counts and compares on a bitmap
+SDFHx1                    1     a new register, in a scan chain
+TIELOx1                   2     tie-off of every gate and flop input
+========================= ===== =============================================
+
+Most fixes in this block gate or mask a decision, or change a count or a
+compare on a sector bitmap (the action rules use ``popcount`` and
+thresholds), so the mix favours gating cells, a mux and XOR cells. The x2
+cells drive an existing broadcast net when a patch takes it over.
+
+The pitch follows from how far a patch net may run at 1.0 GHz. At the slow
+corner an x1 gate drives with about 5 kOhm and an x2 gate with about
+2.5 kOhm, and M2 to M4 average about 34 Ohm/um and 0.18 fF/um. A net of
+40 um (7 fF, 1.4 kOhm) into 1 fF of pins then costs an x1 gate about
+5.0 x 8 + 0.5 x 1.4 x 7, or 40 ps, and an x2 gate about 22 ps, which is
+small against the 91 ps by which the 1.0 GHz grade exceeds the layout's
+909 ps. The grid therefore has one cluster in every 40 um square, and one in
+every 20 um square where the overlap table, action resolver, issue stage,
+lookup pipeline, map port or data egress place their registers more densely
+than 1.5 times their mean. The action table's decision, the likeliest late
+change, gets a further 3 x 3 clusters at an 8 um pitch about the registers
+that feed it (the lookup pipeline's stage mask and the action resolver's
+operand registers).
+
+Spares stay out of macros with a 2 um clearance, the sensor's halo and its
+soft band, the descriptor queue's channel and every other gap under
+12.5 um between two macros. Gate inputs are tied low through the cluster's
+tie cells and outputs are left open. Gates, tie cells and tie nets are
+dont_touch, so repair neither removes nor resizes them. The spare flops are
+not: a dont_touch flop stops the tree builder. They take the core clock and
+``scan_en``, D is tied low, and the stitching puts them into the chains by
+location.
+
 Power
 -----
 

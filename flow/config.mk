@@ -77,10 +77,37 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 # Input ports whose net to the port buffer repair may not change (flow/port_buffers.tcl)
 export PORT_NETS_KEPT = rst_n
+
+# Spare cells for metal-only fixes: a cluster on every tile of SPARE_PITCH um, and one on every
+# tile of SPARE_DENSE_PITCH um in a base tile where the cells of SPARE_DENSE_MODULES are denser
+# than SPARE_DENSE_RATIO times their mean. An x1 gate at the slow corner drives 40 um of M2 to M4
+# in about 40 ps (see the specification, Spare cells).
+export SPARE_PITCH = 40
+export SPARE_DENSE_PITCH = 20
+export SPARE_DENSE_RATIO = 1.5
+export SPARE_DENSE_MODULES = u_overlap_table u_action_resolver u_issue_stage u_lookup_pipeline \
+    u_map_port u_data_egress
+# A square of SPARE_FOCUS_SIDE x SPARE_FOCUS_SIDE clusters at SPARE_FOCUS_PITCH um about the
+# registers that feed the action table's decision, whose logic lies between them
+export SPARE_FOCUS_CELLS = u_action_resolver.operand_* u_lookup_pipeline.stage_mask_q*
+export SPARE_FOCUS_PITCH = 8
+export SPARE_FOCUS_SIDE = 3
+# Masters and counts of one cluster, its scan flops, and one tie cell per SPARE_TIE_FANOUT inputs
+export SPARE_MIX = INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+    AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x2_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 \
+    AO22x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1
+export SPARE_FLOPS = SDFHx1_ASAP7_75t_L 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_FANOUT = 16
+export SPARE_CLUSTER_ROWS = 3
+# No spares within this distance (um) of a macro or the sensor halo, nor in a gap narrower than
+# SPARE_CHANNEL_WIDTH between two of them (the SRAM and queue channels)
+export SPARE_MACRO_CLEARANCE = 2
+export SPARE_CHANNEL_WIDTH = 12.5
 
 # Clock tree: BUFx12 on M5, with the SRAM clock pins hung on the register tree afterwards
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl

@@ -54,10 +54,10 @@ SYNTH_INPUTS = $(LAYOUT_GRADE) $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(LAYOUT_GRADE) $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/sensor_grid.tcl flow/bumps.tcl flow/export.tcl flow/power_sources.tcl \
     $(SENSOR_VIEWS)
-PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
+PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/first_placement.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
 GROUTE_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/groute.tcl
 # The placement hooks' dont-touch marks travel in the database, not in the DEF
-CTS_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/place_route_settings.tcl
+CTS_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/tools.mk tools/place_route_settings.tcl
 ROUTE_INPUTS = $(LAYOUT_GRADE) $(CTS_DEF) flow/config.mk flow/route_hold.tcl
 FINAL_INPUTS = $(LAYOUT_GRADE) $(ROUTED_DEF) flow/config.mk flow/layer_rc.tcl flow/gds_pins.py
 

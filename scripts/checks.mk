@@ -130,3 +130,24 @@ report-sram-clock-slew:
 	    SLEW_SDC=constraints/func.sdc CORE_CLOCK_PERIOD_PS=$(SLEW_PERIOD_PS) \
 	    timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/report_sram_clock_slew.tcl 2>&1 \
 	    | grep -E '^(slew|SRAM CLOCK SLEW)' | tee /dev/stderr | grep -q '^SRAM CLOCK SLEW: '
+
+# Spare cells of a layout: counts, keep-outs, connections and chains. It fails on a spare in a
+# keep-out, a spare with a bad connection or a spare flop outside the chains.
+SPARE_LAYOUT ?= $(FINAL_DEF)
+SPARE_REPORT = SPARE_LEFS="$(FLOW_LEFS)" SPARE_CONFIG=flow/config.mk SPARE_LAYOUT=$(1) \
+    timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/report_spares.tcl > $(2) 2>&1; status=$$?; \
+    grep -E '^(spare|clusters|share|utilization|  |SPARES)' $(2); exit $$status
+
+.PHONY: report-spares spares-check-test
+report-spares:
+	@mkdir -p $(FLOW_BUILD)/checks
+	@$(call SPARE_REPORT,$(SPARE_LAYOUT),$(FLOW_BUILD)/checks/spares.log)
+
+# The report must fail on a layout with one spare moved into the descriptor queue's channel
+spares-check-test:
+	@mkdir -p $(FLOW_BUILD)/tests
+	SPARE_LEFS="$(FLOW_LEFS)" SPARE_LAYOUT=$(SPARE_LAYOUT) MOVED_DEF=$(FLOW_BUILD)/tests/moved_spare.def \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) tests/cases/spares/moved_spare.tcl > $(FLOW_BUILD)/tests/moved_spare.log 2>&1
+	@if ( $(call SPARE_REPORT,$(FLOW_BUILD)/tests/moved_spare.def,$(FLOW_BUILD)/tests/check_moved_spare.log) ) > /dev/null; then \
+	    echo "report_spares passed a layout with a spare in the queue channel"; exit 1; fi
+	grep "SPARES FAIL: .* lies in the queue channel" $(FLOW_BUILD)/tests/check_moved_spare.log
