@@ -79,6 +79,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# Largest half-perimeter (um) of the flops that one scan enable buffer drives
+export SCAN_ENABLE_SPAN = 60
 # Input ports whose net to the port buffer repair may not change (flow/port_buffers.tcl)
 export PORT_NETS_KEPT = rst_n
 

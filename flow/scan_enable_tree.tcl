@@ -45,19 +45,23 @@ proc pin_place {pin} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Halves along the wider side until each group fits one buffer
-proc groups {loads fanout} {
-    if {[llength $loads] <= $fanout} {
-        return [list $loads]
-    }
+# Halves along the wider side until each group fits one buffer and, at the flops, spans at most
+# SCAN_ENABLE_SPAN um. Without the span a group of 32 scattered loads (spare flops among them) ran
+# 200 um across and broke the slew limit.
+proc groups {loads fanout span} {
     set places [lmap pin $loads { concat $pin [pin_place $pin] }]
     set xs [lmap place $places { lindex $place 1 }]
     set ys [lmap place $places { lindex $place 2 }]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $fanout && ([llength $loads] == 1 || $extent <= $span)} {
+        return [list $loads]
+    }
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set sorted [lmap place [lsort -integer -index $axis $places] { lindex $place 0 }]
     set half [expr {[llength $sorted] / 2}]
-    concat [groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] [groups [lrange $sorted $half end] $fanout]
+    concat [groups [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] [groups [lrange $sorted $half end] $fanout $span]
 }
 
 # Flops in groups of 32 on BUFx4, those buffers in groups of 16 on BUFx12, then BUFx12 in groups
@@ -92,7 +96,8 @@ set level 0
 set buffers 0
 while {[llength $loads] > 1} {
     set next {}
-    foreach group [groups $loads [level_fanout $level]] {
+    set span [expr {$level == 0 ? round($::env(SCAN_ENABLE_SPAN) * [$block getDbUnitsPerMicron]) : 1 << 40}]
+    foreach group [groups $loads [level_fanout $level] $span] {
         set places [lmap pin $group { pin_place $pin }]
         set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
         set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
