@@ -7,17 +7,17 @@ resolver,bench_hit_latency_cycles,7
 resolver,bench_one_extent_beats_per_kcycle,607
 resolver,bench_workload_end_ns,26808
 resolver,bench_workload_start_ns,2808
-resolver,cell_area_um2,10442.5
+resolver,cell_area_um2,10564.6
 resolver,core_area_um2,49681.6
 resolver,die_area_um2,51810
 resolver,excepted_endpoints,76
 resolver,exceptions,12
-resolver,hold_slack_ns,0.009759
+resolver,hold_slack_ns,0.009497
 resolver,max_delays_ns,1
 resolver,multicycles,46
 resolver,period_ns,1
-resolver,power_mw,124.296
-resolver,setup_slack_ns,0.12269
+resolver,power_mw,124.539
+resolver,setup_slack_ns,0.126427
 resolver,synth_cells,50518
-resolver,timed_endpoints,66887
-resolver,wire_length_um,772462
+resolver,timed_endpoints,67037
+resolver,wire_length_um,788133
