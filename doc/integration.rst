@@ -286,7 +286,7 @@ Test
 high, which bypasses the reset synchronizer, and ``clk`` runs at 100 MHz.
 With ``scan_en`` high each chain shifts from ``scan_in[i]`` to
 ``scan_out[i]``, and with ``scan_en`` low the flops capture. ``scan_en`` also
-drives the clock gates' test enables. There are 16 chains of 969 and 970
+drives the clock gates' test enables. There are 16 chains of 973 and 974
 flops, stitched by location after placement and again, group by leaf clock
 net, once the clock tree is built (runs, Hold buffers on scan links). The
 order of the flops in a chain therefore follows the layout, and the test
@@ -333,3 +333,20 @@ Layers
 Signals use M1 to M7. M8 and M9 hold the power mesh and the bump landings,
 so the chip routes nothing over the block and reaches its pins at the edges
 on M4, M5 and M6.
+
+Spare cells
+===========
+
+From release 1.3 the base layers hold 1,200 spare cells for metal-only
+fixes: 75 clusters of 16 (two INVx2, two NAND2x1, two NOR2x1, AOI21x1,
+OAI21x1, AO21x2, OA21x2, AO22x2, XOR2x1, XNOR2x1, one SDFHx1 scan flop and
+two TIELOx1), all LVT. Their names start with ``spare_``. flow/spare_cells.tcl
+places them after the first global placement, and the specification
+(Spare cells) gives the mix, the grid and the keep-outs. Gate inputs are
+tied low and outputs are open, so the gates draw only leakage. The 75
+spare flops take ``clk`` and ``scan_en``, capture 0 in functional mode and
+sit in the scan chains, which therefore hold 973 or 974 flops each. A chip
+team that counts the block's cells or its scan flops must count them
+apart, and a chip-level ECO may use them: ``make report-spares`` lists what
+is free.
+

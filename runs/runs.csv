@@ -50,3 +50,6 @@ release-1.2,5f2e1b7,sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 27 pass),+0
 release-1.2-1.1GHz,5f2e1b7,sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 27 pass),+0.032,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
 queue-channel-soft-blockage,a07f8fe+settings,detailed route; sign-off slack electrical power ir at 909 ps (PASS),+0.040,0,+0.010,19 after the tree,0,-,-,3/11/2/3 after,-,-
 release-1.2-confirm,a07f8fe,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 28 pass),+0.123,0,+0.010,13,0,"61,590","10,442",2/7/3/1,-,"772,462"
+release-1.3-first,0626cd0,sign-off at 1.0 GHz with --record (stopped after electrical failed: scan enable SE slew 0.413 ns),+0.126,0,-,20 after the tree,0,-,-,-,-,-
+release-1.3,a2b7de5,sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 27 pass),+0.126,0,+0.009,20 after the tree,0,"62,628 (1,200 spares)","10,565",1/10/9/0 after,-,"788,133"
+release-1.3-1.1GHz,a2b7de5,sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 27 pass),+0.035,0,+0.009,20 after the tree,0,"62,628 (1,200 spares)","10,565",1/10/9/0 after,-,"788,133"
