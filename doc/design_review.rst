@@ -220,3 +220,15 @@ These cases came from reading the specification against the requirements.
      - medium
      - Same fix as case 5.
      - message model; run ``staging_full``
+   * - 7
+     - A split leaves the written sectors in a second image after the base
+       image. A write of five of the eight sectors to an extent above the
+       split threshold, with its old data not all rewritten, splits, and
+       every later read of that extent then reads two images for most of
+       its newest data.
+     - medium
+     - Rule 3 of the Actions table also needs ``popcount(m) <= 4``; such a
+       write falls to read-merge-recompress, which rebuilds one image. The
+       limit is fixed, not a register.
+     - runs ``split_rule`` (four and five sectors at the thresholds) and
+       ``split_random``

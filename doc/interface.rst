@@ -52,6 +52,15 @@ scan_in              in    16     scan chain inputs
 scan_out             out   16     scan chain outputs
 ==================== ===== ====== ==========================================
 
+Actions at the ports
+--------------------
+
+A descriptor's action field carries the decision of the specification's
+Actions table. A split is sent only for a write of at most four sectors in
+``sector_mask``. A write of five or more sectors that meets the other split
+conditions is sent as read-merge-recompress, and its write-through carries a
+second bitmap of zero. The limit is fixed and no register changes it.
+
 Timing at the ports
 -------------------
 

@@ -96,8 +96,8 @@ Descriptor (``eng_desc_data``, 128 bits)
 ======= ============== ======================================================
 Bits    Field          Meaning
 ======= ============== ======================================================
-127:126 action         0 recompress, 1 read-merge-recompress, 2 split,
-                       3 overlay
+127:126 action         0 recompress, 1 read-merge-recompress, 2 split
+                       (at most four sectors), 3 overlay
 125:120 entry          overlap entry that the completion must name
 119:104 command_id     the write's command_id
 103:96  sector_mask    the written sectors
@@ -265,7 +265,8 @@ thresholds:
 === ========================================================= ====================== ======================================
 1   ``valid & ~m == 0`` (no old data, or all of it rewritten) recompress             valid = valid | m, second = 0
 2   ``popcount(m | second) <= overlay_threshold``             overlay                valid = valid | m, second = second | m
-3   ``base_length > split_threshold`` and ``second == 0``     split                  valid = valid | m, second = m
+3   ``base_length > split_threshold``, ``second == 0`` and    split                  valid = valid | m, second = m
+    ``popcount(m) <= 4``
 4   otherwise                                                 read-merge-recompress  valid = valid | m, second = 0
 === ========================================================= ====================== ======================================
 
@@ -275,6 +276,16 @@ is 16 KiB). Split needs an empty second bitmap because the entry has room for
 one second image only: a second split would have to describe three images.
 So a second write that neither covers the old data nor fits the overlay
 becomes read-merge-recompress.
+
+Split is also limited to writes of at most four sectors. A split leaves the
+written sectors in a second image after the base image. Where a write covers
+more than half of the extent, most of the extent's newest data would lie
+outside the base image, and every later read of the extent would read two
+images. Read-merge-recompress rebuilds one image instead. For example, with
+the reset thresholds, a 5-sector write to a 20 KiB extent (``base_length``
+40) whose old data are not all rewritten and whose second bitmap is empty
+is now read-merge-recompress with a new second bitmap of zero, where it used
+to be a split. The limit of four is fixed and has no register.
 
 The new map entry after the completion is the completion's flash address,
 base length and second length with the new bitmaps above.

@@ -37,6 +37,9 @@ module action_resolver
   output logic [7:0]       action_new_second_bitmap
 );
 
+  // A split only for writes of at most four sectors
+  localparam logic [3:0] SPLIT_SECTOR_LIMIT = 4'd4;
+
   logic             reset_q;
   logic [DEPTH-1:0] candidates;
   logic [VECTOR_WIDTH-1:0] lowest;
@@ -56,6 +59,7 @@ module action_resolver
   logic [6:0]       base_length;
   logic [7:0]       overlay_sectors;
   logic [3:0]       overlay_count;
+  logic [3:0]       mask_count;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
@@ -121,6 +125,13 @@ module action_resolver
   end
 
   always_comb begin
+    mask_count = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      mask_count = mask_count + 4'(mask[i]);
+    end
+  end
+
+  always_comb begin
     action_new_valid_bitmap = valid_bitmap | mask;
     if ((valid_bitmap & ~mask) == 8'd0) begin
       action_code = ACTION_RECOMPRESS;
@@ -128,7 +139,7 @@ module action_resolver
     end else if (overlay_count <= overlay_threshold) begin
       action_code = ACTION_OVERLAY;
       action_new_second_bitmap = overlay_sectors;
-    end else if (base_length > split_threshold && second_bitmap == 8'd0) begin
+    end else if (base_length > split_threshold && second_bitmap == 8'd0 && mask_count <= SPLIT_SECTOR_LIMIT) begin
       action_code = ACTION_SPLIT;
       action_new_second_bitmap = mask;
     end else begin
