@@ -56,6 +56,12 @@ lef = "views/thermal_voltage_sensor.lef"
 lib = { slow = "views/thermal_voltage_sensor_ss.lib", typical = "views/thermal_voltage_sensor_tt.lib", fast = "views/thermal_voltage_sensor_ff.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "views/thermal_voltage_sensor.sv"]
 
+# The split rule's directed and random runs, beyond the twelve runs of the design's description
+[[extra_bench]]
+top = "resolver_tb"
+files = ["tb/sensor_stimulus_pkg.sv", "tb/resolver_ref_pkg.sv", "tb/resolver_tb.sv"]
+plusargs = ["+test=split_rule +seed=13", "+test=split_random +seed=14"]
+
 # Scan data in functional mode, where the chains are idle
 [[timing.port]]
 name = "scan_in*"
@@ -114,3 +120,28 @@ from = ["rst_n"]
 to = ["reset_stage"]
 modes = ["func"]
 reason = "the reset pipeline's first stage samples the synchronizer's output, which asserts asynchronously by design; a metastable assertion still gives an asserted reset a cycle later, and release is synchronous"
+
+# Mutants of the split rule's sector limit, each caught by the split runs of the bench
+[[fault]]
+name = "split_limit_3"
+build = "sed -i \"s/SPLIT_SECTOR_LIMIT = 4'd4;/SPLIT_SECTOR_LIMIT = 4'd3;/\" rtl/action_resolver.sv"
+command = "make bench-verilator BENCH_RUNS='split_rule split_random'"
+says = "FAIL"
+
+[[fault]]
+name = "split_limit_5"
+build = "sed -i \"s/SPLIT_SECTOR_LIMIT = 4'd4;/SPLIT_SECTOR_LIMIT = 4'd5;/\" rtl/action_resolver.sv"
+command = "make bench-verilator BENCH_RUNS='split_rule split_random'"
+says = "FAIL"
+
+[[fault]]
+name = "split_limit_inverted"
+build = "sed -i 's/mask_count <= SPLIT_SECTOR_LIMIT/mask_count > SPLIT_SECTOR_LIMIT/' rtl/action_resolver.sv"
+command = "make bench-verilator BENCH_RUNS='split_rule split_random'"
+says = "FAIL"
+
+[[fault]]
+name = "split_limit_dropped"
+build = "sed -i 's/ && mask_count <= SPLIT_SECTOR_LIMIT//' rtl/action_resolver.sv"
+command = "make bench-verilator BENCH_RUNS='split_rule split_random'"
+says = "FAIL"

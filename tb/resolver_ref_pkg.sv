@@ -82,6 +82,9 @@ package resolver_ref_pkg;
     return total;
   endfunction
 
+  // Largest write that may split
+  localparam int SPLIT_SECTOR_LIMIT = 4;
+
   function automatic logic [1:0] choose_action(logic [7:0] mask, map_entry_t old_entry,
                                                 logic [3:0] overlay_threshold,
                                                 logic [6:0] split_threshold);
@@ -92,10 +95,22 @@ package resolver_ref_pkg;
     if (count_ones(mask | old_entry.second_bitmap) <= overlay_limit) begin
       return ACTION_OVERLAY;
     end
-    if (old_entry.base_length > split_threshold && old_entry.second_bitmap == 8'd0) begin
+    if (old_entry.base_length > split_threshold && old_entry.second_bitmap == 8'd0
+        && count_ones(mask) <= SPLIT_SECTOR_LIMIT) begin
       return ACTION_SPLIT;
     end
     return ACTION_READ_MERGE_RECOMPRESS;
+  endfunction
+
+  // A write that meets the split rule but for its size: split or read-merge-recompress
+  // depends on the sector limit alone
+  function automatic bit split_candidate(logic [7:0] mask, map_entry_t old_entry,
+                                         logic [3:0] overlay_threshold,
+                                         logic [6:0] split_threshold);
+    int overlay_limit = (overlay_threshold > 4'd8) ? 8 : int'(overlay_threshold);
+    return (old_entry.valid_bitmap & ~mask) != 8'd0
+        && count_ones(mask | old_entry.second_bitmap) > overlay_limit
+        && old_entry.base_length > split_threshold && old_entry.second_bitmap == 8'd0;
   endfunction
 
   function automatic logic [7:0] new_second_bitmap(logic [1:0] action, logic [7:0] mask,
@@ -182,6 +197,10 @@ package resolver_ref_pkg;
 
     response_record_t responses[$];
     int action_counts[4];
+
+    // Split candidates within the sector limit and above it
+    int split_candidates_within;
+    int split_candidates_over;
 
     function new();
       depth = 0;
@@ -434,6 +453,14 @@ package resolver_ref_pkg;
       for (int k = commands[index].threshold_low; k <= high; k++) begin
         if (choose_action(descriptor.sector_mask, state.current, overlay_history[k],
                           split_history[k]) == descriptor.action) begin
+          if (!matched && split_candidate(descriptor.sector_mask, state.current,
+                                          overlay_history[k], split_history[k])) begin
+            if (count_ones(descriptor.sector_mask) <= SPLIT_SECTOR_LIMIT) begin
+              split_candidates_within++;
+            end else begin
+              split_candidates_over++;
+            end
+          end
           matched = 1;
         end
       end

@@ -1367,6 +1367,9 @@ module resolver_tb;
              reference.action_counts[ACTION_RECOMPRESS],
              reference.action_counts[ACTION_READ_MERGE_RECOMPRESS],
              reference.action_counts[ACTION_SPLIT], reference.action_counts[ACTION_OVERLAY]);
+    $display("split candidates: %0d of at most %0d sectors, %0d of more",
+             reference.split_candidates_within, SPLIT_SECTOR_LIMIT,
+             reference.split_candidates_over);
     $display("commands %0d, beats out %0d, completions %0d, cycles %0d",
              reference.commands.size(), beats_out_total, completions_sent, cycle);
     $display("overlap table of %0d entries, at least %0d held at once", reference.depth,
@@ -2439,6 +2442,193 @@ module resolver_tb;
     end
   endtask
 
+  // Ways for a write to get its old entry
+  localparam int ENTRY_FROM_HIT = 0;
+  localparam int ENTRY_FROM_FILL = 1;
+  localparam int ENTRY_FROM_RELEASE = 2;
+
+  function automatic string entry_source_name(int source);
+    case (source)
+      ENTRY_FROM_HIT: return "lookup hit";
+      ENTRY_FROM_FILL: return "after a fill";
+      default: return "after a release";
+    endcase
+  endfunction
+
+  task automatic wait_answered();
+    int waited = 0;
+    while (host_queue.size() != 0 || reference.pending_responses() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) fail("configuration packets not answered");
+    end
+  endtask
+
+  // Split candidates on both sides of the sector limit
+  function automatic void check_split_coverage();
+    $display("FIGURE split_candidates_within_limit %0d", reference.split_candidates_within);
+    $display("FIGURE split_candidates_over_limit %0d", reference.split_candidates_over);
+    check(reference.split_candidates_within > 0,
+          $sformatf("no split candidate of at most %0d sectors", SPLIT_SECTOR_LIMIT));
+    check(reference.split_candidates_over > 0,
+          $sformatf("no split candidate of more than %0d sectors", SPLIT_SECTOR_LIMIT));
+  endfunction
+
+  // One write at the split boundary. The old entry keeps data outside the write, and the write
+  // is too large for the overlay at either threshold, so only the split rule decides.
+  task automatic split_boundary_case(int source, int sectors, int above, bit second_empty,
+                                     logic [3:0] overlay);
+    logic [31:0] extent;
+    logic [7:0] mask;
+    logic [7:0] first_mask = 8'd0;
+    logic [7:0] old_valid = 8'h7f;
+    logic [7:0] old_second;
+    logic [6:0] base_length = SPLIT_THRESHOLD_RESET + 7'(above);
+    logic [15:0] id;
+    logic [15:0] first_id;
+    logic [1:0] expected;
+    map_entry_t result;
+    string second_text;
+    string what;
+
+    extent = new_extent(random_range(0, 255));
+    mask = random_mask(sectors);
+    old_second = second_empty ? 8'd0 : 8'h01 << random_range(0, 6);
+    second_text = "set";
+    if (second_empty) second_text = "empty";
+    what = $sformatf("%s, mask %h, base_length %0d, second bitmap %s, overlay threshold %0d",
+                     entry_source_name(source), mask, base_length, second_text, overlay);
+    expected = (sectors <= 4 && above > 0 && second_empty) ? ACTION_SPLIT
+                                                           : ACTION_READ_MERGE_RECOMPRESS;
+
+    case (source)
+      ENTRY_FROM_HIT: begin
+        place_entry(extent, '{flash_address: 34'h0_0300_0000, base_length: base_length,
+                              second_length: second_empty ? 7'd0 : 7'd9,
+                              second_bitmap: old_second, valid_bitmap: old_valid});
+        warm('{extent});
+        id = send_write(extent, mask);
+        wait_quiet(3000);
+      end
+      ENTRY_FROM_FILL: begin
+        place_entry(extent, '{flash_address: 34'h0_0300_0000, base_length: base_length,
+                              second_length: second_empty ? 7'd0 : 7'd9,
+                              second_bitmap: old_second, valid_bitmap: old_valid});
+        id = send_write(extent, mask);
+        wait_quiet(3000);
+      end
+      default: begin
+        // An overlay ahead keeps the base image, and a trim of its sector empties the second
+        // bitmap again, so the released write sees the base length that we placed.
+        place_entry(extent, '{flash_address: 34'h0_0300_0000, base_length: base_length,
+                              second_length: 7'd0, second_bitmap: 8'd0,
+                              valid_bitmap: old_valid});
+        first_mask = 8'h01 << random_range(0, 6);
+        if (overlay != OVERLAY_THRESHOLD_RESET) begin
+          send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'(OVERLAY_THRESHOLD_RESET));
+          wait_answered();
+        end
+        completion_hold = 1;
+        first_id = send_write(extent, first_mask);
+        wait_descriptor(first_id, 3000, "first write of a release case");
+        check(action_of(first_id) == ACTION_OVERLAY,
+              $sformatf("the write ahead of the released one gave %s, expected overlay",
+                        action_name(action_of(first_id))));
+        if (overlay != OVERLAY_THRESHOLD_RESET) begin
+          send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'(overlay));
+          wait_answered();
+        end
+        if (second_empty) begin
+          void'(send_trim(extent, first_mask));
+          old_valid = old_valid & ~first_mask;
+        end else begin
+          old_second = first_mask;
+        end
+        id = send_write(extent, mask);
+        wait_sent();
+        wait_cycles(30);
+        check(!issued(id),
+              {"the released write was decided before the write ahead of it completed: ", what});
+        completion_hold = 0;
+        wait_quiet(3000);
+        check(descriptor_cycle_of(id)
+              > reference.commands[index_of_id[int'(first_id)]].completion_cycle,
+              {"the released write was decided before the completion ahead of it: ", what});
+      end
+    endcase
+
+    // Where the old entry came from
+    check(reference.fetch_count(extent) == 1,
+          $sformatf("%0d fetches of the extent, expected 1: %s", reference.fetch_count(extent),
+                    what));
+
+    // Action, then the new bitmaps in the write-through
+    result = backing[extent];
+    check(action_of(id) == expected,
+          $sformatf("write gave %s, expected %s: %s", action_name(action_of(id)),
+                    action_name(expected), what));
+    check(result.valid_bitmap == (old_valid | mask),
+          $sformatf("write-through valid bitmap %h, expected %h: %s", result.valid_bitmap,
+                    old_valid | mask, what));
+    check(result.second_bitmap == ((expected == ACTION_SPLIT) ? mask : 8'd0),
+          $sformatf("write-through second bitmap %h, expected %h: %s", result.second_bitmap,
+                    (expected == ACTION_SPLIT) ? mask : 8'd0, what));
+    note($sformatf("%s: %s", action_name(action_of(id)), what));
+  endtask
+
+  task automatic run_split_rule();
+    logic [3:0] overlays[2] = '{OVERLAY_THRESHOLD_RESET, 4'd0};
+    watchdog_cycles = 100000;
+    default_knobs();
+    start_run(10);
+
+    // Every boundary case at both overlay thresholds, for each source of the old entry
+    foreach (overlays[i]) begin
+      send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'(overlays[i]));
+      wait_quiet(2000);
+      for (int source = ENTRY_FROM_HIT; source <= ENTRY_FROM_RELEASE; source++) begin
+        for (int sectors = 4; sectors <= 5; sectors++) begin
+          for (int above = 1; above >= 0; above--) begin
+            split_boundary_case(source, sectors, above, 1'b1, overlays[i]);
+            split_boundary_case(source, sectors, above, 1'b0, overlays[i]);
+          end
+        end
+      end
+    end
+    send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'(OVERLAY_THRESHOLD_RESET));
+    wait_quiet(2000);
+    check_split_coverage();
+  endtask
+
+  // Random traffic with writes of up to eight sectors, in three phases of fixed thresholds. The
+  // data ports run near full rate, because the large writes would otherwise make the run long.
+  task automatic run_split_random();
+    logic [3:0] overlays[3] = '{4'd2, 4'd0, 4'd1};
+    logic [6:0] splits[3] = '{7'd32, 7'd16, 7'd64};
+    watchdog_cycles = 100000;
+    default_knobs();
+    start_run(10);
+    make_pool(24, 40, 24, 90);
+    write_percent = 45;
+    trim_percent = 35;
+    config_percent = 12;
+    sensor_percent = 0;
+    bad_percent = 2;
+    max_write_sectors = 8;
+
+    foreach (overlays[phase]) begin
+      send_config_write(REGISTER_OVERLAY_THRESHOLD, 32'(overlays[phase]));
+      send_config_write(REGISTER_SPLIT_THRESHOLD, 32'(splits[phase]));
+      wait_quiet(2000);
+      random_knobs();
+      data_gap_percent = 0;
+      data_ready_percent = random_range(80, 100);
+      start_traffic(TRAFFIC_RANDOM, 40);
+      wait_quiet(30000);
+    end
+    check_split_coverage();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload": run_workload();
@@ -2451,6 +2641,8 @@ module resolver_tb;
       "reset_alone": run_reset_alone();
       "reset_traffic": run_reset_traffic();
       "reset_sensor": run_reset_sensor();
+      "split_rule": run_split_rule();
+      "split_random": run_split_random();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
