@@ -29,3 +29,6 @@ CHECK_SIMULATOR ?= $(SIMULATOR_EXE) sim --threads 4 -nospecify -f @FILES@ --top 
 # logic, and buffered the divider's output ahead of it, and the whole tree came out a level deeper.
 PLACE_ROUTE_SETTINGS := $(abspath $(TOOLS_DIR)/place_route_settings.tcl)
 CLOCK_TREE_TOOL_OPTIONS = -max_skew 30 -no_gate_clones
+
+# Synthesis of an ECO patch onto the spare cells' masters
+SYNTHESIZE_PATCH = $(SYNTHESIS_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth_patch.tcl
