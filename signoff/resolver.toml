@@ -1,9 +1,11 @@
 include = ["signoff/resolver.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# The flow's build folder (FLOW_BUILD)
+# The flow's build folder (FLOW_BUILD), whose synthesis of the RTL the equivalence check reads, and
+# the layout's: the metal-only ECO of the released base layout
 [vars]
 build = "build/flow"
+layout = "build/eco"
 # Core clock period in ps for the constraints and in ns for the workload run that gives the power:
 # the specification's 1.0 GHz grade. -D period_ps=909 -D period_ns=0.909 give the 1.1 GHz grade
 # (make signoff SIGNOFF_PERIOD_PS=909 sets both from one number).
@@ -12,8 +14,14 @@ period_ns = "1"
 
 [files]
 synth = "$build/synth/resolver.v"
-def = "$build/final/resolver.def"
-gds = "$build/final/resolver.gds"
+def = "$layout/final/resolver.def"
+gds = "$layout/final/resolver.gds"
+
+# Only metal and vias changed since the base layout, rebuilt from its release commit
+[frozen]
+start = "$layout/base/final/resolver.def"
+keep = ["pins", "outline", "base_layers"]
+reason = "the split limit is a metal-only ECO on the base layout's spare cells"
 
 # Activity of the workload run between the times that it prints, with the bench's clock at the
 # grade's period; bump feed points in the include
