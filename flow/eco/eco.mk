@@ -3,8 +3,8 @@
 
 ECO_BUILD ?= build/eco
 # Release 1.3 and the SHA-256 of the routed DEF of its release run
-ECO_BASE_COMMIT ?= 0626cd0cbbb4e2621142945f5900713a92988fbd
-ECO_BASE_DEF_SHA256 ?= b20211703b93e6ed7e3cce536de18758ad898615199b9a601a501a662d4eafe5
+ECO_BASE_COMMIT ?= a2b7de5b949da7432de5a73cae179411f7758dc4
+ECO_BASE_DEF_SHA256 ?= d71f6b902319601036d5d318f9a957325570322bc2be62c6874b9bbb5359d695
 # The base's release run built it at this thread count, which its DEF depends on
 ECO_BASE_THREADS := 8
 # Highest layer of the patch nets' route guides. The router may still move wires above it.

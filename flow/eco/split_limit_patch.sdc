@@ -13,4 +13,8 @@ set_input_delay -clock core [expr {0.45 * $period}] $register_inputs
 set_driving_cell -lib_cell SDFHx1_ASAP7_75t_L -pin QN $register_inputs
 set_driving_cell -lib_cell INVx2_ASAP7_75t_L -pin Y $late_inputs
 set_output_delay -clock core [expr {0.1 * $period}] [all_outputs]
-set_load 20 [all_outputs]
+set_load 15 [all_outputs]
+
+# Each output takes over a broadcast net that an x2 cell drove in the base; the slew bound keeps the
+# x1 spares off it
+set_max_transition 80 [all_outputs]
