@@ -83,9 +83,12 @@ def wires(statement):
     return shapes
 
 
-def length(shape):
+def length(shape, units):
+    """Microns of a segment, or one for a via."""
     if len(shape) == 5 and isinstance(shape[1], int):
-        return abs(shape[3] - shape[1]) + abs(shape[4] - shape[2])
+        return (abs(shape[3] - shape[1]) + abs(shape[4] - shape[2])) / units
+    if shape[1] == "via":
+        return 1
     return 0
 
 
@@ -110,10 +113,10 @@ def main():
         after = eco_nets.get(name, Counter())
         layers = set()
         for shape, count in (after - before).items():
-            added_length[shape[0]] += length(shape) * count
+            added_length[shape[0]] += length(shape, units) * count
             layers.add(shape[0])
         for shape, count in (before - after).items():
-            removed_length[shape[0]] += length(shape) * count
+            removed_length[shape[0]] += length(shape, units) * count
             layers.add(shape[0])
         for layer in layers:
             touched_layers[layer] += 1
@@ -122,10 +125,11 @@ def main():
     print(f"Routing against the base: {len(changed)} nets with changed wires "
           f"({len([n for n in changed if n not in base_nets])} new), "
           f"{len(moved)} components changed or moved, {len(added)} added")
-    print(f"{'layer or via':<16} {'nets':>6} {'added um':>10} {'removed um':>11}")
+    print("Added and removed: um of wire on a layer, a count of vias on a via")
+    print(f"{'layer or via':<16} {'nets':>6} {'added':>10} {'removed':>10}")
     for layer in sorted(touched_layers):
-        print(f"{layer:<16} {touched_layers[layer]:>6} {added_length[layer] / units:>10.2f} "
-              f"{removed_length[layer] / units:>11.2f}")
+        print(f"{layer:<16} {touched_layers[layer]:>6} {added_length[layer]:>10.2f} "
+              f"{removed_length[layer]:>10.2f}")
     print("nets: " + " ".join(changed))
 
 
