@@ -16,8 +16,8 @@ resolver,hold_slack_ns,0.009497
 resolver,max_delays_ns,1
 resolver,multicycles,46
 resolver,period_ns,1
-resolver,power_mw,124.539
-resolver,setup_slack_ns,0.126427
-resolver,synth_cells,50518
+resolver,power_mw,124.56
+resolver,setup_slack_ns,0.068369
+resolver,synth_cells,51201
 resolver,timed_endpoints,67037
-resolver,wire_length_um,788133
+resolver,wire_length_um,789116
