@@ -265,7 +265,7 @@ foreach inst $spares {
                 lappend problems "$pin not on a tie net"
             }
         } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend problems "$pin drives [[$net getName]]"
+            lappend problems "$pin drives [$net getName]"
         }
     }
     if {[llength $problems] > 0} {
