@@ -350,3 +350,23 @@ team that counts the block's cells or its scan flops must count them
 apart, and a chip-level ECO may use them: ``make report-spares`` lists what
 is free.
 
+The split limit (release 1.4)
+=============================
+
+From release 1.4 a write splits only when it has at most four sectors in
+its mask, besides the base length above ``split_threshold`` and an empty
+second bitmap. A wider write that used to split now arrives at the engine
+as read-merge-recompress (action 1) with a second bitmap of zero in its
+write-through, so the engine sees more read-merge-recompress and fewer
+splits for large partial overwrites. The descriptor format, the action codes
+and the registers are unchanged, and no register sets the limit.
+
+The change is a metal-only ECO of release 1.3: 35 spare cells near the
+action resolver carry it, and the pins, the outline and every base layer
+are those of release 1.3, so hand-off views of 1.3 keep their footprint.
+Timing views must be taken again from the 1.4 layout, because the action
+paths changed. Of the spares, 1,165 stay free. The ECO stage's report
+(build/eco/patch_report.txt) lists the 35 that it used with their places;
+``make report-spares`` checks a base layout and, on the ECO layout, fails
+on exactly those 35 as connected.
+

@@ -142,6 +142,16 @@ staging banks 0 to 3, low and high halves    42.3 to 43.2 42.3 to 43.2
 sensor ``clk``                               19.1         19.4
 ============================================ ============ ============
 
+Tree levels, release 1.3
+========================
+
+Release 1.2's tenth level came from the tree builder copying the sensor
+clock divider's output inverter, which also feeds logic. From release 1.3
+the builder copies no gates, and release 1.3's tree has 9 levels at 301 to
+328 ps (runs, Release 1.3 run, Clock tree). Release 1.4 keeps that tree: its
+ECO changed the pins of no clock net, and the router moved the wires of one,
+``clknet_0__017101_``, to clear a conflict with the patch.
+
 What is left
 ============
 

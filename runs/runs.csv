@@ -53,3 +53,6 @@ release-1.2-confirm,a07f8fe,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tol
 release-1.3-first,0626cd0,sign-off at 1.0 GHz with --record (stopped after electrical failed: scan enable SE slew 0.413 ns),+0.126,0,-,20 after the tree,0,-,-,-,-,-
 release-1.3,a2b7de5,sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 27 pass),+0.126,0,+0.009,20 after the tree,0,"62,628 (1,200 spares)","10,565",1/10/9/0 after,-,"788,133"
 release-1.3-1.1GHz,a2b7de5,sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 27 pass),+0.035,0,+0.009,20 after the tree,0,"62,628 (1,200 spares)","10,565",1/10/9/0 after,-,"788,133"
+eco-trial-E5,cff5a5b,metal-only ECO on release 1.3's base; sign-off frozen equiv slack electrical (PASS),+0.068,0,+0.009,-,0,"62,628 (35 spares used)",-,-,-,-
+release-1.4,08e5f8b,metal-only ECO of release 1.3; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass),+0.068,0,+0.009,as 1.3,0,"62,628 (35 spares used)","10,565",-,-,"789,116"
+release-1.4-1.1GHz,08e5f8b,metal-only ECO of release 1.3; sign-off at 909 ps in the same build (SIGNOFF FAIL: slack on 33 patched endpoints and record; 28 pass),-0.023,-0.370,+0.009,as 1.3,0,"62,628 (35 spares used)","10,565",-,-,"789,116"
