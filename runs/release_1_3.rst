@@ -26,6 +26,11 @@ Runs named here:
   against 0.32 at SS. The run was stopped after 17 minutes, with slack,
   equivalence, LVS, gate simulation and 13 other checks passed; a2b7de5
   holds the fix (below).
+- **C1.3**: ``make signoff TOOL_THREADS=8`` from a clean clone of 9d0712b
+  (release 1.3 with its record and documents), made after release 1.4:
+  SIGNOFF OPEN with 28 checks passing, the record check among them
+  (24 of 24 figures within tolerance), the same routed DEF (SHA-256
+  d71f6b90...), and the own checks passing.
 - **T1.3**: the trial global route (``make groute``, 4 threads) on R1.3's
   placed DEF.
 - **H1.3**, **S1.3**: ``scripts/count_hold_buffers.tcl`` and
@@ -203,4 +208,3 @@ What stays open
 - Global-route overflow is 10 tracks at the trial route and 20 after the
   tree, up from 6 and 13; the router ends with 0 violations.
 - The record holds one grade, so F1.3 fails the record check as F1.2 did.
-- A second clean run of the 1.3 sources with the record check was not made.

@@ -259,5 +259,5 @@ What stays open
 - The patch logic is written as a change of the resolver's outputs; no tool
   here derives it. The equivalence check proves the result.
 - The base needs the git history; a shallow clone cannot build it.
-- A second clean run with the record check was made for neither 1.3 nor
-  1.4.
+- A second clean run of 1.4 with the record check was not made; 1.3's
+  (C1.3) passed it.

@@ -56,3 +56,4 @@ release-1.3-1.1GHz,a2b7de5,sign-off at 909 ps in the same build (SIGNOFF FAIL: r
 eco-trial-E5,cff5a5b,metal-only ECO on release 1.3's base; sign-off frozen equiv slack electrical (PASS),+0.068,0,+0.009,-,0,"62,628 (35 spares used)",-,-,-,-
 release-1.4,08e5f8b,metal-only ECO of release 1.3; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass),+0.068,0,+0.009,as 1.3,0,"62,628 (35 spares used)","10,565",-,-,"789,116"
 release-1.4-1.1GHz,08e5f8b,metal-only ECO of release 1.3; sign-off at 909 ps in the same build (SIGNOFF FAIL: slack on 33 patched endpoints and record; 28 pass),-0.023,-0.370,+0.009,as 1.3,0,"62,628 (35 spares used)","10,565",-,-,"789,116"
+release-1.3-confirm,9d0712b,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 28 pass),+0.126,0,+0.009,20 after the tree,0,"62,628 (1,200 spares)","10,565",1/10/9/0 after,-,"788,133"
