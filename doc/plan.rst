@@ -420,6 +420,47 @@ A conversion is started with ``start`` high for one sensor cycle; ``done``
 rises at the fourth sensor edge after the one that sampled it. A sensor
 read therefore takes about 100 core cycles.
 
+Memories
+--------
+
+The block has 18 kit memories, each behind a wrapper of its own, and every
+macro clock pin has a clock gate in front of it:
+
+================== ===== ===================== ==================================
+Wrapper            Count Unit                  Gate enable, per clock pin
+================== ===== ===================== ==================================
+``sram_256x128``   8     staging banks         ``chip_enable``: a beat written or
+                                               read in the bank
+``sram_256x64``    4     map cache entries     ``chip_enable``: a lookup, or an
+                                               entry written in this way
+``sram_256x32``    4     map cache tags        ``chip_enable``: a lookup, a tag
+                                               written in this way, or the sweep
+``regfile_128x64`` 2     descriptor queue      ``read_enable`` on ``rclk``,
+                                               ``write_enable`` on ``wclk``
+================== ===== ===================== ==================================
+
+The kit's memory views charge each clock pin 1.345 pJ on every clock edge,
+rising and falling, whatever ``ce_in`` does. Ungated, a macro clock pin
+costs 2.69 mW at 1.0 GHz, and the 20 pins 53.8 mW, whether the macros work
+or not. On the workload the tag banks and three of the entry banks are used
+in half the cycles, the staging banks in about half, and the queue's read
+port not at all (runs, Release 1.5 run).
+
+Each wrapper therefore gates its macro's clock through ``clock_gate``, with
+the same enable that goes to the macro's ``ce_in``, ``ren_in`` or
+``wen_in``, and ``scan_en`` on the test enable as on every other gate. In a
+cycle whose enable is low the gate passes no edge. The macro then sees its
+clock held low, keeps its contents and holds its read data, exactly as it
+did with the clock running and the enable low, so nothing at the ports or
+in the registers changes. In ``shift`` every gate is open.
+
+The gate's latch samples the enable before the rising edge at the gate's
+own clock pin, which is earlier than the macro's by the gate's delay. The
+enables are decoded from registers in the cycle before the access, as
+``ce_in`` always was, and meet the gate's setup at both grades, so none is
+computed a cycle early. An assertion in each wrapper fails in any cycle in
+which the macro is enabled and its gate is not.
+
 Reset
 -----
 
@@ -455,8 +496,9 @@ Test
 ``scan_en`` and ``test_mode`` are low in ``func``. There are 16 scan chains
 (``scan_in[i]`` to ``scan_out[i]``), stitched by location after the first
 global placement, with ``scan_en`` on every clock gate's test enable. Clock
-gates are instantiated through ``clock_gate`` on wide register groups: the
-overlap entries' fields, the staging data registers and the port registers.
+gates are instantiated through ``clock_gate`` on wide register groups (the
+overlap entries' fields, the staging data registers and the port registers)
+and in front of every macro clock pin.
 
 Rates
 =====
@@ -547,7 +589,8 @@ Spare cells
 Spare cells sit in the base layers so that a late functional fix can be
 made by changing metal and vias alone. They are placed after the first
 global placement and before the scan chains are stitched (flow stage in
-flow/spare_cells.tcl), on legal sites and fixed, in clusters of 16 cells:
+flow/spare_cells.tcl), on legal sites and fixed, in clusters of 16 cells
+(18 about the action decision, below):
 
 ========================= ===== =============================================
 Cell (LVT)                Count Typical use in a fix
@@ -580,7 +623,11 @@ lookup pipeline, map port or data egress place their registers more densely
 than 1.5 times their mean. The action table's decision, the likeliest late
 change, gets a further 3 x 3 clusters at an 8 um pitch about the registers
 that feed it (the lookup pipeline's stage mask and the action resolver's
-operand registers).
+operand registers). These nine clusters hold two AO21x2 and two OA21x2
+each, 18 cells in all. A patch of the decision's outputs takes one of
+these gates for every output bit, and with one of each a cluster release
+1.4's patch had to reach 20 um for them, which missed the 1.1 GHz grade by
+up to 23 ps.
 
 Spares stay out of macros with a 2 um clearance, the sensor's halo and its
 soft band, the descriptor queue's channel and every other gap under

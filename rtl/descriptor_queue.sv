@@ -56,6 +56,7 @@ module descriptor_queue
   // Queue memories
   regfile_128x64 u_queue_low (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (fetch_data[63:0]),
@@ -66,6 +67,7 @@ module descriptor_queue
 
   regfile_128x64 u_queue_high (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (fetch_data[127:64]),

@@ -7,6 +7,7 @@ module map_cache
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
 
   input  logic             cache_read,
   input  logic [7:0]       cache_set,
@@ -81,6 +82,7 @@ module map_cache
   // Banks
   sram_256x32 u_tag_way0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (tag_enable[0]),
     .write_enable (tag_write[0]),
     .address      (address),
@@ -90,6 +92,7 @@ module map_cache
 
   sram_256x32 u_tag_way1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (tag_enable[1]),
     .write_enable (tag_write[1]),
     .address      (address),
@@ -99,6 +102,7 @@ module map_cache
 
   sram_256x32 u_tag_way2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (tag_enable[2]),
     .write_enable (tag_write[2]),
     .address      (address),
@@ -108,6 +112,7 @@ module map_cache
 
   sram_256x32 u_tag_way3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (tag_enable[3]),
     .write_enable (tag_write[3]),
     .address      (address),
@@ -117,6 +122,7 @@ module map_cache
 
   sram_256x64 u_entry_way0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (entry_enable[0]),
     .write_enable (entry_write[0]),
     .address      (address),
@@ -126,6 +132,7 @@ module map_cache
 
   sram_256x64 u_entry_way1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (entry_enable[1]),
     .write_enable (entry_write[1]),
     .address      (address),
@@ -135,6 +142,7 @@ module map_cache
 
   sram_256x64 u_entry_way2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (entry_enable[2]),
     .write_enable (entry_write[2]),
     .address      (address),
@@ -144,6 +152,7 @@ module map_cache
 
   sram_256x64 u_entry_way3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (entry_enable[3]),
     .write_enable (entry_write[3]),
     .address      (address),

@@ -458,6 +458,7 @@ module resolver
   map_cache u_map_cache (
     .clk                    (clk),
     .reset                  (reset_stage),
+    .scan_en                (scan_en),
     .cache_read             (cache_read),
     .cache_set              (cache_set),
     .cache_write_tag        (cache_write_tag),

@@ -1,6 +1,7 @@
-// Single-port SRAM, 256 words of 128 bits
+// Single-port SRAM, 256 words of 128 bits, clocked only in the cycles that access it
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -8,13 +9,29 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic clock_enable;
+  logic macro_clk;
+
+  // The macro draws its clock pin's charge on every edge, enabled or not,
+  // so an idle cycle passes no edge. The macro then holds its read data.
+  assign clock_enable = chip_enable;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)
   );
+
+  access_finds_edge: assert property (@(posedge clk) chip_enable |-> clock_enable);
 
 endmodule

@@ -222,6 +222,7 @@ module staging_buffer
 
   sram_256x128 u_bank0_low (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -231,6 +232,7 @@ module staging_buffer
 
   sram_256x128 u_bank0_high (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -240,6 +242,7 @@ module staging_buffer
 
   sram_256x128 u_bank1_low (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
@@ -249,6 +252,7 @@ module staging_buffer
 
   sram_256x128 u_bank1_high (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
@@ -258,6 +262,7 @@ module staging_buffer
 
   sram_256x128 u_bank2_low (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[2]),
     .write_enable (bank_write[2]),
     .address      (bank_address[2]),
@@ -267,6 +272,7 @@ module staging_buffer
 
   sram_256x128 u_bank2_high (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[2]),
     .write_enable (bank_write[2]),
     .address      (bank_address[2]),
@@ -276,6 +282,7 @@ module staging_buffer
 
   sram_256x128 u_bank3_low (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[3]),
     .write_enable (bank_write[3]),
     .address      (bank_address[3]),
@@ -285,6 +292,7 @@ module staging_buffer
 
   sram_256x128 u_bank3_high (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[3]),
     .write_enable (bank_write[3]),
     .address      (bank_address[3]),
