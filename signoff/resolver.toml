@@ -1,11 +1,10 @@
 include = ["signoff/resolver.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# The flow's build folder (FLOW_BUILD), whose synthesis of the RTL the equivalence check reads, and
-# the layout's: the metal-only ECO of the released base layout
+# The flow's build folder (FLOW_BUILD), and that of release 1.4's layout, rebuilt from its commit
 [vars]
 build = "build/flow"
-layout = "build/eco"
+released = "build/release_1_4"
 # Core clock period in ps for the constraints and in ns for the workload run that gives the power:
 # the specification's 1.0 GHz grade. -D period_ps=909 -D period_ns=0.909 give the 1.1 GHz grade
 # (make signoff SIGNOFF_PERIOD_PS=909 sets both from one number).
@@ -14,14 +13,14 @@ period_ns = "1"
 
 [files]
 synth = "$build/synth/resolver.v"
-def = "$layout/final/resolver.def"
-gds = "$layout/final/resolver.gds"
+def = "$build/final/resolver.def"
+gds = "$build/final/resolver.gds"
 
-# Only metal and vias changed since the base layout, rebuilt from its release commit
+# The chip top is built around release 1.4's pins and outline
 [frozen]
-start = "$layout/base/final/resolver.def"
-keep = ["pins", "outline", "base_layers"]
-reason = "the split limit is a metal-only ECO on the base layout's spare cells"
+start = "$released/source/build/eco/final/resolver.def"
+keep = ["pins", "outline"]
+reason = "a full-layer revision, placed and routed afresh inside release 1.4's outline and pins"
 
 # Activity of the workload run between the times that it prints, with the bench's clock at the
 # grade's period; bump feed points in the include
@@ -152,4 +151,36 @@ says = "FAIL"
 name = "split_limit_dropped"
 build = "sed -i 's/ && mask_count <= SPLIT_SECTOR_LIMIT//' rtl/action_resolver.sv"
 command = "make bench-verilator BENCH_RUNS='split_rule split_random'"
+says = "FAIL"
+
+# Macro clock gates stuck closed, each caught by the bench: the workload reads and writes every
+# SRAM, and the backpressure run fills the descriptor queue, which the workload only writes
+[[fault]]
+name = "tag_gate_stuck_closed"
+build = "sed -i \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" rtl/sram_256x32.sv"
+command = "make bench-verilator BENCH_RUNS='workload'"
+says = "FAIL"
+
+[[fault]]
+name = "entry_gate_stuck_closed"
+build = "sed -i \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" rtl/sram_256x64.sv"
+command = "make bench-verilator BENCH_RUNS='workload'"
+says = "FAIL"
+
+[[fault]]
+name = "staging_gate_stuck_closed"
+build = "sed -i \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" rtl/sram_256x128.sv"
+command = "make bench-verilator BENCH_RUNS='workload'"
+says = "FAIL"
+
+[[fault]]
+name = "queue_read_gate_stuck_closed"
+build = "sed -i \"s/assign read_clock_enable = read_enable;/assign read_clock_enable = 1'b0;/\" rtl/regfile_128x64.sv"
+command = "make bench-verilator BENCH_RUNS='backpressure_5'"
+says = "FAIL"
+
+[[fault]]
+name = "queue_write_gate_stuck_closed"
+build = "sed -i \"s/assign write_clock_enable = write_enable;/assign write_clock_enable = 1'b0;/\" rtl/regfile_128x64.sv"
+command = "make bench-verilator BENCH_RUNS='backpressure_5'"
 says = "FAIL"
