@@ -102,6 +102,11 @@ export SPARE_FOCUS_SIDE = 3
 export SPARE_MIX = INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
     AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x2_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 \
     AO22x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1
+# The focus clusters hold two of each AND-OR gate, since a patch of the decision's outputs takes one
+# per output bit and a single one a cluster spread release 1.4's patch over 20 um
+export SPARE_FOCUS_MIX = INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+    AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x2_ASAP7_75t_L 2 OA21x2_ASAP7_75t_L 2 \
+    AO22x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1
 export SPARE_FLOPS = SDFHx1_ASAP7_75t_L 1
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_FANOUT = 16
@@ -123,14 +128,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # SRAM clocks aim 40 ps ahead of the registers' mean at the slow corner. The tap buffer on the
-# trunk net takes about 20 ps, the buffer at the pins about 70 ps at the pin load, and each micron
-# of feed wire about 0.37 ps more (all from trial trees).
+# trunk net takes about 20 ps, the buffer and the clock gate at the pins about 70 ps at the pin
+# load, and each micron of feed wire about 0.37 ps more (all from trial trees).
 export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_TOLERANCE = 10
 export SRAM_CLOCK_TAP_DELAY = 20
 export SRAM_CLOCK_BUFFER_DELAY = 70
 export SRAM_CLOCK_WIRE_COST = 0.37
-# Buffer at the clock pins of an SRAM, and of the register file with its read and write clock pins
+# Clock gate in front of each SRAM clock pin, sized up from the RTL's for the pin's load
+export SRAM_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
+# Buffer ahead of the clock gate of an SRAM, and of the register file's read and write clock gates
 export SRAM_CLOCK_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_CELL_PAIR = BUFx8_ASAP7_75t_L
 # Macros whose clock buffers go this far (um) past the macro's nearer end instead of at the pins,

@@ -89,13 +89,13 @@ proc on_free_tree {inst} {
     }
 }
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a clock buffer of its own at its clock pins, fed from the ungated trunk net whose
+# SRAM clock gates on the register tree
+# Each SRAM gets a clock buffer of its own ahead of its clock gates, fed from the ungated trunk net whose
 # arrival brings the pins closest to SRAM_CLOCK_LEAD before the registers' mean. The early SRAM
 # clock covers most of the 50 ps hold at its inputs, so fewer hold buffers crowd the pin edges.
 # Only trunk nets, which drive tree buffers alone, feed SRAMs, and a net feeds six SRAMs at most.
 # The choice never aims late, and an SRAM clock that comes out more than SRAM_CLOCK_TOLERANCE
-# early is delayed at its pins, because the trunk levels of the tree lie 40 to 70 ps apart.
+# early is delayed ahead of its gates, because the trunk levels of the tree lie 40 to 70 ps apart.
 # The feed wire is driven by a tap buffer at the trunk net's nearest pin. Hung on the trunk net
 # itself, the feeds of up to 200 um slowed the 13,000 registers below those nets by 28 ps on
 # average and up to 78 ps, which tripled the skew that the tree builder left.
@@ -128,39 +128,19 @@ foreach inst [$block getInsts] {
 puts [format "SRAM clocks: register mean %.1f ps, target %.1f ps, %d trunk nets" \
     $register_mean $target [llength $trunk_nets]]
 
-# Where an SRAM's clock buffers go: at its clock pins, unless the macro matches
-# SRAM_CLOCK_BUFFER_OUTSIDE. The descriptor queue's halves face each other across an 8 um channel,
-# whose rows are 4 um stubs fed by one M5 pair at their east end. A clock buffer at the queue's pins
-# drew its current along 3 um of the 18 nm rails to that pair and set the block's worst VDD drop
-# (8.8 mV). Its buffers go past the macro's nearer end, into full rows.
-proc sram_buffer_point {inst pin_x pin_y} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set point [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-    foreach pattern $::env(SRAM_CLOCK_BUFFER_OUTSIDE) {
-        if {![string match $pattern [$inst getName]]} continue
-        set box [$inst getBBox]
-        set clearance [expr {round($::env(SRAM_CLOCK_BUFFER_CLEARANCE) * $dbu)}]
-        if {[$box yMax] - $pin_y < $pin_y - [$box yMin]} {
-            set y [expr {[$box yMax] + $clearance}]
-        } else {
-            set y [expr {[$box yMin] - $clearance}]
-        }
-        set point [list [expr {$pin_x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-    return $point
-}
-
+# Each macro with its clock pins and the gate in front of each
 set sram_pins {}
-foreach pin $::sram_clock_pins {
-    dict lappend sram_pins [lindex $pin 0] [lindex $pin 1]
+set sram_gates {}
+foreach entry $::sram_clock_gates {
+    lassign $entry inst_name pin_name gate_name
+    dict lappend sram_pins $inst_name $pin_name
+    dict lappend sram_gates $inst_name $gate_name
 }
 
-# The buffer at an SRAM's clock pins: SRAM_CLOCK_BUFFER_CELL for one pin, and
-# SRAM_CLOCK_BUFFER_CELL_PAIR where the macro has a read and a write clock pin. The register file's
-# two pins load a buffer twice as much as one SRAM pin, and behind a BUFx4 they saw 84 ps of slew at
-# the typical corner, above the 60 ps of the register clock pins; the other SRAMs saw 42 ps.
-proc sram_buffer_cell {pin_names} {
-    if {[llength $pin_names] > 1} {
+# The buffer ahead of an SRAM's clock gates: SRAM_CLOCK_BUFFER_CELL for one gate, and
+# SRAM_CLOCK_BUFFER_CELL_PAIR for the register file's read and write clock gates.
+proc sram_buffer_cell {gate_names} {
+    if {[llength $gate_names] > 1} {
         return $::env(SRAM_CLOCK_BUFFER_CELL_PAIR)
     }
     return $::env(SRAM_CLOCK_BUFFER_CELL)
@@ -168,6 +148,7 @@ proc sram_buffer_cell {pin_names} {
 set fed {}
 dict for {inst_name pin_names} $sram_pins {
     set inst [$block findInst $inst_name]
+    set gate_names [dict get $sram_gates $inst_name]
     lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
     set best {}
     set best_cost {}
@@ -197,14 +178,14 @@ dict for {inst_name pin_names} $sram_pins {
     dict incr fed [$net getName]
 
     set loads {}
-    foreach pin_name $pin_names {
-        [$inst findITerm $pin_name] connect $net
-        lappend loads [get_pins $inst_name/$pin_name]
+    foreach gate_name $gate_names {
+        [[$block findInst $gate_name] findITerm CLK] connect $net
+        lappend loads [get_pins $gate_name/CLK]
     }
-    insert_buffer -load_pins $loads -buffer_cell [sram_buffer_cell $pin_names] \
+    insert_buffer -load_pins $loads -buffer_cell [sram_buffer_cell $gate_names] \
         -buffer_name sram_clock_buffer -net_name sram_clock \
         -location [sram_buffer_point $inst $pin_x $pin_y]
-    foreach iterm [[[$inst findITerm [lindex $pin_names 0]] getNet] getITerms] {
+    foreach iterm [[[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set sram_buffer [$iterm getInst]
         }
@@ -224,11 +205,12 @@ set tolerance $::env(SRAM_CLOCK_TOLERANCE)
 for {set round 0} {$round < 8} {incr round} {
     set padded 0
     dict for {inst_name pin_names} $sram_pins {
-        set loads [lmap pin_name $pin_names { get_pins $inst_name/$pin_name }]
-        if {[slow_arrival [lindex $loads 0]] >= $target - $tolerance} continue
+        if {[slow_arrival [get_pins $inst_name/[lindex $pin_names 0]]] >= $target - $tolerance} continue
+        set gate_names [dict get $sram_gates $inst_name]
+        set loads [lmap gate_name $gate_names { get_pins $gate_name/CLK }]
         set inst [$block findInst $inst_name]
         lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
-        insert_buffer -load_pins $loads -buffer_cell [sram_buffer_cell $pin_names] \
+        insert_buffer -load_pins $loads -buffer_cell [sram_buffer_cell $gate_names] \
             -buffer_name sram_clock_delay -net_name sram_clock \
             -location [sram_buffer_point $inst $pin_x $pin_y]
         incr padded

@@ -177,36 +177,47 @@ if {[llength $focus_patterns] > 0} {
     puts "spare cells: focus about ([microns [expr {round($focus_x)}]], [microns [expr {round($focus_y)}]]) from $focus_count cells"
 }
 
-# Cluster contents, the tie cells last
-set masters {}
-foreach {name count} [concat $::env(SPARE_MIX) $::env(SPARE_FLOPS)] {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-        error "spare cells: no master $name"
-    }
-    for {set index 0} {$index < $count} {incr index} {
-        lappend masters $master
-    }
-}
+# Cluster contents, the tie cells last, and the inputs that the ties hold
 set tie_master [$db findMaster $::env(SPARE_TIE)]
 if {$tie_master eq "NULL"} {
     error "spare cells: no master $::env(SPARE_TIE)"
 }
-set tied_pins 0
-foreach master $masters {
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK SE SI}} {
-            incr tied_pins
+proc cluster_masters {mix} {
+    global db tie_master
+    set masters {}
+    foreach {name count} [concat $mix $::env(SPARE_FLOPS)] {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            error "spare cells: no master $name"
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            lappend masters $master
         }
     }
+    set tied_pins 0
+    foreach master $masters {
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK SE SI}} {
+                incr tied_pins
+            }
+        }
+    }
+    set tie_count [expr {($tied_pins + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT)}]
+    for {set index 0} {$index < $tie_count} {incr index} {
+        lappend masters $tie_master
+    }
+    return [list $masters $tied_pins]
 }
-set tie_count [expr {($tied_pins + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT)}]
-for {set index 0} {$index < $tie_count} {incr index} {
-    lappend masters $tie_master
-}
+set mixes [dict create base [cluster_masters $::env(SPARE_MIX)] focus [cluster_masters $::env(SPARE_FOCUS_MIX)]]
+
+# Rows of one cluster, wide enough for the larger mix
 set cluster_width 0
-foreach master $masters {
-    incr cluster_width [$master getWidth]
+dict for {grade mix} $mixes {
+    set width 0
+    foreach master [lindex $mix 0] {
+        incr width [$master getWidth]
+    }
+    set cluster_width [expr {max($cluster_width, $width)}]
 }
 set cluster_rows $::env(SPARE_CLUSTER_ROWS)
 set row_width [expr {$cluster_width / $cluster_rows + 4 * $site_width}]
@@ -297,6 +308,7 @@ set dropped 0
 set grades {}
 foreach centre $centres {
     lassign $centre x y reach grade
+    lassign [dict get $mixes [expr {$grade eq "focus" ? "focus" : "base"}]] masters tied_pins
     set sites [find_sites $x $y [expr {round($reach)}] $masters]
     if {[llength $sites] == 0} {
         incr dropped
