@@ -21,8 +21,8 @@ help:
 	@echo "make synth place     flow stages into build/"
 	@echo "make ci              what CI runs"
 	@echo "make views           hand-off views of the routed block into build/flow/views"
-	@echo "make eco             base layout from its release commit and the metal-only ECO on it"
-	@echo "make signoff         the ECO layout from the sources, the whole sign-off and the own checks"
+	@echo "make eco             release 1.4's layout from its commit, for the pins and outline"
+	@echo "make signoff         the layout from the sources, the whole sign-off and the own checks"
 
 # Sources, bench, coverage (from the RTL freeze on) and mutants
 signoff-sources:
@@ -32,10 +32,10 @@ signoff-sources:
 # The flow's CI target also runs the early sign-off on the placed DEF
 ci: signoff-sources flow-ci flow-check-test checks-selftest
 
-# The whole sign-off on the released layout rebuilt from the sources: the base layout from its
-# release commit with the metal-only ECO on it, then the own checks on the result. Both run even
-# when the first fails, and the target fails if either did. The sign-off reads the bump feed points
-# from signoff/, so they must be the ones that the base's floorplan gives.
+# The whole sign-off on the layout rebuilt from the sources, then the own checks on it. Both run even
+# when the first fails, and the target fails if either did. Release 1.4's layout is rebuilt too,
+# since the sign-off holds the pins and outline to it. The sign-off reads the bump feed points from
+# signoff/, so they must be the ones that the floorplan gives (make signoff-power-sources).
 # SIGNOFF_PERIOD_PS picks the grade that the layout is timed at: 1000 (1.0 GHz, the specification's,
 # the default) or 909 (1.1 GHz, into a folder of its own). SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv, which holds the 1.0 GHz grade's alone.
@@ -43,16 +43,16 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PERIOD_PS ?= 1000
 SIGNOFF_PERIOD_NS = $(shell awk 'BEGIN { printf "%g", $(SIGNOFF_PERIOD_PS) / 1000 }')
 SIGNOFF_OUT = $(FLOW_BUILD)/signoff/resolver$(if $(filter 1000,$(SIGNOFF_PERIOD_PS)),,_$(SIGNOFF_PERIOD_PS)ps)
-signoff: eco synth
-	cmp -s $(ECO_BASE_BUILD)/floorplan/power_sources.toml signoff/power_sources.toml \
-	    || { echo "signoff/power_sources.toml differs from the base layout's feed points"; exit 1; }
+signoff: final eco
+	cmp -s $(POWER_SOURCES) signoff/power_sources.toml \
+	    || { echo "signoff/power_sources.toml differs from $(POWER_SOURCES): make signoff-power-sources"; exit 1; }
 	if [ "$(SIGNOFF_PERIOD_PS)" != 1000 ] && echo " $(SIGNOFF_FLAGS) " | grep -q -- ' --record '; then \
 	    echo "runs/signoff.csv holds the 1.0 GHz grade: --record only with SIGNOFF_PERIOD_PS=1000"; exit 1; fi
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -D layout=$(ECO_BUILD) -D period_ps=$(SIGNOFF_PERIOD_PS) \
-	    -D period_ns=$(SIGNOFF_PERIOD_NS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -D released=$(RELEASED_BUILD) \
+	    -D period_ps=$(SIGNOFF_PERIOD_PS) -D period_ns=$(SIGNOFF_PERIOD_NS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_FLAGS) || status=1; \
 	CORE_CLOCK_PERIOD_PS=$(SIGNOFF_PERIOD_PS) $(MAKE) --no-print-directory checks check-clock-skew \
-	    CHECK_NETLIST=$(ECO_NETLIST) CHECK_CLOCK_LAYOUT=$(ECO_DEF) CHECK_CLOCK_SPEF=$(ECO_SPEF) \
+	    CHECK_NETLIST=$(FINAL_NETLIST) CHECK_CLOCK_LAYOUT=$(FINAL_DEF) CHECK_CLOCK_SPEF=$(FINAL_SPEF) \
 	    CHECKS_BUILD=$(SIGNOFF_OUT)_checks || status=1; \
 	exit $$status
