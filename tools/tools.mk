@@ -30,5 +30,3 @@ CHECK_SIMULATOR ?= $(SIMULATOR_EXE) sim --threads 4 -nospecify -f @FILES@ --top 
 PLACE_ROUTE_SETTINGS := $(abspath $(TOOLS_DIR)/place_route_settings.tcl)
 CLOCK_TREE_TOOL_OPTIONS = -max_skew 30 -no_gate_clones
 
-# Synthesis of an ECO patch onto the spare cells' masters
-SYNTHESIZE_PATCH = $(SYNTHESIS_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth_patch.tcl
