@@ -131,6 +131,13 @@ report-sram-clock-slew:
 	    timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/report_sram_clock_slew.tcl 2>&1 \
 	    | grep -E '^(slew|SRAM CLOCK SLEW)' | tee /dev/stderr | grep -q '^SRAM CLOCK SLEW: '
 
+# Report (not a check): power of a sign-off run by group, and each macro clock pin's enable duty
+# and clock edges a cycle on the workload, e.g. POWER_RUN=build/flow/signoff/resolver
+POWER_RUN ?= build/flow/signoff/resolver
+.PHONY: report-power-groups
+report-power-groups:
+	@python3 scripts/power_groups.py $(POWER_RUN)
+
 # Spare cells of a layout: counts, keep-outs, connections and chains. It fails on a spare in a
 # keep-out, a spare with a bad connection or a spare flop outside the chains.
 SPARE_LAYOUT ?= $(FINAL_DEF)
