@@ -71,6 +71,11 @@ export SENSOR_HALO = 5
 export SENSOR_WINDOW_MARGIN = 7
 
 # Pins
+# The chip top is built around release 1.4's pins, so the floorplan places every pin from its table
+# and the pin placer does not run. With PIN_TABLE empty, flow/pins.tcl sets the sides from the
+# macros and the pin placer places them, as it did for releases 1.0 to 1.3.
+export PIN_TABLE ?= $(FLOW_DIR)/pins_release_1_4.tcl
+export FOOTPRINT_TCL = $(PIN_TABLE)
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl

@@ -53,7 +53,9 @@ FLOW_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
 SYNTH_INPUTS = $(LAYOUT_GRADE) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(SLOW_LIBS)
 FLOORPLAN_INPUTS = $(LAYOUT_GRADE) $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/sensor_grid.tcl flow/bumps.tcl flow/export.tcl flow/power_sources.tcl \
-    $(SENSOR_VIEWS)
+    $(SENSOR_VIEWS) $(PIN_TABLE_FILE)
+# Pin table of the floorplan, from flow/config.mk
+PIN_TABLE_FILE := $(shell $(MAKE) --no-print-directory -s -f flow/config.mk FLOW_DIR=flow --eval 'pin-table-file: ; @echo $$(PIN_TABLE)' pin-table-file)
 PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/first_placement.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
 GROUTE_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/groute.tcl
 # The placement hooks' dont-touch marks travel in the database, not in the DEF
@@ -220,3 +222,9 @@ flow-check-test: $(PLACED_DEF)
 	    $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/check_moved_sensor.log 2>&1; then \
 	    echo "check_floorplan passed a DEF with the sensor moved"; exit 1; fi
 	grep "FAIL: sensor centre" $(FLOW_BUILD)/tests/check_moved_sensor.log
+
+# Pin table from release 1.4's routed DEF, which the floorplan places every pin from
+.PHONY: pin-table
+pin-table: $(RELEASED_DEF)
+	PIN_TABLE_LEFS="$(FLOW_LEFS)" PIN_TABLE_DEF=$(RELEASED_DEF) PIN_TABLE=$(abspath flow/pins_release_1_4.tcl) \
+	    openroad -no_init -exit flow/pin_table.tcl
