@@ -232,3 +232,28 @@ These cases came from reading the specification against the requirements.
        limit is fixed, not a register.
      - runs ``split_rule`` (four and five sectors at the thresholds) and
        ``split_random``
+   * - 8
+     - A macro clock gate enabled by the lookup alone loses the tag sweep.
+       After reset the tag banks are written in all 256 sets with
+       ``cache_read`` low, so a gate on ``cache_read`` passes no edge, the
+       valid bits stay unknown, and the first lookup may hit on garbage.
+       The same holds for the entry writes of a fill.
+     - high
+     - Each gate takes its macro's own enable (``chip_enable``, or
+       ``read_enable`` and ``write_enable`` apart for the register files),
+       which includes every write and the sweep. An assertion in each
+       wrapper fails when the macro is enabled with its gate closed.
+     - every bench run (the wrappers' assertions); sign-off faults that hold
+       each kind of gate closed
+   * - 9
+     - The gate samples its enable before the macro's clock edge. The SRAM
+       clocks lead the registers by up to 40 ps and the gate sits ahead of
+       the pin, so an enable decoded late in the cycle, such as the queue's
+       write enable from the issue stage, has less time than it had to
+       ``wen_in``.
+     - medium
+     - The enables stay decoded in the cycle of the access, and the
+       sign-off times each gate's enable pin at both grades; the tightest,
+       the queue's write gates, keep 80 ps at 909 ps. An enable one cycle
+       early was not needed.
+     - sign-off ``slack`` at 1.0 and 1.1 GHz

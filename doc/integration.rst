@@ -13,8 +13,12 @@ M9. This page gives what the chip needs beyond the hand-off views.
 Hand-off views
 ==============
 
-``make views`` builds the views from the routed layout into the ``views``
-folder of the flow's build (``build/flow/views`` by default). The target
+``make views`` builds the views from the routed layout that ``make signoff``
+signs, the flow's final layout, into the ``views`` folder of the flow's build
+(``build/flow/views`` by default), and ``make flow-picture`` draws the
+README's picture from the same layout. In release 1.4 the signed layout was
+the ECO layout, while these targets read the flow's own build of the RTL;
+from release 1.5 on both read the one layout. The target
 fails when a tool step fails, when a view is missing or empty, and when the
 abstract or a timing model lacks a port of the netlist or gives it another
 direction.
@@ -78,10 +82,13 @@ east   ``eng_*``                            M4, M6 from 2 um above the staging
                                                    north-east corner
 ====== ==================================== ====== ================================
 
-The pin placer chooses the order within each span to shorten the wires, so
-bits do not follow their index. The abstract gives every pin's place, and a
-new layout can move pins within their spans, so the neighbours take the
-places from the abstract of each release.
+The pin placer chose the order within each span to shorten the wires, so
+bits do not follow their index. From release 1.5 the chip top is built
+around release 1.4's pins, which are release 1.3's: the floorplan fixes
+every signal pin from a table taken from release 1.4's routed DEF
+(flow/pins_release_1_4.tcl, written by ``make pin-table``), and the sign-off
+checks that pins and outline are unchanged against that layout. The
+abstract of each release still gives every pin's place.
 
 The pins lie on the block's own M4 to M6 tracks, which follow the platform's
 track offsets from the block's origin. The block is therefore placed in R0
@@ -151,6 +158,13 @@ every ``*_valid`` and ``*_ready`` output goes low at once through a
 combinational path, which the models contain as arcs from ``rst_n``. After
 release the block clears its tag banks, and the ready outputs rise 261
 cycles after ``rst_n`` rises. In test mode the synchronizer is bypassed.
+
+Every SRAM clock pin has a clock gate of its own in front of it, which
+passes an edge only in a cycle in which the macro is read or written, and
+which ``scan_en`` opens (the specification, Memories). The gates sit by the
+macros and hang on the register tree, so the block's clock insertion and
+the port registers' skew are set as before; the gates change nothing that
+the chip sees at the ports.
 
 Port budgets
 ============
@@ -233,13 +247,20 @@ carries it within the figure above.
 Power
 =====
 
-The block draws 124.3 mW at the typical corner, 101.6 mW of it in the
-macros, in the release 1.2 run at commit 5f2e1b7 at 1.0 GHz, and
-131.9 mW, 106.9 mW of it in the macros, at 1.1 GHz, with the macros at the
-specification's 1.0 GHz figures (runs, Release 1.2 run). The
-activity is that of the testbench's workload run (seed 1) over its
-24,000-cycle window: hits, writes and trims mixed at one command every two
-cycles and one data beat a cycle, with no backpressure.
+The block draws 93.4 mW at the typical corner on the workload at 1.0 GHz
+in release 1.5 (runs, Release 1.5 run, R1.5), and 98.0 mW at 1.1 GHz
+(F1.5), with the macros at the specification's 1.0 GHz figures. Of the
+1.0 GHz figure, 44.5 mW is the specification's macro and sensor power,
+26.1 mW the macros' and the sensor's own views, and 22.8 mW the standard
+cells. The activity is that of the testbench's workload run (seed 1) over
+its 24,000-cycle window: hits, writes and trims mixed at one command every
+two cycles and one data beat a cycle, with no backpressure.
+
+Each macro clock pin costs 2.69 mW at 1.0 GHz in the cycles that access
+it and nothing in the others, so the macros' own power follows the
+traffic. Release 1.4, whose macro clocks ran in every cycle, drew 124.6 mW
+on the same workload. A chip team that models the block's power for other
+traffic can take each pin's share of enabled cycles from that traffic.
 
 Sensor
 ======
@@ -337,13 +358,15 @@ on M4, M5 and M6.
 Spare cells
 ===========
 
-From release 1.3 the base layers hold 1,200 spare cells for metal-only
-fixes: 75 clusters of 16 (two INVx2, two NAND2x1, two NOR2x1, AOI21x1,
-OAI21x1, AO21x2, OA21x2, AO22x2, XOR2x1, XNOR2x1, one SDFHx1 scan flop and
-two TIELOx1), all LVT. Their names start with ``spare_``. flow/spare_cells.tcl
+From release 1.3 the base layers hold spare cells for metal-only fixes.
+Release 1.5 has 1,179 of them in 72 clusters: 63 of 16 (two INVx2, two
+NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AO21x2, OA21x2, AO22x2, XOR2x1,
+XNOR2x1, one SDFHx1 scan flop and two TIELOx1) and nine of 19 about the
+action decision, which hold two AO21x2, two OA21x2 and three TIELOx1. All
+are LVT and their names start with ``spare_``. flow/spare_cells.tcl
 places them after the first global placement, and the specification
 (Spare cells) gives the mix, the grid and the keep-outs. Gate inputs are
-tied low and outputs are open, so the gates draw only leakage. The 75
+tied low and outputs are open, so the gates draw only leakage. The 72
 spare flops take ``clk`` and ``scan_en``, capture 0 in functional mode and
 sit in the scan chains, which therefore hold 973 or 974 flops each. A chip
 team that counts the block's cells or its scan flops must count them
@@ -361,12 +384,9 @@ write-through, so the engine sees more read-merge-recompress and fewer
 splits for large partial overwrites. The descriptor format, the action codes
 and the registers are unchanged, and no register sets the limit.
 
-The change is a metal-only ECO of release 1.3: 35 spare cells near the
-action resolver carry it, and the pins, the outline and every base layer
-are those of release 1.3, so hand-off views of 1.3 keep their footprint.
-Timing views must be taken again from the 1.4 layout, because the action
-paths changed. Of the spares, 1,165 stay free. The ECO stage's report
-(build/eco/patch_report.txt) lists the 35 that it used with their places;
-``make report-spares`` checks a base layout and, on the ECO layout, fails
-on exactly those 35 as connected.
+The change was a metal-only ECO of release 1.3: 35 spare cells near the
+action resolver carried it, and the pins, the outline and every base layer
+were those of release 1.3. Release 1.5 is a full-layer revision with the
+same pins and outline, and the split limit is in its RTL and base layers,
+so all its spares are free.
 

@@ -590,7 +590,7 @@ Spare cells sit in the base layers so that a late functional fix can be
 made by changing metal and vias alone. They are placed after the first
 global placement and before the scan chains are stitched (flow stage in
 flow/spare_cells.tcl), on legal sites and fixed, in clusters of 16 cells
-(18 about the action decision, below):
+(19 about the action decision, below):
 
 ========================= ===== =============================================
 Cell (LVT)                Count Typical use in a fix
@@ -624,7 +624,7 @@ than 1.5 times their mean. The action table's decision, the likeliest late
 change, gets a further 3 x 3 clusters at an 8 um pitch about the registers
 that feed it (the lookup pipeline's stage mask and the action resolver's
 operand registers). These nine clusters hold two AO21x2 and two OA21x2
-each, 18 cells in all. A patch of the decision's outputs takes one of
+each, and a third tie cell for their inputs, 19 cells in all. A patch of the decision's outputs takes one of
 these gates for every output bit, and with one of each a cluster release
 1.4's patch had to reach 20 um for them, which missed the 1.1 GHz grade by
 up to 23 ps.

@@ -152,6 +152,38 @@ the builder copies no gates, and release 1.3's tree has 9 levels at 301 to
 ECO changed the pins of no clock net, and the router moved the wires of one,
 ``clknet_0__017101_``, to clear a conflict with the patch.
 
+Macro clock gates, release 1.5
+==============================
+
+From release 1.5 every SRAM clock pin sits behind a clock gate in its
+wrapper. The tree plan is the same: flow/cts_prepare.tcl takes the 20 gates'
+clock pins off ``clk`` before the tree is built, moves each gate next to its
+macro's clock pin (the queue's past the macro's end, like its buffers) and
+gives it ICGx3. flow/cts.tcl then feeds them as it fed the pins before,
+through a tap buffer on a trunk net and a buffer at the gate, and judges
+the arrival at the macro pin. Figures from the flow's build of 550b949,
+whose routed DEF is R1.5's (the same SHA-256):
+
+================================== ================== ==================
+Figure                             1.4 (base layout)  1.5
+================================== ================== ==================
+tree levels                        9                  9
+builder latency, SS                301.0 to 328.4 ps  277.0 to 307.7 ps
+register mean arrival, SS          307.0 ps           283.8 ps
+SRAM clock arrival, SS (at the     258.9 to 282.5 ps  234.3 to 279.9 ps
+pins, after the tree step)
+SRAM clock-pin slew, TT            42 to 49 ps        52.9 to 56.1 ps
+================================== ================== ==================
+
+The gate adds its delay to the estimate of SRAM_CLOCK_BUFFER_DELAY, which
+was not raised, so the latest SRAM clocks came out up to 36 ps behind the
+40 ps lead that they aim for. Sign-off timing passes at both grades with
+them. The ICGx3 drives the pin more weakly than the BUFx4 did, so the
+slew at the macro clock pins rose to at most 56.1 ps (``make
+report-sram-clock-slew`` on the sign-off timing of that layout at
+1.0 GHz), under the 60 ps that the register clock pins are held to but
+closer to it.
+
 What is left
 ============
 

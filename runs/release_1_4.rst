@@ -238,7 +238,8 @@ drop VDD / VSS               1.09% /   1.19% /   1.16% /   1.27% /   1.16% /   1
                              1.37%     1.49%     1.36%     1.48%     1.36%     1.48%
 tree levels                  10        same      9         same      9         same
 builder latency (ps)         321-348   same      301-328   same      301-328   same
-port-register skew, SS (ps)  16.6      same      19.9      same      19.9      same
+port skew, sign-off (ps)     16.6      same      19.9      same      19.9      same
+port skew, check (ps)        17.3      same      17.7      same      17.7      same
 layers changed by the ECO    -         -         -         -         M2 to M7  same
 frozen: cells added,         -         -         -         -         0, 0, 0,  same
 removed, resized, moved;                                             0; 83
@@ -247,6 +248,15 @@ verdict                      OPEN,     FAIL      OPEN,     FAIL      OPEN,     F
                              27 pass   (record)  27 pass   (record)  29 pass   (slack,
                                                                                record)
 ============================ ========= ========= ========= ========= ========= =========
+
+The port skew rows give two measures. The sign-off's own figure
+(``port_skew_ns`` in its report) is 16.6 ps for 1.2 and 19.9 ps for 1.3 and
+1.4; a run of the sign-off's ``clocks`` check on release 1.4's layout,
+rebuilt for release 1.5, read 19.93 ps again. The project's skew check
+printed 17.3 ps in R1.2 and 17.7 ps in R1.3 and R1.4 (``CLOCK SKEW PASSED:
+1091 port registers within 17.7 ps of their mean``). This table first gave
+the sign-off's figure under the check's name; release 1.5's documents name
+both.
 
 What stays open
 ===============
