@@ -252,7 +252,8 @@ verdict                      OPEN,     FAIL      OPEN,     FAIL      OPEN,     F
 The port skew rows give two measures. The sign-off's own figure
 (``port_skew_ns`` in its report) is 16.6 ps for 1.2 and 19.9 ps for 1.3 and
 1.4; a run of the sign-off's ``clocks`` check on release 1.4's layout,
-rebuilt for release 1.5, read 19.93 ps again. The project's skew check
+rebuilt for release 1.5, read 19.93 ps again (runs, Release 1.5 run,
+C1.4). The project's skew check
 printed 17.3 ps in R1.2 and 17.7 ps in R1.3 and R1.4 (``CLOCK SKEW PASSED:
 1091 port registers within 17.7 ps of their mean``). This table first gave
 the sign-off's figure under the check's name; release 1.5's documents name

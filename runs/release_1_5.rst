@@ -15,6 +15,8 @@ Runs named here:
   ``make eco`` from 08e5f8b (8 threads), whose routed DEF has R1.4's
   SHA-256 (0996c026fe64...b9a239). It gave 124.56 mW, R1.4's figure.
   **P1.4F** is the same at 909 ps.
+- **C1.4**: ``signoff run --only clocks`` on the same rebuilt layout of
+  release 1.4, to read its port skew again (19.93 ps).
 - **G1.5**: the bench's workload run in Verilator with one wrapper's gate
   enable forced wrong, to see the wrapper's assertion fail.
 - **K1.5**: the five sign-off faults that hold a gate enable at 0, each run
@@ -38,7 +40,7 @@ Runs named here:
 - **F1.5**: ``make signoff SIGNOFF_PERIOD_PS=909 TOOL_THREADS=8`` in the
   same clone after R1.5, on the same layout. Its first start was killed
   six minutes in, with no check failed, most likely for memory, while two
-  ``--only`` runs on release 1.4's layout ran beside it; it was started
+  ``--only`` runs on release 1.4's layout ran beside it. It was started
   again alone.
 - R1.4 and F1.4 are release 1.4's runs.
 
@@ -100,13 +102,13 @@ Change                             Predicted        Basis
 ================================== ================ ===================================
 gate every macro clock pin with    -31.1 mW, net    each pin's power times the share of
 its macro's enable                 about -30.9 mW   idle cycles: staging -10.85, entries
-                                                    -4.06, tags -5.41, queue -10.74;
-                                                    20 ICGx3 clocked every cycle add
-                                                    0.1 to 0.2 mW
+                                                    -4.06, tags -5.41, queue -10.74.
+                                                    The 20 ICGx3, clocked in every
+                                                    cycle, add 0.1 to 0.2 mW
 register clock gating where a bank at most part of   flops draw 10.8 mW in all, and the
 loads rarely                       10.8 mW, not     wide register groups are already
-                                   made             gated; the macro gates alone reach
-                                                    the target
+                                   made             gated, and the macro gates alone
+                                                    reach the target
 fewer hold buffers                 at most 0.20 mW, all 2,175 hold buffers draw
                                    not made         0.20 mW
 Vt and size recovery               at most 0.16 mW, the standard cells' leakage is
@@ -208,8 +210,8 @@ passed all fourteen runs on the new RTL before the layout was built, and
 ``rtl``, ``gatesim``, ``equiv``, ``coverage`` and ``mutants`` pass in R1.5.
 
 The gate samples its enable before the rising edge at its own clock pin,
-earlier than the macro's. S1.5 and R1.5 time every gate's enable pin; the
-tightest at 909 ps, the queue's write gates from
+earlier than the macro's. S1.5 and R1.5 time every gate's enable pin, and
+the tightest at 909 ps, the queue's write gates from
 ``u_issue_stage.request_entry_q``, keep 80 ps. No enable had to be computed
 a cycle early.
 
@@ -229,9 +231,10 @@ in its first write::
 K1.5: each of the five stuck-closed faults fails its bench run in the
 sign-off's ``faults`` check (9 of 9 passed in A1.5 and R1.5). In every
 one the wrapper's assertion fires first. With the assertions off, the
-bench's own checks catch four of them (entry gate: a write-through of the
-wrong entry at cycle 818; staging gate: a data beat of the wrong command at
-cycle 827; either queue gate: a descriptor with no command at cycle 1406).
+bench's own checks catch four of them. The entry gate gave a write-through
+of the wrong entry at cycle 818, the staging gate a data beat of the wrong
+command at cycle 827, and either queue gate a descriptor with no command at
+cycle 1406.
 The tag gate stuck closed is not caught by the bench's checks alone: with
 the tag banks never clocked, every lookup misses and the map manager's
 entries still make every outcome right, only slower. The workload then
@@ -306,7 +309,7 @@ verdict                      OPEN,     FAIL      OPEN,     FAIL
                                        record)             29 pass
 ============================ ========= ========= ========= =========
 
-The 1.4 groups are P1.4's and P1.4F's, on R1.4's layout; 1.4's totals are
+The 1.4 groups are P1.4's and P1.4F's, on R1.4's layout, and 1.4's totals are
 R1.4's and F1.4's. "Other logic and buffers" is the other buffers and
 inverters, the other logic, the clock gates and the spares together. The function
 cells leave out the spares.
@@ -319,7 +322,7 @@ What stays open
   AND5x1) into ``u_issue_stage.request_map_entry_q``. The cause was not
   traced. They cost 0.18 mW in all.
 - Global-route overflow rose from 10 to 26 tracks at the trial route and
-  from 20 to 64 after the tree, most on M4 and M6; the detailed router ends
+  from 20 to 64 after the tree, most on M4 and M6. The detailed router ends
   with no violation.
 - The latest SRAM clocks come out up to 36 ps behind their 40 ps lead,
   because the tree plan's delay estimate does not count the gate, and the
