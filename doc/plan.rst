@@ -385,7 +385,9 @@ Clocks
 ``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in ``shift``. ``sensor_clk``
 is ``clk`` divided by 16 by a four-bit counter clocked on the falling edge of
 ``clk``, so every sensor edge lies half a core cycle from the core's edges.
-There are no asynchronous clocks.
+There are no asynchronous clocks. Each macro clock pin gets ``clk`` through
+a clock gate of its own, which passes an edge only in the cycles that
+access the macro (Memories, below).
 
 The sensor's inputs (``start``, ``select``) come from ``clk`` flops that
 change only in the core cycle that starts half a cycle after a sensor rising
