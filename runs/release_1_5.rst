@@ -317,10 +317,11 @@ cells leave out the spares.
 What stays open
 ===============
 
-- Hold buffers rose from 2,175 to 3,214, most of them ahead of logic rather
-  than at a register's D: 383 sit ahead of the way-select gates (OA332x1,
-  AND5x1) into ``u_issue_stage.request_map_entry_q``. The cause was not
-  traced. They cost 0.18 mW in all.
+- Hold buffers rose from 2,175 to 3,214, many of them ahead of logic
+  rather than at a register's D. 383 sit ahead of the entry-select gates
+  (OA332x1, AND5x1) into ``u_issue_stage.request_map_entry_q``, and the
+  chains that start at the overlap table's entry registers grew from 437
+  to 677 buffers. The cause was not traced. They cost 0.18 mW in all.
 - Global-route overflow rose from 10 to 26 tracks at the trial route and
   from 20 to 64 after the tree, most on M4 and M6. The detailed router ends
   with no violation.
