@@ -42,6 +42,8 @@ Runs named here:
   six minutes in, with no check failed, most likely for memory, while two
   ``--only`` runs on release 1.4's layout ran beside it. It was started
   again alone.
+- **C1.5**: ``make signoff TOOL_THREADS=8`` from a clean clone of
+  5769416 (the sources with the record and documents), 41 minutes.
 - R1.4 and F1.4 are release 1.4's runs.
 
 Where the power went in 1.4
@@ -177,6 +179,12 @@ entries, the four of the split limit and five that hold a gate enable at
   VT MIX PASSED: SLVT 3.48% of 64391 cells, limit 28%
   SCAN SHIFT PASSED: 16 chains of 973 to 974 flops
   CLOCK SKEW PASSED: 1085 port registers within 20.5 ps of their mean (limit 50.0 ps)
+
+C1.5, a second clean run at 1.0 GHz with the record in place, built the
+same routed DEF (ffd6a3a6e6dc...) and passed the record check too::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
 
 F1.5, at 1.1 GHz, on the same layout::
 
@@ -336,4 +344,3 @@ What stays open
 - The output data rate, 995 beats per 1,000 cycles against 1,000, at both
   grades, and the record holds one grade, so the 1.1 GHz run fails the
   record check.
-- A second clean run of 1.5 with the record check was not made.

@@ -61,3 +61,4 @@ release-1.5-A1.5,34e696c (uncommitted then),full-layer revision with gated macro
 release-1.5-Q1.5,cb986b0,pins from release 1.4's table; clean-clone release run stopped in the flow (first placement skipped: 441 spares in 27 clusters),-,-,-,-,-,-,-,-,-,-
 release-1.5,550b949,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.4 mW),+0.121,0,+0.011,26 trial / 64 after the tree,0,"64,391 (1,179 spares)","10,652",11/24/21/8 after,-,"773,229"
 release-1.5-1.1GHz,550b949,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 98.0 mW),+0.030,0,+0.011,26 trial / 64 after the tree,0,"64,391 (1,179 spares)","10,652",11/24/21/8 after,-,"773,229"
+release-1.5-confirm,5769416,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 30 pass),+0.121,0,+0.011,26 trial / 64 after the tree,0,"64,391 (1,179 spares)","10,652",11/24/21/8 after,-,"773,229"
