@@ -30,3 +30,6 @@ CHECK_SIMULATOR ?= $(SIMULATOR_EXE) sim --threads 4 -nospecify -f @FILES@ --top 
 PLACE_ROUTE_SETTINGS := $(abspath $(TOOLS_DIR)/place_route_settings.tcl)
 CLOCK_TREE_TOOL_OPTIONS = -max_skew 30 -no_gate_clones
 
+# Global route: estimates that foretell extraction, for the repairs of that stage
+GLOBAL_ROUTE_ESTIMATES := $(abspath $(TOOLS_DIR)/global_route_estimates.tcl)
+
