@@ -55,4 +55,6 @@ signoff: final eco
 	CORE_CLOCK_PERIOD_PS=$(SIGNOFF_PERIOD_PS) $(MAKE) --no-print-directory checks check-clock-skew \
 	    CHECK_NETLIST=$(FINAL_NETLIST) CHECK_CLOCK_LAYOUT=$(FINAL_DEF) CHECK_CLOCK_SPEF=$(FINAL_SPEF) \
 	    CHECKS_BUILD=$(SIGNOFF_OUT)_checks || status=1; \
+	CORE_CLOCK_PERIOD_PS=$(SIGNOFF_PERIOD_PS) $(MAKE) --no-print-directory check-sram-clock \
+	    SRAM_CLOCK_RUN=$(SIGNOFF_OUT) CHECKS_BUILD=$(SIGNOFF_OUT)_checks || status=1; \
 	exit $$status

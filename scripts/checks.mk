@@ -30,6 +30,7 @@ CHECK_LIBS := $(foreach vt,RVT LVT SLVT,\
     $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
     $(foreach macro,$(CHECK_KIT_MACROS),$(CHECK_KIT)/lib/NLDM/$(macro).lib) \
     views/thermal_voltage_sensor_ss.lib
+CHECK_LIBS_TT := $(subst _ss.lib,_tt.lib,$(subst _SS_nldm_,_TT_nldm_,$(CHECK_LIBS)))
 
 # Cell models for gate-level simulation. The kit ships RVT models only, so the LVT and SLVT ones
 # are the same text under their own names. dff.v is left out: it redefines the RVT flops.
@@ -52,7 +53,7 @@ CLOCK_SKEW = mkdir -p $(dir $(5)); \
     if [ $$status -ne 0 ] || ! grep -q '^CLOCK SKEW PASSED' $(5); then \
         echo "CLOCK SKEW FAIL: exit $$status, log $(5)"; exit 1; fi
 
-.PHONY: checks check-four-state check-vt-mix check-scan-shift check-clock-skew checks-selftest
+.PHONY: checks check-four-state check-vt-mix check-scan-shift check-clock-skew check-sram-clock checks-selftest
 
 checks: check-four-state check-vt-mix check-scan-shift
 
@@ -78,7 +79,41 @@ check-clock-skew:
 	    echo "CLOCK SKEW FAIL: set CHECK_CLOCK_LAYOUT to a DEF with its clock tree"; exit 1; fi
 	@$(call CLOCK_SKEW,$(CHECK_CLOCK_LAYOUT),$(CHECK_CLOCK_SDC),resolver,$(or $(CHECK_CLOCK_SPEF),none),$(CHECKS_BUILD)/clock_skew/check.log)
 
+# SRAM clock run: $(1) layout (.odb or .v), $(2) and $(3) Liberty files and SPEF (or none) at TT,
+# $(4) and $(5) the same at SS, $(6) SDC, $(7) top, $(8) expected macro clock pins, $(9) log folder.
+# The slew decides; the arrival table is a report, but it must run.
+SRAM_CLOCK_SESSION = SRAM_CLOCK_STEP=$(1) SRAM_CLOCK_CORNER=$(2) SRAM_CLOCK_LIBS='$(3)' SRAM_CLOCK_SPEF=$(4) \
+    timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_sram_clock.tcl > $(5) 2>&1
+SRAM_CLOCK = mkdir -p $(9); \
+    export SRAM_CLOCK_LAYOUT=$(1) SRAM_CLOCK_SDC=$(6) SRAM_CLOCK_TOP=$(7) SRAM_CLOCK_PINS=$(8) \
+        SRAM_CLOCK_LEFS='$(CHECK_LEFS)' SRAM_CLOCK_MACROS='$(CHECK_KIT_MACROS)' \
+        SRAM_CLOCK_SLEW_LIMIT_PS=$(SRAM_CLOCK_SLEW_LIMIT_PS) SRAM_CLOCK_LEAD_PS=$(SRAM_CLOCK_LEAD_PS) \
+        SRAM_CLOCK_TOLERANCE_PS=$(SRAM_CLOCK_TOLERANCE_PS); \
+    $(call SRAM_CLOCK_SESSION,slew,TT,$(2),$(3),$(9)/slew.log); slew_status=$$?; \
+    $(call SRAM_CLOCK_SESSION,arrival,SS,$(4),$(5),$(9)/arrival.log); arrival_status=$$?; \
+    grep -h -E '^(SRAM CLOCK|corner|slew|registers|arrival)' $(9)/slew.log $(9)/arrival.log; \
+    if [ $$slew_status -ne 0 ] || [ $$arrival_status -ne 0 ] || ! grep -q '^SRAM CLOCK PASSED' $(9)/slew.log \
+        || ! grep -q '^SRAM CLOCK LEAD' $(9)/arrival.log; then \
+        echo "SRAM CLOCK FAIL: exit $$slew_status at TT and $$arrival_status at SS, logs in $(9)"; exit 1; fi
+
+# SRAM clock check on a sign-off run, with the Liberty files that its timing read at each corner
+SRAM_CLOCK_RUN ?= build/flow/signoff/resolver
+SRAM_CLOCK_SLEW_LIMIT_PS ?= 60
+SRAM_CLOCK_PINS ?= 20
+SRAM_CLOCK_PLAN = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/config.mk FLOW_DIR=flow \
+    --eval 'sram-clock-plan: ; @echo $$(SRAM_CLOCK_$(1))' sram-clock-plan)
+SRAM_CLOCK_LEAD_PS ?= $(call SRAM_CLOCK_PLAN,LEAD)
+SRAM_CLOCK_TOLERANCE_PS ?= $(call SRAM_CLOCK_PLAN,TOLERANCE)
+SRAM_CLOCK_RUN_LIBS = $(shell sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(SRAM_CLOCK_RUN)/timing/func/$(1)/sta.tcl 2> /dev/null | tr -d '"')
+
+check-sram-clock:
+	@for corner in TT SS; do test -f $(SRAM_CLOCK_RUN)/timing/func/$$corner/sta.tcl \
+	    || { echo "SRAM CLOCK FAIL: no sign-off timing at $$corner in $(SRAM_CLOCK_RUN)"; exit 1; }; done
+	@$(call SRAM_CLOCK,$(SRAM_CLOCK_RUN)/layout/final.odb,$(call SRAM_CLOCK_RUN_LIBS,TT),$(SRAM_CLOCK_RUN)/parasitics/TT.spef,$(call SRAM_CLOCK_RUN_LIBS,SS),$(SRAM_CLOCK_RUN)/parasitics/SS.spef,constraints/func.sdc,resolver,$(SRAM_CLOCK_PINS),$(CHECKS_BUILD)/sram_clock)
+
 CLOCK_SKEW_SAMPLE = $(call CLOCK_SKEW,$(CHECK_CASES)/clock_skew_$(1).v,$(CHECK_CASES)/clock_skew.sdc,skew_sample,none,$(CHECKS_SELFTEST)/clock_skew_$(1)/check.log)
+# SRAM clock sample: $(1) netlist, $(2) expected pins, $(3) log folder name
+SRAM_CLOCK_SAMPLE = $(call SRAM_CLOCK,$(1),$(CHECK_LIBS_TT),none,$(CHECK_LIBS),none,$(CHECK_CASES)/sram_clock.sdc,sram_clock_sample,$(2),$(CHECKS_SELFTEST)/sram_clock_$(3))
 
 # Self-test: every check on a bad input must fail with the expected message, and the small
 # good inputs must pass. $(1) case name, $(2) command, $(3) text that the output must hold
@@ -97,8 +132,10 @@ checks-selftest: $(CHECK_CELL_MODELS)
 	@sed -f $(CHECK_CASES)/scan_chain_broken.sed $(CHECK_CASES)/scan_chains.v > $(CHECKS_SELFTEST)/scan_chain_broken.v
 	@sed -f $(CHECK_CASES)/scan_enable_stuck.sed $(CHECK_CASES)/scan_chains.v > $(CHECKS_SELFTEST)/scan_enable_stuck.v
 	@sed -f $(CHECK_CASES)/vt_mix_slvt.sed $(CHECK_CASES)/scan_chains.v > $(CHECKS_SELFTEST)/vt_mix_slvt.v
+	@sed -f $(CHECK_CASES)/sram_clock_small_gate.sed $(CHECK_CASES)/sram_clock_sample.v > $(CHECKS_SELFTEST)/sram_clock_small_gate.v
 	@for pair in rtl/map_port.sv:map_port.sv $(CHECK_CASES)/scan_chains.v:scan_chain_broken.v \
-	    $(CHECK_CASES)/scan_chains.v:scan_enable_stuck.v $(CHECK_CASES)/scan_chains.v:vt_mix_slvt.v; do \
+	    $(CHECK_CASES)/scan_chains.v:scan_enable_stuck.v $(CHECK_CASES)/scan_chains.v:vt_mix_slvt.v \
+	    $(CHECK_CASES)/sram_clock_sample.v:sram_clock_small_gate.v; do \
 	    if cmp -s $${pair%%:*} $(CHECKS_SELFTEST)/$${pair##*:}; then \
 	        echo "checks self-test: the edit for $${pair##*:} no longer applies to $${pair%%:*}"; exit 1; fi; \
 	done
@@ -116,20 +153,10 @@ checks-selftest: $(CHECK_CELL_MODELS)
 	    $(CHECKS_SELFTEST)/scan_enable_stuck.v $(CHECKS_SELFTEST)/scan_stuck,wrong bits)
 	@$(call EXPECT_PASS,clock_skew_balanced,$(call CLOCK_SKEW_SAMPLE,balanced),^CLOCK SKEW PASSED)
 	@$(call EXPECT_FAILURE,clock_skew_unbalanced,$(call CLOCK_SKEW_SAMPLE,unbalanced),spread .* from their mean)
-	@echo "checks: 8 passed, 0 failed"
-
-# Report (not a check): the slew at every macro clock pin at TT in func, from a sign-off run's
-# database and typical parasitics, e.g. SLEW_RUN=build/flow/signoff/resolver
-SLEW_RUN ?= build/flow/signoff/resolver
-SLEW_PERIOD_PS ?= 1000
-.PHONY: report-sram-clock-slew
-report-sram-clock-slew:
-	@test -f $(SLEW_RUN)/timing/func/TT/sta.tcl || { echo "SRAM CLOCK SLEW ERROR: no sign-off timing in $(SLEW_RUN)"; exit 1; }
-	@SLEW_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(SLEW_RUN)/timing/func/TT/sta.tcl | tr -d '"')" \
-	    SLEW_ODB=$(SLEW_RUN)/layout/final.odb SLEW_SPEF=$(SLEW_RUN)/parasitics/TT.spef \
-	    SLEW_SDC=constraints/func.sdc CORE_CLOCK_PERIOD_PS=$(SLEW_PERIOD_PS) \
-	    timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/report_sram_clock_slew.tcl 2>&1 \
-	    | grep -E '^(slew|SRAM CLOCK SLEW)' | tee /dev/stderr | grep -q '^SRAM CLOCK SLEW: '
+	@$(call EXPECT_PASS,sram_clock_sample,$(call SRAM_CLOCK_SAMPLE,$(CHECK_CASES)/sram_clock_sample.v,1,sample),^SRAM CLOCK PASSED)
+	@$(call EXPECT_FAILURE,sram_clock_small_gate,$(call SRAM_CLOCK_SAMPLE,$(CHECKS_SELFTEST)/sram_clock_small_gate.v,1,small_gate),SRAM CLOCK FAIL: worst slew .* over the limit)
+	@$(call EXPECT_FAILURE,sram_clock_pin_count,$(call SRAM_CLOCK_SAMPLE,$(CHECK_CASES)/sram_clock_sample.v,2,pin_count),1 macro clock pins .* 2 expected)
+	@echo "checks: 11 passed, 0 failed"
 
 # Report (not a check): power of a sign-off run by group, and each macro clock pin's enable duty
 # and clock edges a cycle on the workload, e.g. POWER_RUN=build/flow/signoff/resolver
@@ -158,3 +185,41 @@ spares-check-test:
 	@if ( $(call SPARE_REPORT,$(FLOW_BUILD)/tests/moved_spare.def,$(FLOW_BUILD)/tests/check_moved_spare.log) ) > /dev/null; then \
 	    echo "report_spares passed a layout with a spare in the queue channel"; exit 1; fi
 	grep "SPARES FAIL: .* lies in the queue channel" $(FLOW_BUILD)/tests/check_moved_spare.log
+
+# Report (not a check): cells and standard-cell area of a layout by class, against the netlist that
+# synthesis gave it. It fails on an instance that falls in no class, so that none is dropped.
+CELL_LAYOUT ?= $(FINAL_DEF)
+CELL_SYNTH ?= $(SYNTH_NETLIST)
+CELL_LOG ?= $(FLOW_BUILD)/checks/cell_classes.log
+.PHONY: report-cell-classes
+report-cell-classes:
+	@mkdir -p $(dir $(CELL_LOG))
+	@CELL_LEFS="$(FLOW_LEFS)" CELL_LAYOUT=$(CELL_LAYOUT) CELL_SYNTH=$(CELL_SYNTH) \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/cell_classes.tcl > $(CELL_LOG) 2>&1; status=$$?; \
+	    grep -E '^(cells|synthesized|  |CELL CLASSES)' $(CELL_LOG); \
+	    if [ $$status -ne 0 ] || ! grep -q '^CELL CLASSES: ' $(CELL_LOG); then \
+	        echo "CELL CLASSES FAIL: exit $$status, log $(CELL_LOG)"; exit 1; fi
+
+# Report (not a check): hold paths of a build by class. HOLD_STAGE=grt gives the paths under the
+# margin before the route stage's repairs, with the estimates of HOLD_ESTIMATES (empty for the
+# estimates of release 1.5 and before), and the clock paths of the chains from HOLD_CHAIN_FROM to
+# HOLD_CHAIN_TO. HOLD_STAGE=final gives the hold buffers of the routed layout by the class of the
+# worst path through each.
+HOLD_BUILD ?= $(FLOW_BUILD)
+HOLD_STAGE ?= final
+HOLD_MARGIN ?= 10
+HOLD_ESTIMATES ?= $(GLOBAL_ROUTE_ESTIMATES)
+HOLD_CHAIN_FROM ?= u_overlap_table.g_entry
+HOLD_CHAIN_TO ?= u_issue_stage.request_map_entry_q
+HOLD_LOG ?= $(HOLD_BUILD)/checks/hold_paths_$(HOLD_STAGE)
+.PHONY: report-hold-paths
+report-hold-paths:
+	@mkdir -p $(dir $(HOLD_LOG))
+	@CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(HOLD_BUILD)/orfs) NUM_CORES=$(TOOL_THREADS) \
+	    run RUN_SCRIPT=$(abspath scripts/hold_paths.tcl) RUN_LOG_NAME_STEM=hold_paths_$(HOLD_STAGE) \
+	    HOLD_STAGE=$(HOLD_STAGE) HOLD_REPORT=$(abspath $(HOLD_LOG)).rpt HOLD_MARGIN=$(HOLD_MARGIN) \
+	    HOLD_ESTIMATES=$(HOLD_ESTIMATES) > $(HOLD_LOG).log 2>&1 \
+	    || { grep -E 'HOLD PATHS FAIL|Error' $(HOLD_LOG).log; echo "HOLD PATHS FAIL: log $(HOLD_LOG).log"; exit 1; }
+	@python3 scripts/hold_paths.py $(HOLD_STAGE) $(HOLD_LOG).rpt \
+	    $(if $(filter grt,$(HOLD_STAGE)),$(HOLD_MARGIN) $(HOLD_CHAIN_FROM) $(HOLD_CHAIN_TO))
