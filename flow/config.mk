@@ -59,7 +59,10 @@ export MAP_CACHE_PLACE ?= west
 export MAP_CACHE_INSET ?= 20
 export MAP_PINS ?= between
 export SENSOR_CORRIDOR_BLOCKAGE ?= 20
-export SENSOR_RING_BLOCKAGE ?= 0
+# A 5 um soft ring round the west, east and south of the halo. Without it the placer packed the
+# issue stage and the overlap table's entry-select logic against the halo, and wires crossing the
+# sensor column below it overflowed there, 26 tracks at the trial route and 48 after the tree.
+export SENSOR_RING_BLOCKAGE ?= 5
 # A soft blockage over the channel between the descriptor queue's halves (1 to set it). Tried after
 # release 1.2 and left off: the worst VSS drop at 1.1 GHz fell from 1.49% to 1.38%, but hold buffers
 # rose from 2,259 to 3,028 and the overflow after the tree from 13 to 19 tracks (runs table).
@@ -133,15 +136,30 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # SRAM clocks aim 40 ps ahead of the registers' mean at the slow corner. The tap buffer on the
-# trunk net takes about 20 ps, the buffer and the clock gate at the pins about 70 ps at the pin
-# load, and each micron of feed wire about 0.37 ps more (all from trial trees).
+# trunk net takes about 20 ps, the buffer ahead of the gate about 70 ps, the gate at the pin 45 to
+# 50 ps, and each micron of feed wire about 0.37 ps more. Release 1.5's tree gave the gate's share,
+# which the plan had left out, so its latest SRAM clocks came 36 ps behind the lead.
 export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_TOLERANCE = 10
 export SRAM_CLOCK_TAP_DELAY = 20
 export SRAM_CLOCK_BUFFER_DELAY = 70
+export SRAM_CLOCK_GATE_DELAY = 45
 export SRAM_CLOCK_WIRE_COST = 0.37
-# Clock gate in front of each SRAM clock pin, sized up from the RTL's for the pin's load
-export SRAM_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
+# The estimate errs by up to 12 ps either way, and the plan can delay a clock but not advance it,
+# so it chooses a trunk net that brings the clock this much earlier than the target. The clock is
+# padded here and trimmed after the global route (flow/sram_clock_trim.tcl).
+export SRAM_CLOCK_CHOICE_MARGIN = 20
+# Feeds longer than this (um) get a repeater of about this delay (ps) halfway, since the staging
+# banks 240 um from the root came out 20 ps behind their lead on a single tap
+export SRAM_CLOCK_REPEATER_REACH = 150
+export SRAM_CLOCK_REPEATER_DELAY = 20
+# Counted with the gate, the staging banks 160 to 260 um from the clock port reach the lead only
+# from the root net, so the farthest SRAMs choose first. Ten feeds on the root also took bank 0,
+# whose clock then needed three delay buffers a half, packed into its channel's mouth.
+export SRAM_CLOCK_FEEDS_PER_NET = 6
+# Clock gate in front of each SRAM clock pin, sized up from the RTL's for the pin's 25 fF. ICGx3
+# left up to 64 ps of slew at the register files' write clock pins at TT.
+export SRAM_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 # Buffer ahead of the clock gate of an SRAM, and of the register file's read and write clock gates
 export SRAM_CLOCK_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_CELL_PAIR = BUFx8_ASAP7_75t_L
@@ -165,6 +183,14 @@ export HOLD_SLACK_MARGIN = 10
 # Routing: signals on M2 to M7, M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global route: repairs on estimates read with the extraction rules (tools/). The stage's hold
+# repair otherwise pads paths against clocks that come out up to 47 ps earlier once routed.
+export PRE_GLOBAL_ROUTE_TCL = $(GLOBAL_ROUTE_ESTIMATES)
+# SRAM clocks trimmed to their lead on the global routes (flow/sram_clock_trim.tcl), with delay
+# buffers of about 15 ps at the slow corner
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_clock_trim.tcl
+export SRAM_CLOCK_TRIM_CELL = BUFx2_ASAP7_75t_L
 
 # Routing: hold and slew repair again on extracted wires after detailed route
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl

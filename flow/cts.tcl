@@ -89,11 +89,35 @@ proc on_free_tree {inst} {
     }
 }
 
+# Useful skew
+# Some gated registers launch short paths into registers behind another gate: the action registers
+# of each overlap-table entry load the entry's map register at completion through one mux, and the
+# staging channels feed the egress buffers directly. These paths took over a third of the hold
+# buffers. Buffers ahead of their gates launch them later. Setup from these registers had over
+# 300 ps to spare. Hold into the action registers had 45 ps at the fast corner, and the shortest
+# paths into a staging channel come from the other channels, whose gates move with it. These
+# buffers go in ahead of the SRAM clocks' plan, because they move the registers' mean arrival that
+# the plan aims at.
+foreach {pattern buffers} $::env(CLOCK_DELAY_GATES) {
+    foreach gate [get_cells $pattern] {
+        lassign [[[$block findInst [get_full_name $gate]] findITerm CLK] getAvgXY] found gate_x gate_y
+        for {set stage 0} {$stage < $buffers} {incr stage} {
+            set delay [insert_buffer -load_pins [get_pins [get_full_name $gate]/CLK] \
+                -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_delay -net_name clock_delay \
+                -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]]
+            set_dont_touch $delay
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clock gates on the register tree
 # Each SRAM gets a clock buffer of its own ahead of its clock gates, fed from the ungated trunk net whose
 # arrival brings the pins closest to SRAM_CLOCK_LEAD before the registers' mean. The early SRAM
 # clock covers most of the 50 ps hold at its inputs, so fewer hold buffers crowd the pin edges.
-# Only trunk nets, which drive tree buffers alone, feed SRAMs, and a net feeds six SRAMs at most.
+# Only trunk nets, which drive tree buffers alone, feed SRAMs, and a net feeds at most
+# SRAM_CLOCK_FEEDS_PER_NET of them.
 # The choice never aims late, and an SRAM clock that comes out more than SRAM_CLOCK_TOLERANCE
 # early is delayed ahead of its gates, because the trunk levels of the tree lie 40 to 70 ps apart.
 # The feed wire is driven by a tap buffer at the trunk net's nearest pin. Hung on the trunk net
@@ -101,7 +125,7 @@ proc on_free_tree {inst} {
 # average and up to 78 ps, which tripled the skew that the tree builder left.
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
-set buffer_delay [expr {$::env(SRAM_CLOCK_TAP_DELAY) + $::env(SRAM_CLOCK_BUFFER_DELAY)}]
+set buffer_delay [expr {$::env(SRAM_CLOCK_TAP_DELAY) + $::env(SRAM_CLOCK_BUFFER_DELAY) + $::env(SRAM_CLOCK_GATE_DELAY)}]
 set wire_cost [expr {$::env(SRAM_CLOCK_WIRE_COST) / double($dbu)}]
 set trunk_nets {}
 foreach inst [$block getInsts] {
@@ -145,8 +169,35 @@ proc sram_buffer_cell {gate_names} {
     }
     return $::env(SRAM_CLOCK_BUFFER_CELL)
 }
-set fed {}
+
+# A feed longer than SRAM_CLOCK_REPEATER_REACH gets a repeater halfway. Its wire delay grows with
+# the square of its length, so each half costs a quarter of the whole, and the repeater its own
+# delay. Hooks run inside a proc, hence the global names.
+set repeater_reach [expr {$::env(SRAM_CLOCK_REPEATER_REACH) * $dbu}]
+set ::sram_wire_cost $wire_cost
+set ::sram_repeater_reach $repeater_reach
+proc feed_delay {distance} {
+    if {$distance <= $::sram_repeater_reach} {
+        return [expr {$::sram_wire_cost * $distance}]
+    }
+    return [expr {$::env(SRAM_CLOCK_REPEATER_DELAY) + $::sram_wire_cost * $distance / 2.0}]
+}
+
+# The farthest SRAMs from the clock port choose first, since only the earliest trunk nets reach them
+# in time, and each net feeds a limited number
+set clock_port [[$block findBTerm clk] getBBox]
+set port_x [expr {([$clock_port xMin] + [$clock_port xMax]) / 2}]
+set port_y [expr {([$clock_port yMin] + [$clock_port yMax]) / 2}]
+set sram_order {}
 dict for {inst_name pin_names} $sram_pins {
+    lassign [[[$block findInst $inst_name] findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+    lappend sram_order [list $inst_name [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]]
+}
+
+set fed {}
+foreach entry [lsort -real -decreasing -index 1 $sram_order] {
+    set inst_name [lindex $entry 0]
+    set pin_names [dict get $sram_pins $inst_name]
     set inst [$block findInst $inst_name]
     set gate_names [dict get $sram_gates $inst_name]
     lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
@@ -154,7 +205,7 @@ dict for {inst_name pin_names} $sram_pins {
     set best_cost {}
     foreach trunk $trunk_nets {
         lassign $trunk net points arrival
-        if {[dict exists $fed [$net getName]] && [dict get $fed [$net getName]] >= 6} continue
+        if {[dict exists $fed [$net getName]] && [dict get $fed [$net getName]] >= $::env(SRAM_CLOCK_FEEDS_PER_NET)} continue
         set distance {}
         foreach point $points {
             lassign $point x y
@@ -164,7 +215,8 @@ dict for {inst_name pin_names} $sram_pins {
                 set tap_point $point
             }
         }
-        set early [expr {$target - $arrival - $buffer_delay - $wire_cost * $distance}]
+        set feed_delay [feed_delay $distance]
+        set early [expr {$target - $arrival - $buffer_delay - $feed_delay - $::env(SRAM_CLOCK_CHOICE_MARGIN)}]
         set cost [expr {$early >= 0 ? $early : 1000.0 - $early}]
         if {$best_cost eq "" || $cost < $best_cost} {
             set best [list $net $arrival $distance $tap_point]
@@ -191,6 +243,17 @@ dict for {inst_name pin_names} $sram_pins {
         }
     }
     lassign $tap_point tap_x tap_y
+    if {$distance > $repeater_reach} {
+        lassign [[$sram_buffer findITerm A] getAvgXY] found buffer_x buffer_y
+        insert_buffer -load_pins [get_pins [$sram_buffer getName]/A] -buffer_cell BUFx12_ASAP7_75t_L \
+            -buffer_name sram_clock_repeater -net_name sram_feed \
+            -location [list [expr {($tap_x + $buffer_x) / 2.0 / $dbu}] [expr {($tap_y + $buffer_y) / 2.0 / $dbu}]]
+        foreach iterm [[[$sram_buffer findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set sram_buffer [$iterm getInst]
+            }
+        }
+    }
     insert_buffer -load_pins [get_pins [$sram_buffer getName]/A] -buffer_cell BUFx12_ASAP7_75t_L \
         -buffer_name sram_clock_tap -net_name sram_feed \
         -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
@@ -224,27 +287,6 @@ report_clock_latency -clock clk
 foreach inst_name [dict keys $sram_pins] {
     puts [format "  %s clock at %.1f ps" $inst_name [slow_arrival [get_pins $inst_name/[lindex [dict get $sram_pins $inst_name] 0]]]]
 }
-
-# Useful skew
-# Some gated registers launch short paths into registers behind another gate: the action registers
-# of each overlap-table entry load the entry's map register at completion through one mux, and the
-# staging channels feed the egress buffers directly. These paths took over a third of the hold
-# buffers. Buffers ahead of their gates launch them later. Setup from these registers had over
-# 300 ps to spare. Hold into the action registers had 45 ps at the fast corner, and the shortest
-# paths into a staging channel come from the other channels, whose gates move with it.
-foreach {pattern buffers} $::env(CLOCK_DELAY_GATES) {
-    foreach gate [get_cells $pattern] {
-        lassign [[[$block findInst [get_full_name $gate]] findITerm CLK] getAvgXY] found gate_x gate_y
-        for {set stage 0} {$stage < $buffers} {incr stage} {
-            set delay [insert_buffer -load_pins [get_pins [get_full_name $gate]/CLK] \
-                -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_delay -net_name clock_delay \
-                -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]]
-            set_dont_touch $delay
-        }
-    }
-}
-detailed_placement
-estimate_parasitics -placement
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 

@@ -1,0 +1,78 @@
+# After the global route: SRAM clocks trimmed to their lead on the routed estimate
+
+# The clock tree stage aims the SRAM clocks at the registers' mean as it stands then, on placement
+# estimates. Timing repair, the scan order and the routes move that mean by about 15 ps and speed
+# up the long SRAM feeds, so the clocks come out up to 40 ps early. Here, on the global routes
+# with the estimates of this stage, each SRAM clock that is still early gets small delay buffers
+# ahead of its gates until it is within SRAM_CLOCK_TOLERANCE of its lead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+proc slow_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Each SRAM with its clock pins and the gates in front of them
+set sram_pins {}
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_sensor"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+                dict lappend sram_pins [$inst getName] [[$iterm getMTerm] getName]
+                dict lappend sram_gates [$inst getName] [[$pin getInst] getName]
+            }
+        }
+    }
+}
+if {[dict size $sram_pins] == 0} {
+    error "sram_clock_trim: no gated SRAM clock pin"
+}
+
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+set tolerance $::env(SRAM_CLOCK_TOLERANCE)
+puts [format "SRAM clock trim: register mean %.1f ps, target %.1f ps" $register_mean $target]
+
+# Trim buffers, one a round, beside the first gate
+global_route -start_incremental
+set trimmed 0
+for {set round 0} {$round < 6} {incr round} {
+    set padded 0
+    dict for {inst_name pin_names} $sram_pins {
+        set arrival [slow_arrival [get_pins $inst_name/[lindex $pin_names 0]]]
+        if {$arrival eq "" || $arrival >= $target - $tolerance} continue
+        set gate_names [lsort -unique [dict get $sram_gates $inst_name]]
+        set loads [lmap gate_name $gate_names { get_pins $gate_name/CLK }]
+        lassign [[[$block findInst [lindex $gate_names 0]] findITerm CLK] getAvgXY] found gate_x gate_y
+        set trim [insert_buffer -load_pins $loads -buffer_cell $::env(SRAM_CLOCK_TRIM_CELL) \
+            -buffer_name sram_clock_trim -net_name sram_clock \
+            -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]]
+        set_dont_touch $trim
+        incr padded
+    }
+    if {$padded == 0} break
+    incr trimmed $padded
+    detailed_placement
+    estimate_parasitics -global_routing
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram_clock_trim.rpt
+estimate_parasitics -global_routing
+puts "SRAM clock trim: $trimmed buffers"
+dict for {inst_name pin_names} $sram_pins {
+    set arrival [slow_arrival [get_pins $inst_name/[lindex $pin_names 0]]]
+    puts [format "  %s clock at %.1f ps, lead %.1f ps" $inst_name $arrival [expr {$register_mean - $arrival}]]
+}
