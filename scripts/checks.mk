@@ -223,3 +223,21 @@ report-hold-paths:
 	    || { grep -E 'HOLD PATHS FAIL|Error' $(HOLD_LOG).log; echo "HOLD PATHS FAIL: log $(HOLD_LOG).log"; exit 1; }
 	@python3 scripts/hold_paths.py $(HOLD_STAGE) $(HOLD_LOG).rpt \
 	    $(if $(filter grt,$(HOLD_STAGE)),$(HOLD_MARGIN) $(HOLD_CHAIN_FROM) $(HOLD_CHAIN_TO))
+
+# Report (not a check): the clock arrivals that the route stage's estimates give every register and
+# clock gate of a build (HOLD_BUILD), against the routed layout's extraction, with the estimates of
+# HOLD_ESTIMATES (empty for those of release 1.5 and before)
+CLOCK_ESTIMATES_LOG ?= $(HOLD_BUILD)/checks/clock_estimates
+.PHONY: report-clock-estimates
+report-clock-estimates:
+	@mkdir -p $(dir $(CLOCK_ESTIMATES_LOG))
+	@for stage in grt final; do \
+	    CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(HOLD_BUILD)/orfs) NUM_CORES=$(TOOL_THREADS) \
+	        run RUN_SCRIPT=$(abspath scripts/clock_estimates.tcl) RUN_LOG_NAME_STEM=clock_estimates_$$stage \
+	        CLOCK_STAGE=$$stage CLOCK_REPORT=$(abspath $(CLOCK_ESTIMATES_LOG))_$$stage.txt \
+	        CLOCK_ESTIMATES=$(HOLD_ESTIMATES) > $(CLOCK_ESTIMATES_LOG)_$$stage.log 2>&1 \
+	        || { grep -E 'CLOCK ESTIMATES FAIL|Error' $(CLOCK_ESTIMATES_LOG)_$$stage.log; \
+	             echo "CLOCK ESTIMATES FAIL: log $(CLOCK_ESTIMATES_LOG)_$$stage.log"; exit 1; }; \
+	done
+	@python3 scripts/clock_estimates.py $(CLOCK_ESTIMATES_LOG)_grt.txt $(CLOCK_ESTIMATES_LOG)_final.txt
