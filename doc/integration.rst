@@ -166,6 +166,13 @@ macros and hang on the register tree, so the block's clock insertion and
 the port registers' skew are set as before; the gates change nothing that
 the chip sees at the ports.
 
+Release 1.6 keeps release 1.5's pins, outline and ports, and its views are
+built from its own signed layout. The block's clock insertion at the port
+registers is 294 to 338 ps at SS (mean 311.6 ps), and the port registers
+lie within 17.4 ps of their mean, so a top built around release 1.5's views
+must take the new ones. The SRAM clocks inside lead the registers by 28 to
+48 ps, which the chip does not see.
+
 Port budgets
 ============
 
@@ -247,11 +254,11 @@ carries it within the figure above.
 Power
 =====
 
-The block draws 93.4 mW at the typical corner on the workload at 1.0 GHz
-in release 1.5 (runs, Release 1.5 run, R1.5), and 98.0 mW at 1.1 GHz
-(F1.5), with the macros at the specification's 1.0 GHz figures. Of the
+The block draws 93.57 mW at the typical corner on the workload at 1.0 GHz
+in release 1.6 (runs, Release 1.6 run, R1.6), and 98.13 mW at 1.1 GHz
+(F1.6), with the macros at the specification's 1.0 GHz figures. Of the
 1.0 GHz figure, 44.5 mW is the specification's macro and sensor power,
-26.1 mW the macros' and the sensor's own views, and 22.8 mW the standard
+26.1 mW the macros' and the sensor's own views, and 22.9 mW the standard
 cells. The activity is that of the testbench's workload run (seed 1) over
 its 24,000-cycle window: hits, writes and trims mixed at one command every
 two cycles and one data beat a cycle, with no backpressure.
@@ -359,7 +366,7 @@ Spare cells
 ===========
 
 From release 1.3 the base layers hold spare cells for metal-only fixes.
-Release 1.5 has 1,179 of them in 72 clusters: 63 of 16 (two INVx2, two
+Release 1.6, like 1.5, has 1,179 of them in 72 clusters: 63 of 16 (two INVx2, two
 NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AO21x2, OA21x2, AO22x2, XOR2x1,
 XNOR2x1, one SDFHx1 scan flop and two TIELOx1) and nine of 19 about the
 action decision, which hold two AO21x2, two OA21x2 and three TIELOx1. All

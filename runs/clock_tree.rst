@@ -182,7 +182,11 @@ them. The ICGx3 drives the pin more weakly than the BUFx4 did, so the
 slew at the macro clock pins rose to at most 56.1 ps (``make
 report-sram-clock-slew`` on the sign-off timing of that layout at
 1.0 GHz), under the 60 ps that the register clock pins are held to but
-closer to it.
+closer to it. That figure left out the register files' write clock pins:
+the check that replaced the report (``make check-sram-clock``) reads
+64.0 ps there on R1.5's own sign-off run, over 60 ps. Release 1.6 counts
+the gate in the plan, drives the pins with ICGx5 and trims the SRAM clocks
+after the global route (runs, Release 1.6 run).
 
 What is left
 ============
@@ -198,7 +202,8 @@ What is left
   derate, and keeping delayed-gate flops off chain ends so the channel gates
   could take a second buffer, were not tried.
 - Sign-off's clock-pin slew check judges the registers, not the macros, so
-  the SRAM clock pins are held to 60 ps only by the report above, which
-  judges nothing.
+  the SRAM clock pins were held to 60 ps only by the report above, which
+  judged nothing. From release 1.6 the project's own check fails above
+  60 ps.
 - Equivalence, the scan shift check and four-state simulation on this tree
   were run only in the release sign-off (release record).

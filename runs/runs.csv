@@ -62,3 +62,7 @@ release-1.5-Q1.5,cb986b0,pins from release 1.4's table; clean-clone release run 
 release-1.5,550b949,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.4 mW),+0.121,0,+0.011,26 trial / 64 after the tree,0,"64,391 (1,179 spares)","10,652",11/24/21/8 after,-,"773,229"
 release-1.5-1.1GHz,550b949,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 98.0 mW),+0.030,0,+0.011,26 trial / 64 after the tree,0,"64,391 (1,179 spares)","10,652",11/24/21/8 after,-,"773,229"
 release-1.5-confirm,5769416,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 30 pass),+0.121,0,+0.011,26 trial / 64 after the tree,0,"64,391 (1,179 spares)","10,652",11/24/21/8 after,-,"773,229"
+W1.6 (extraction rules; gate counted; ICGx5),1322b22+flow,final (working tree),-,-,-,- trial / 54 after the tree,-,-,-,-,-,-
+W7.6 (ring 5 um; six feeds a net),1322b22+flow,final (working tree),-,-,-,2 trial / 20 after the tree,-,-,-,-,-,-
+release-1.6,b7e5fe6,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.57 mW),+0.130,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,080"
+release-1.6-1.1GHz,b7e5fe6,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 98.13 mW),+0.039,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,080"
