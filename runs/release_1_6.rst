@@ -26,8 +26,8 @@ Runs named here:
 - **F1.6**: ``make signoff SIGNOFF_PERIOD_PS=909 TOOL_THREADS=8`` in the
   same clone after R1.6, on the same layout, 31 minutes.
 - **C1.6**: the confirming ``make signoff TOOL_THREADS=8`` from a clean clone
-  of the commit with this record and the documents, whose result follows
-  in a later commit.
+  of 6ef1798, the commit with this record and the documents, 41 minutes
+  (Confirming run, below).
 
 Attribution
 ===========
@@ -392,3 +392,18 @@ Open and weaknesses
 - The 1.5 figures of the cell, hold and clock-estimate tables come from the
   working tree's build with R1.5's routed DEF. The clock-estimate figures
   are at the fast corner.
+
+Confirming run
+==============
+
+C1.6, a clean clone of 6ef1798 (the sources of R1.6 with this record and
+the documents), built the same routed DEF (1298c7c1ef413743...) and passed
+the record check as well::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+  SRAM CLOCK PASSED: 20 macro clock pins, worst slew 37.8 ps at u_descriptor_queue.u_queue_high.u_macro/rclk (limit 60 ps)
+
+The other own checks passed as in R1.6. ``.ci/run`` with an empty HOME on a
+clean clone of the same commit passed in 8 minutes, the checks' self-test
+among it (11 cases, the three of the SRAM clock check included).

@@ -66,3 +66,4 @@ W1.6 (extraction rules; gate counted; ICGx5),1322b22+flow,final (working tree),-
 W7.6 (ring 5 um; six feeds a net),1322b22+flow,final (working tree),-,-,-,2 trial / 20 after the tree,-,-,-,-,-,-
 release-1.6,b7e5fe6,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.57 mW),+0.130,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,080"
 release-1.6-1.1GHz,b7e5fe6,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 98.13 mW),+0.039,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,080"
+release-1.6-confirm,6ef1798,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 30 pass),+0.130,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,080"
