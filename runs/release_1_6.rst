@@ -376,7 +376,11 @@ Two targets stay open, listed in signoff/pending:
   early choice) lowered the clock cells' estimate by 0.06 and 0.08 mW on
   OpenSTA's default activity, but gave 2,322 and 2,084 hold buffers, 27 and
   28 tracks after the tree and 4 SRAM pins outside their lead, so they were
-  not taken. A third was not made.
+  not taken. A third, after the release runs, left the delay buffers at the
+  tree out and let the trim after the global route do all the delaying
+  (W13.6, a working-tree edit of flow/cts.tcl that was not kept). It needed
+  39 trim buffers, saved 0.02 mW on the same estimate, and gave 2,279 hold
+  buffers, 41 tracks after the tree and 2 SRAM pins outside their lead.
 
 Open and weaknesses
 ===================
