@@ -17,6 +17,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Unit report: every module kept, so that cells and area come out by unit
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
+    set_keep_hierarchy -all
+}
+
 read_rtl -top resolver $::env(SYNTH_RTL)
 link_design resolver
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
