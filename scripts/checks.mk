@@ -241,3 +241,16 @@ report-clock-estimates:
 	             echo "CLOCK ESTIMATES FAIL: log $(CLOCK_ESTIMATES_LOG)_$$stage.log"; exit 1; }; \
 	done
 	@python3 scripts/clock_estimates.py $(CLOCK_ESTIMATES_LOG)_grt.txt $(CLOCK_ESTIMATES_LOG)_final.txt
+
+# Report (not a check): cells and area of each unit, from a synthesis that keeps every module.
+# UNIT_RTL may name another release's sources, for the attribution of a change.
+UNIT_BUILD ?= $(FLOW_BUILD)/synth_units
+UNIT_RTL ?= $(RTL_FILES)
+.PHONY: report-unit-cells
+report-unit-cells:
+	@mkdir -p $(UNIT_BUILD)
+	@CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) SYNTH_KEEP_UNITS=1 SYNTH_OUT=$(UNIT_BUILD) \
+	    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(UNIT_RTL)" SYNTH_SDC=constraints/func.sdc \
+	    $(call SYNTHESIZE,$(UNIT_BUILD)) > $(UNIT_BUILD)/synth.log 2>&1 \
+	    || { tail -20 $(UNIT_BUILD)/synth.log; echo "UNIT CELLS FAIL: log $(UNIT_BUILD)/synth.log"; exit 1; }
+	@python3 scripts/unit_cells.py $(UNIT_BUILD)/synth.log
