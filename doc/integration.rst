@@ -397,3 +397,41 @@ were those of release 1.3. Release 1.5 is a full-layer revision with the
 same pins and outline, and the split limit is in its RTL and base layers,
 so all its spares are free.
 
+
+Extent invalidation (release 1.7)
+=================================
+
+From release 1.7 the command channel takes an invalidate (opcode 6), which
+drops the resolver's cached map entry of one extent. It carries a
+command_id and the extent number, is executed in acceptance order with the
+writes and trims to that extent, and is answered on ``host_rsp`` with
+opcode 6, status 0 and bit 0 of the value set when a cached entry was
+dropped. The interface specification (Invalidates) gives the answer and its
+order against the other answers. No port, width or pin changes, and no other
+packet changes its meaning. Opcode 6 was a bad opcode (status 4) before, so
+firmware that sent it to provoke that answer now gets an invalidate, and the
+bad opcodes are 0 and 7 to 15. ``INVALIDATE_COUNT`` (register 0x0D) counts
+the invalidates that took effect, and ``COUNTER_CLEAR`` clears it with the
+other counters.
+
+Invalidates exist for the map manager's garbage collection. When it moves an
+extent's compressed data, the resolver's cached copy of the extent's entry
+still names the old place, and a later read-merge-recompress, overlay or
+split would start from it. The firmware and the map manager follow this
+sequence for a relocation of extent E:
+
+#. The firmware stops sending writes and trims to E.
+#. It sends an invalidate of E and waits for the answer. From the answer on,
+   every write and trim to E accepted before it has completed, each
+   write-through of E has been handed to the map manager, and no way of the
+   resolver's map cache holds E.
+#. The map manager moves E's data and rewrites E's map entry, starting from
+   its own entry, which holds every update that the resolver sent.
+#. The firmware sends writes and trims to E again. The first one misses (or
+   is sent to fetch, when it was chained behind the invalidate) and takes the
+   new entry from the map manager. Later ones start from that entry.
+
+Step 1 is needed because a write to E accepted between the invalidate and
+the end of the relocation could fetch E's old entry before the map manager
+rewrites it. The resolver never changes the map manager's entry for an
+invalidate and sends nothing for it on ``map_req``.

@@ -100,11 +100,15 @@ Address Name               Access Reset      Meaning
                                              entries in use
 0x04    WRITE_COUNT        RO     0          writes accepted, wraps
 0x05    TRIM_COUNT         RO     0          trims accepted, wraps
-0x06    HIT_COUNT          RO     0          lookups that hit, wraps
+0x06    HIT_COUNT          RO     0          lookups that hit, an
+                                             invalidate's included, wraps
 0x07    MISS_COUNT         RO     0          lookups that missed (a hit
                                              turned into a miss counts here),
-                                             wraps; chained commands do no
-                                             lookup and count in neither
+                                             an invalidate's included, and
+                                             writes and trims released by an
+                                             invalidate, which fetch; other
+                                             chained commands do no lookup
+                                             and count in neither; wraps
 0x08    ERROR_COUNT        RO     0          bits 7:0 completions that named an
                                              entry not waiting for one, 15:8 map
                                              responses with no fetch
@@ -112,9 +116,12 @@ Address Name               Access Reset      Meaning
                                              ``tlast``, 31:24 bad commands and
                                              opcodes; each field saturates
 0x09    COUNTER_CLEAR      WO     \-         writing 1 in bit 0 clears
-                                             registers 0x04 to 0x08
+                                             registers 0x04 to 0x08 and
+                                             0x0D
 0x0A    SENSOR_RESULT      RO     0          bit 10 select, bits 9:0 result of
                                              the last sensor read
+0x0D    INVALIDATE_COUNT   RO     0          invalidates that took effect,
+                                             wraps
 ======= ================== ====== ========== ====================================
 
 Writing bits of a register outside its field has no effect. A write to a
@@ -124,6 +131,42 @@ The answer to a configuration write carries the register's new value.
 
 A sensor read (opcode 5) starts a conversion of the selected quantity and is
 answered when it ends, with bit 10 the select and bits 9:0 the result.
+
+Invalidates
+===========
+
+An invalidate (opcode 6) carries a command_id and an extent number in the
+value field. Its sector mask and register address are ignored. It drops the
+resolver's cached map entry of the extent, in acceptance order with the
+writes and trims to the extent, and is answered once it has taken effect:
+
+======= ================ ===================================================
+Bits    Field            Answer
+======= ================ ===================================================
+63:60   opcode           6
+59:44   command_id       the invalidate's command_id
+43:40   status           0
+39:32   register_address 0
+31:0    value            bit 0 is 1 when a cached entry was dropped, 0 when
+                         the extent was not cached; bits 31:1 are 0
+======= ================ ===================================================
+
+When the answer appears, every write and trim to the extent accepted before
+the invalidate has completed, and every write-through of the extent queued
+before the invalidate took effect has been handed over on ``map_req``. No
+way of the map cache holds the extent, and no fill of the old entry can
+follow. The invalidate sends nothing on ``map_req`` of its own and never
+changes the map manager's entry. Every write or trim to the extent accepted
+after the invalidate fetches the extent's entry from the map manager, or
+starts from the entry of a command to the extent that did. Answers leave in
+the order in which the invalidates take effect, which is the acceptance
+order for invalidates of one extent. They may pass the answers of
+configuration and sensor packets accepted earlier (the specification,
+Configuration and sensor packets). Reset drops an invalidate that has not
+been answered.
+
+The integration notes give the sequence that the firmware and the map
+manager follow around a relocation.
 
 Where requests meet
 ===================
@@ -177,4 +220,33 @@ Data of several handed-over writes on             Sent in descriptor order, neve
                                                   own beats arrive.
 Reset while a sensor conversion runs              The conversion is abandoned; the next sensor
                                                   read restarts the sensor.
+Invalidate accepted right behind a write or trim  Chained behind it. It takes effect after the
+to its extent                                     write's completion and write-through, and drops
+                                                  the way that the write updated.
+Write or trim accepted right behind an            Chained behind it. When the invalidate retires,
+invalidate of its extent                          the command fetches its extent (one MISS_COUNT)
+                                                  and starts from the map manager's entry.
+Invalidate while a fetch of its extent is         The fetch belongs to an earlier command, so the
+outstanding                                       invalidate is chained behind that command. The
+                                                  fill installs the fetched entry, the command
+                                                  retires, and the invalidate then drops the way.
+Invalidate whose lookup compares in the cycle in  The fill replaces the extent, so the hit becomes
+which a fill writes the way that holds its extent a miss. Nothing is dropped and the answer's bit
+                                                  0 is 0.
+Invalidate whose lookup compares in the cycle in  The hit stands and pins the way. The fill counts
+which a fill writes another way of its set        that way as pinned and never takes it.
+Invalidate of an extent whose last pending entry  Cannot happen in one cycle, as for any command.
+retires in the same cycle                         If the entry retired a cycle earlier, the
+                                                  invalidate looks up and reads that update; if
+                                                  later, it is chained.
+Invalidate with the overlap table full            ``host_cmd_ready`` is low, as for a write, until
+                                                  an entry retires.
+Invalidate behind a sensor read                   Not held. It takes effect and is answered while
+                                                  the conversion runs; the sensor answer follows
+                                                  in its place among the packets.
+Reset during an invalidate, in any cycle          The invalidate is lost and never answered. A tag
+                                                  already cleared stays clear, which loses nothing,
+                                                  because the sweep clears every tag anyway.
+Invalidates with four answers waiting             The next invalidate keeps its entry and waits for
+                                                  its update cycle until an answer leaves.
 ================================================= ===============================================

@@ -38,19 +38,21 @@ Command (``host_cmd_data``, 128 bits)
 Bits       Field            Meaning
 ========== ================ ===============================================
 127:124    opcode           1 write, 2 trim, 3 configuration write,
-                            4 configuration read, 5 sensor read
+                            4 configuration read, 5 sensor read,
+                            6 invalidate
 123:108    command_id       copied into the descriptor or the response
-107:100    sector_mask      write and trim: sectors covered, never zero
+107:100    sector_mask      write and trim: sectors covered, never zero;
+                            invalidate: ignored
 99:40      reserved
 39:32      register_address configuration packets
-31:0       value            write and trim: extent number; configuration
-                            write: data; sensor read: bit 0 selects
-                            temperature (0) or voltage (1)
+31:0       value            write, trim and invalidate: extent number;
+                            configuration write: data; sensor read: bit 0
+                            selects temperature (0) or voltage (1)
 ========== ================ ===============================================
 
-A write or trim with a zero sector mask, and any other opcode, is not
-executed. It is answered on ``host_rsp`` with status 3 (bad command) or 4
-(bad opcode), in order with the configuration responses.
+A write or trim with a zero sector mask, and any other opcode (0 and 7 to
+15), is not executed. It is answered on ``host_rsp`` with status 3 (bad
+command) or 4 (bad opcode), in order with the configuration responses.
 
 Response (``host_rsp_data``, 64 bits)
 -------------------------------------
@@ -62,8 +64,10 @@ Bits    Field            Meaning
 59:44   command_id       the packet's command_id
 43:40   status           0 ok, 1 bad address, 2 read-only register,
                          3 bad command, 4 bad opcode
-39:32   register_address the packet's register address
-31:0    value            read data, sensor result, or zero
+39:32   register_address the packet's register address (zero for an
+                         invalidate)
+31:0    value            read data, sensor result, or zero; an invalidate
+                         answers 1 in bit 0 when it dropped a cached entry
 ======= ================ ===================================================
 
 Map entry (64 bits)
@@ -179,7 +183,12 @@ outstanding, and a miss that finds no free slot waits in its entry) and the
 fill takes the next update cycle, ahead of completions and trims. The
 request queue holds four requests besides the port register. The fill picks the least recently used way among those that no
 entry pins, writes the tag and map entry there and pins that way for the
-waiting command. If all four ways are pinned, the fill is skipped and the
+waiting command. The tree bits of a set name the older pair (bit 0, set for
+ways 2 and 3) and the older way of each pair (bit 1 for ways 0 and 1, bit 2
+for ways 2 and 3, set for the higher way). The fill takes the older pair
+unless both of its ways are pinned, and in the chosen pair the older way
+unless it is pinned. So with way 1 named and pinned, the fill takes way 0,
+and with ways 0 and 1 both pinned it goes to the older way of ways 2 and 3. If all four ways are pinned, the fill is skipped and the
 command goes on uncached: its completion is then written through only. Either
 way the fetched entry is handed straight to the command, which goes to its
 action without a second lookup. ``map_rsp_ready`` is high whenever the block
@@ -210,6 +219,48 @@ ordinary update cycle on the filled way (or is only written through when
 every way was pinned). Trims produce no
 descriptor and no data.
 
+Invalidates
+-----------
+
+The map manager moves an extent's compressed data when it collects garbage,
+and then rewrites the extent's map entry. An invalidate (opcode 6) makes the
+resolver forget its cached copy of that entry, in order with the writes and
+trims to the extent, and answers once it has done so.
+
+An invalidate takes an overlap entry and is chained like a write. When it
+is not chained, it looks up its extent like any new command, and the lookup
+counts in ``HIT_COUNT`` or ``MISS_COUNT`` like any other. A hit pins the way,
+but the lookup leaves the pseudo-LRU bits alone. A chained invalidate does no
+lookup and is released by its predecessor's retire, taking over the way that
+the predecessor held, if any. Either way it then waits for an update cycle of
+its own, taken round robin with completions and trims.
+
+In that update cycle it clears the valid bit of the tag word in its way
+(when it holds one) and retires, which releases the next command of its
+chain. In place of a write-through it puts a *marker* into the map port's
+request queue. The marker is never sent. It is dropped when it reaches the
+port register, that is, once every request queued ahead of it has been
+handed over on ``map_req``. That is the cycle in which the invalidate takes
+effect. By then every earlier command to the extent has retired and its
+write-through has reached the map manager, and no way holds the extent.
+
+A write or trim chained directly behind an invalidate must not take the
+dropped entry. When the invalidate retires, it is sent to fetch its extent,
+and it counts in ``MISS_COUNT`` although it did no lookup. Its fetch enters
+the queue behind the marker. Commands chained behind it take its new entry
+as before, and a command that arrives after the invalidate has retired looks
+up and misses. An invalidate behind an invalidate finds nothing cached.
+
+The answer carries opcode 6, the command_id and status 0, with bit 0 of the
+value set when the update cleared a way. Answers wait in a queue of four,
+which an invalidate joins in its update cycle, so an invalidate that would
+find the queue full waits in its entry. They leave in the order in which the
+invalidates take effect and share the response register with the answers of
+configuration and sensor packets (Configuration and sensor packets, below).
+``INVALIDATE_COUNT`` counts the invalidates that took effect. An invalidate
+counts as one command for the command rate. The cases in which it meets
+another request are in the interface specification.
+
 Completions
 -----------
 
@@ -235,8 +286,9 @@ Overlap table and chains
 ========================
 
 The overlap table has ``OVERLAP_DEPTH`` entries (planned 32, allowed 24 to
-48; the choice is recorded with the cell counts). Every write and trim takes
-an entry when it is accepted, and keeps it until it retires. In the lookup
+48; the choice is recorded with the cell counts). Every write, trim and
+invalidate takes an entry when it is accepted, and keeps it until it
+retires. In the lookup
 cycle in which a command takes its entry, its extent is compared with every
 valid chain tail. On a match the new entry is chained behind that tail and
 becomes the new tail; otherwise it becomes a tail of its own and goes to the
@@ -376,6 +428,14 @@ effect in the cycle after it is executed; a write whose action is chosen
 after the response has been sent uses the new value. The registers are in
 the interface specification.
 
+Invalidate answers are not packets of this queue. An invalidate's answer
+may leave before the answers of packets accepted ahead of it, and a sensor
+read never holds it. When an invalidate answer and a packet both wait for
+the response register, the invalidate answer goes first unless the answer
+before was also an invalidate's, so the two take turns. A finished sensor
+read goes before both. Invalidates wait in overlap entries, so the command
+port holds them only when the overlap table is full, as it holds writes.
+
 Clocks, reset and test
 ======================
 
@@ -509,6 +569,9 @@ Sustained rates are one command every two cycles with map hits, chained
 commands included because they need no second lookup, and one data beat per
 cycle in and out. The rates assume that the engine completes a write within
 100 cycles of its last beat, and the testbench's engine model keeps that.
+An invalidate counts as one command. A command released by an invalidate
+fetches its extent, so like any miss it is not held to the 10-cycle hit
+latency.
 
 Sequential writes to one extent are chained on completions, so they do not
 reach one beat per cycle: each write waits for the previous write's

@@ -15,6 +15,7 @@ module command_ingress
   input  logic [5:0]   insert_entry,
   output logic         insert_valid,
   output logic         insert_trim,
+  output logic         insert_invalidate,
   output logic [31:0]  insert_extent,
   output logic [7:0]   insert_mask,
   output logic [15:0]  insert_command_id,
@@ -74,12 +75,14 @@ module command_ingress
   end
 
   // Decode
-  assign executable = (opcode_q == OPCODE_WRITE || opcode_q == OPCODE_TRIM) && mask_q != 8'd0;
+  assign executable = ((opcode_q == OPCODE_WRITE || opcode_q == OPCODE_TRIM) && mask_q != 8'd0)
+                   || opcode_q == OPCODE_INVALIDATE;
   assign insert_valid = command_valid_q && executable && lookup_slot && entry_available;
   assign packet_valid = command_valid_q && !executable;
   assign pass = insert_valid || (packet_valid && packet_ready);
 
   assign insert_trim = opcode_q == OPCODE_TRIM;
+  assign insert_invalidate = opcode_q == OPCODE_INVALIDATE;
   assign insert_extent = value_q;
   assign insert_mask = mask_q;
   assign insert_command_id = command_id_q;
@@ -101,13 +104,13 @@ module command_ingress
   // Nothing is taken while the overlap table is full
   assign host_cmd_ready = ready_q && entry_available;
 
-  // Accepted writes and trims
+  // Accepted writes and trims; invalidates are counted when they take effect
   always_ff @(posedge clk) begin
     if (reset_q) begin
       write_accept_valid <= 1'b0;
       count_trim <= 1'b0;
     end else begin
-      write_accept_valid <= insert_valid && !insert_trim;
+      write_accept_valid <= insert_valid && !insert_trim && !insert_invalidate;
       count_trim <= insert_valid && insert_trim;
     end
   end

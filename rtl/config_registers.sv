@@ -2,7 +2,9 @@
 // Packets wait in a short queue and are executed one at a time in arrival
 // order; each answer is held in the response register until the host takes
 // it. A sensor read holds the packets behind it until its conversion ends,
-// and the queue keeps the command port free meanwhile.
+// and the queue keeps the command port free meanwhile. Invalidate answers
+// wait in a queue of their own, in the order the invalidates take effect,
+// and share the response register with the packets' answers.
 module config_registers
   import resolver_pkg::*;
 #(
@@ -26,10 +28,17 @@ module config_registers
   input  logic         count_trim,
   input  logic         count_hit,
   input  logic         count_miss,
+  input  logic         count_release_miss,
   input  logic         error_completion,
   input  logic         error_response,
   input  logic         error_framing,
   input  logic [7:0]   entries_in_use,
+
+  input  logic         invalidate_take,
+  input  logic [15:0]  invalidate_command_id,
+  input  logic         invalidate_dropped,
+  input  logic         invalidate_effect,
+  output logic         invalidate_room,
 
   output logic         sensor_request_valid,
   input  logic         sensor_request_ready,
@@ -40,6 +49,7 @@ module config_registers
 
   logic        reset_q;
   localparam int QUEUE_DEPTH = 4;
+  localparam int ANSWER_DEPTH = 4;
 
   typedef struct packed {
     logic [3:0] opcode;
@@ -70,6 +80,16 @@ module config_registers
   logic [31:0] trim_count;
   logic [31:0] hit_count;
   logic [31:0] miss_count;
+  logic [31:0] invalidate_count;
+  logic [15:0] answer_command_id [ANSWER_DEPTH];
+  logic        answer_dropped [ANSWER_DEPTH];
+  logic [1:0]  answer_head;
+  logic [1:0]  answer_tail;
+  logic [2:0]  answer_count;
+  logic [2:0]  answer_ready_count;
+  logic        packet_waiting;
+  logic        invalidate_turn_q;
+  logic        invalidate_answer_load;
   logic [7:0]  completion_errors;
   logic [7:0]  response_errors;
   logic [7:0]  framing_errors;
@@ -113,8 +133,53 @@ module config_registers
 
   assign packet = queue[queue_head];
 
+  // Invalidate answers. A place is taken with the invalidate's update cycle
+  // and the answer becomes ready when its marker has passed the map port.
+  always_ff @(posedge clk) begin
+    if (invalidate_take) begin
+      answer_command_id[answer_tail] <= invalidate_command_id;
+      answer_dropped[answer_tail] <= invalidate_dropped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      answer_head <= 2'd0;
+      answer_tail <= 2'd0;
+      answer_count <= 3'd0;
+      answer_ready_count <= 3'd0;
+    end else begin
+      if (invalidate_take) begin
+        answer_tail <= answer_tail + 2'd1;
+      end
+      if (invalidate_answer_load) begin
+        answer_head <= answer_head + 2'd1;
+      end
+      answer_count <= answer_count + 3'(invalidate_take) - 3'(invalidate_answer_load);
+      answer_ready_count <= answer_ready_count + 3'(invalidate_effect) - 3'(invalidate_answer_load);
+    end
+  end
+
+  assign invalidate_room = answer_count != 3'(ANSWER_DEPTH);
+
+  // Packets and invalidate answers take turns when both wait. A sensor
+  // answer goes first.
+  assign packet_waiting = (queue_count != 3'd0) && !sensor_pending;
+  assign invalidate_answer_load = answer_ready_count != 3'd0 && !response_full && !sensor_finished
+                               && !(packet_waiting && invalidate_turn_q);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      invalidate_turn_q <= 1'b0;
+    end else if (invalidate_answer_load) begin
+      invalidate_turn_q <= 1'b1;
+    end else if (execute) begin
+      invalidate_turn_q <= 1'b0;
+    end
+  end
+
   // One packet at a time
-  assign execute = (queue_count != 3'd0) && !response_full && !sensor_pending;
+  assign execute = packet_waiting && !response_full && !invalidate_answer_load;
 
   assign packet_bad = (packet.opcode != OPCODE_CONFIG_WRITE)
                    && (packet.opcode != OPCODE_CONFIG_READ)
@@ -140,6 +205,7 @@ module config_registers
       REGISTER_ERROR_COUNT: read_value = {packet_errors, framing_errors, response_errors, completion_errors};
       REGISTER_COUNTER_CLEAR: read_value = 32'd0;
       REGISTER_SENSOR_RESULT: read_value = {21'd0, sensor_last};
+      REGISTER_INVALIDATE_COUNT: read_value = invalidate_count;
       default: begin
         read_value = 32'd0;
         read_known = 1'b0;
@@ -193,11 +259,13 @@ module config_registers
       trim_count <= 32'd0;
       hit_count <= 32'd0;
       miss_count <= 32'd0;
+      invalidate_count <= 32'd0;
     end else begin
       write_count <= write_count + 32'(count_write);
       trim_count <= trim_count + 32'(count_trim);
       hit_count <= hit_count + 32'(count_hit);
-      miss_count <= miss_count + 32'(count_miss);
+      miss_count <= miss_count + 32'(count_miss || count_release_miss);
+      invalidate_count <= invalidate_count + 32'(invalidate_effect);
     end
   end
 
@@ -263,7 +331,7 @@ module config_registers
       response_full <= 1'b0;
     end else if (execute && packet.opcode != OPCODE_SENSOR_READ) begin
       response_full <= 1'b1;
-    end else if (sensor_answer_load) begin
+    end else if (sensor_answer_load || invalidate_answer_load) begin
       response_full <= 1'b1;
     end else if (host_rsp_ready) begin
       response_full <= 1'b0;
@@ -275,8 +343,15 @@ module config_registers
       host_rsp_data <= answer;
     end else if (sensor_answer_load) begin
       host_rsp_data <= {OPCODE_SENSOR_READ, sensor_command_id, STATUS_OK, sensor_register_address, 21'd0, sensor_last};
+    end else if (invalidate_answer_load) begin
+      host_rsp_data <= {OPCODE_INVALIDATE, answer_command_id[answer_head], STATUS_OK, 8'd0, 31'd0,
+                        answer_dropped[answer_head]};
     end
   end
+
+  // The two miss counts fall in different cycles
+  assert property (@(posedge clk) disable iff (reset_q) !(count_miss && count_release_miss));
+  assert property (@(posedge clk) disable iff (reset_q) answer_ready_count <= answer_count);
 
   assign host_rsp_valid = response_full;
 

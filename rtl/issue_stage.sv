@@ -16,6 +16,7 @@ module issue_stage
 
   input  logic             insert_valid,
   input  logic             insert_trim,
+  input  logic             insert_invalidate,
   input  logic [5:0]       insert_entry,
 
   input  logic [DEPTH-1:0] issue_wait,
@@ -66,7 +67,7 @@ module issue_stage
 
   assign issue_now = request_valid_q && pass_grant;
   assign issue_select = issue_now ? request_select_q : '0;
-  assign insert_select = (insert_valid && !insert_trim) ? DEPTH'(index_one_hot(insert_entry)) : '0;
+  assign insert_select = (insert_valid && !insert_trim && !insert_invalidate) ? DEPTH'(index_one_hot(insert_entry)) : '0;
 
   // Writes not issued yet
   always_ff @(posedge clk) begin

@@ -2,7 +2,9 @@
 // single port. A new command reads its set in a lookup cycle and is compared
 // in the following update cycle. One stage register holds the compare result
 // for the next lookup cycle and then the write of the coming update cycle,
-// which is a fill or else the update and retire of one entry.
+// which is a fill or else the update and retire of one entry. An
+// invalidate's update clears its way's tag and sends a marker after the map
+// requests queued before it, in place of a write-through.
 module lookup_pipeline
   import resolver_pkg::*;
   import control_pkg::*;
@@ -15,6 +17,7 @@ module lookup_pipeline
 
   input  logic                insert_valid,
   input  logic                insert_trim,
+  input  logic                insert_invalidate,
   input  logic [31:0]         insert_extent,
   input  logic [7:0]          insert_mask,
   input  logic [5:0]          insert_entry,
@@ -23,6 +26,7 @@ module lookup_pipeline
   output logic                cache_read,
   output logic [7:0]          cache_set,
   output logic                cache_write_tag,
+  output logic                cache_clear_tag,
   output logic                cache_write_entry,
   output logic [1:0]          cache_write_way,
   output logic [23:0]         cache_write_tag_value,
@@ -44,13 +48,16 @@ module lookup_pipeline
   output map_entry_t          deliver_map_entry,
   output logic                retire_valid,
   output logic [5:0]          retire_entry,
+  output logic                retire_invalidate,
   output logic [7:0]          pin_query_set,
   input  logic [3:0]          pin_query_ways,
   input  logic [DEPTH-1:0]    update_wait,
+  input  logic [DEPTH-1:0]    invalidate_entries,
   output logic [DEPTH-1:0]    update_read_select,
   input  map_entry_t          update_read_map_entry,
   input  logic [31:0]         update_read_extent,
   input  logic                update_read_trim,
+  input  logic                update_read_invalidate,
   input  logic [7:0]          update_read_mask,
   input  logic                update_read_cached,
   input  logic [1:0]          update_read_way,
@@ -72,6 +79,12 @@ module lookup_pipeline
   output logic                write_through_valid,
   output logic [31:0]         write_through_extent,
   output map_entry_t          write_through_map_entry,
+  output logic                marker_valid,
+
+  input  logic                invalidate_room,
+  output logic                invalidate_take,
+  output logic [15:0]         invalidate_command_id,
+  output logic                invalidate_dropped,
 
   output logic                count_hit,
   output logic                count_miss
@@ -85,6 +98,7 @@ module lookup_pipeline
   logic [31:0]      lookup_extent_q;
   logic [7:0]       lookup_mask_q;
   logic             lookup_trim_q;
+  logic             lookup_invalidate_q;
   logic [3:0]       way_hit;
   logic [1:0]       hit_way;
   map_entry_t       hit_map_entry;
@@ -99,6 +113,7 @@ module lookup_pipeline
   logic [1:0]       stage_way_q;
   logic [7:0]       stage_mask_q;
   logic             stage_trim_q;
+  logic             stage_invalidate_q;
 
   logic [3:0]       fill_pin;
   logic [3:0]       candidate_pins_q;
@@ -149,6 +164,7 @@ module lookup_pipeline
       lookup_extent_q <= insert_extent;
       lookup_mask_q <= insert_mask;
       lookup_trim_q <= insert_trim;
+      lookup_invalidate_q <= insert_invalidate;
     end
   end
 
@@ -193,9 +209,10 @@ module lookup_pipeline
   assign result_pin = (stage_lookup_q && stage_cached_q && result_same_set_q) ? 4'(index_one_hot(6'(stage_way_q))) : 4'd0;
   assign fill_pins = candidate_pins_q | result_pin;
 
-  // Update pick, without the retiring entry
+  // Update pick, without the retiring entry. An invalidate waits while its
+  // answer would find no place.
   always_comb begin
-    update_candidates = update_wait;
+    update_candidates = update_wait & ~(invalidate_entries & {DEPTH{!invalidate_room}});
     if (stage_update_q) begin
       update_candidates = update_candidates & ~DEPTH'(index_one_hot(stage_entry_q));
     end
@@ -267,18 +284,21 @@ module lookup_pipeline
       stage_way_q <= hit_way;
       stage_mask_q <= lookup_mask_q;
       stage_trim_q <= lookup_trim_q;
+      stage_invalidate_q <= lookup_invalidate_q;
     end else if (fill_take) begin
       stage_entry_q <= fill_entry;
       stage_extent_q <= fill_extent;
       stage_map_q <= fill_map_entry;
       stage_cached_q <= !(&fill_pins);
       stage_way_q <= victim_way(candidate_tree_q, fill_pins);
+      stage_invalidate_q <= 1'b0;
     end else if (take_update) begin
       stage_entry_q <= update_pick_entry_q;
       stage_extent_q <= update_read_extent;
       stage_map_q <= update_read_trim ? trimmed_entry(update_read_map_entry, update_read_mask) : update_read_map_entry;
       stage_cached_q <= update_read_cached;
       stage_way_q <= update_read_way;
+      stage_invalidate_q <= update_read_invalidate;
     end else if (take_trim_hit) begin
       stage_map_q <= trimmed_entry(stage_map_q, stage_mask_q);
     end
@@ -287,8 +307,9 @@ module lookup_pipeline
   // Bank access
   assign cache_read = insert_valid;
   assign cache_set = lookup_slot_q ? insert_extent[7:0] : stage_extent_q[7:0];
-  assign cache_write_tag = stage_fill_q && stage_cached_q;
-  assign cache_write_entry = (stage_fill_q || stage_update_q) && stage_cached_q;
+  assign cache_write_tag = (stage_fill_q || (stage_update_q && stage_invalidate_q)) && stage_cached_q;
+  assign cache_clear_tag = stage_update_q && stage_invalidate_q;
+  assign cache_write_entry = (stage_fill_q || (stage_update_q && !stage_invalidate_q)) && stage_cached_q;
   assign cache_write_way = stage_way_q;
   assign cache_write_tag_value = stage_extent_q[31:8];
   assign cache_write_map_entry = stage_map_q;
@@ -302,9 +323,10 @@ module lookup_pipeline
   assign deliver_map_entry = stage_map_q;
   assign retire_valid = stage_update_q;
   assign retire_entry = stage_entry_q;
+  assign retire_invalidate = stage_update_q && stage_invalidate_q;
 
   // Hits to the action resolver
-  assign lookup_hit_valid = stage_lookup_q && stage_cached_q && !stage_trim_q;
+  assign lookup_hit_valid = stage_lookup_q && stage_cached_q && !stage_trim_q && !stage_invalidate_q;
   assign lookup_hit_entry = stage_entry_q;
   assign lookup_hit_mask = stage_mask_q;
   assign lookup_hit_valid_bitmap = stage_map_q.valid_bitmap;
@@ -314,15 +336,21 @@ module lookup_pipeline
   assign count_hit = stage_lookup_q && stage_cached_q;
   assign count_miss = stage_lookup_q && !stage_cached_q;
 
-  // Pseudo-LRU updates
-  assign plru_update = (stage_lookup_q || stage_fill_q) && stage_cached_q;
+  // Pseudo-LRU updates, not by an invalidate's lookup
+  assign plru_update = ((stage_lookup_q && !stage_invalidate_q) || stage_fill_q) && stage_cached_q;
   assign plru_update_set = stage_extent_q[7:0];
   assign plru_update_way = stage_way_q;
 
-  // Write-through of every update
-  assign write_through_valid = stage_update_q;
+  // Write-through of every update but an invalidate's, which sends its marker
+  assign write_through_valid = stage_update_q && !stage_invalidate_q;
   assign write_through_extent = stage_extent_q;
   assign write_through_map_entry = stage_map_q;
+  assign marker_valid = stage_update_q && stage_invalidate_q;
+
+  // Answer place of an invalidate, taken with its update cycle
+  assign invalidate_take = take_update && update_read_invalidate;
+  assign invalidate_command_id = update_read_map_entry[15:0];
+  assign invalidate_dropped = update_read_cached;
 
   // Slot and fill invariants
   assert property (@(posedge clk) disable iff (reset_q) insert_valid |-> lookup_slot_q);
@@ -331,6 +359,7 @@ module lookup_pipeline
   assert property (@(posedge clk) disable iff (reset_q) lookup_valid_q |-> $onehot0(way_hit));
   assert property (@(posedge clk) disable iff (reset_q) fill_take && !(&fill_pins) |-> !fill_pins[victim_way(candidate_tree_q, fill_pins)]);
   assert property (@(posedge clk) disable iff (reset_q) fill_take |-> fill_set == $past(fill_set));
+  assert property (@(posedge clk) disable iff (reset_q) invalidate_take |-> invalidate_room);
   assert property (@(posedge clk) disable iff (reset_q) fill_take && stage_lookup_q |-> result_same_set_q == (stage_extent_q[7:0] == fill_set));
 
 endmodule

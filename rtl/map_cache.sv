@@ -1,7 +1,8 @@
 // The map cache has a tag bank and an entry bank for each of its four ways,
 // and keeps the tree pseudo-LRU bits of every set in flops. After reset it
 // clears the valid bit of every tag word and the tree bits of every set, one
-// set per cycle, and then raises sweep_done.
+// set per cycle, and then raises sweep_done. Tag words are written only by
+// fills, by invalidates (valid bit cleared) and by the sweep.
 module map_cache
   import resolver_pkg::*;
 (
@@ -12,6 +13,7 @@ module map_cache
   input  logic             cache_read,
   input  logic [7:0]       cache_set,
   input  logic             cache_write_tag,
+  input  logic             cache_clear_tag,
   input  logic             cache_write_entry,
   input  logic [1:0]       cache_write_way,
   input  logic [23:0]      cache_write_tag_value,
@@ -65,7 +67,7 @@ module map_cache
   assign address = sweep_active_q ? sweep_set_q : cache_set;
 
   always_comb begin
-    tag_write_word.valid = !sweep_active_q;
+    tag_write_word.valid = !sweep_active_q && !cache_clear_tag;
     tag_write_word.unused = 7'd0;
     tag_write_word.tag = cache_write_tag_value;
   end

@@ -2,7 +2,9 @@
 // fetch never passes a write-through. Each fetch holds one of eight slots,
 // which are allocated in order, and each response fills the oldest slot that
 // has none. A slot is freed when the lookup pipeline takes its entry for the
-// fill.
+// fill. An invalidate's marker passes through the queue like a request and is
+// dropped at the port register, which tells that every request ahead of it
+// has been handed over.
 module map_port
   import resolver_pkg::*;
   import control_pkg::*;
@@ -40,6 +42,8 @@ module map_port
   input  logic             write_through_valid,
   input  logic [31:0]      write_through_extent,
   input  map_entry_t       write_through_map_entry,
+  input  logic             marker_valid,
+  output logic             marker_done,
 
   output logic             error_response
 );
@@ -51,6 +55,8 @@ module map_port
 
   logic             push;
   logic             push_write_through;
+  logic             push_marker;
+  logic             head_marker;
   logic [31:0]      push_extent;
   map_entry_t       push_map_entry;
   logic             pop;
@@ -61,6 +67,7 @@ module map_port
   logic [1:0]       queue_write_q;
   logic [1:0]       queue_read_q;
   logic             queue_write_through [QUEUE_DEPTH];
+  logic             queue_marker [QUEUE_DEPTH];
   logic [31:0]      queue_extent [QUEUE_DEPTH];
   map_entry_t       queue_map_entry [QUEUE_DEPTH];
   logic [2:0]       occupancy;
@@ -103,10 +110,11 @@ module map_port
 
   assign map_rsp_ready = accept_q;
 
-  // Request queue. Fetches push in lookup cycles and write-throughs in
-  // update cycles, so there is at most one push a cycle.
-  assign push = fetch_start_valid || write_through_valid;
+  // Request queue. Fetches push in lookup cycles and write-throughs and
+  // markers in update cycles, so there is at most one push a cycle.
+  assign push = fetch_start_valid || write_through_valid || marker_valid;
   assign push_write_through = write_through_valid;
+  assign push_marker = marker_valid;
   assign push_extent = write_through_valid ? write_through_extent : fetch_read_extent;
   assign push_map_entry = write_through_valid ? write_through_map_entry : '0;
   assign pop = request_valid_q && map_req_ready;
@@ -115,8 +123,8 @@ module map_port
   assign bypass = push && queue_count_q == 3'd0 && (!request_valid_q || pop);
   assign occupancy = queue_count_q + 3'(request_valid_q);
 
-  // A write-through is chosen a cycle before its push, in which a fetch may
-  // still take a place, so the update asks for two free places.
+  // A write-through or marker is chosen a cycle before its push, in which a
+  // fetch may still take a place, so the update asks for two free places.
   assign request_room = occupancy <= 3'(QUEUE_DEPTH - 1);
 
   // Every push is written into the free place at the write pointer, which
@@ -126,6 +134,7 @@ module map_port
     logic        store;
     logic        entry_clk;
     logic        write_through_q;
+    logic        marker_q;
     logic [31:0] extent_q;
     map_entry_t  map_entry_q;
 
@@ -140,11 +149,13 @@ module map_port
 
     always_ff @(posedge entry_clk) begin
       write_through_q <= push_write_through;
+      marker_q <= push_marker;
       extent_q <= push_extent;
       map_entry_q <= push_map_entry;
     end
 
     assign queue_write_through[k] = write_through_q;
+    assign queue_marker[k] = marker_q;
     assign queue_extent[k] = extent_q;
     assign queue_map_entry[k] = map_entry_q;
   end
@@ -165,12 +176,15 @@ module map_port
     end
   end
 
-  // Port register
+  // Port register. A marker that would load it is dropped instead.
+  assign head_marker = queue_count_q != 3'd0 ? queue_marker[queue_read_q] : push_marker;
+  assign marker_done = output_load && head_marker;
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       request_valid_q <= 1'b0;
     end else if (!request_valid_q || pop) begin
-      request_valid_q <= queue_count_q != 3'd0 || push;
+      request_valid_q <= (queue_count_q != 3'd0 || push) && !head_marker;
     end
   end
 
@@ -345,7 +359,7 @@ module map_port
   assign fill_extent = slot_extent[head_pointer_q];
   assign fill_map_entry = slot_map_entry[head_pointer_q];
 
-  assert property (@(posedge clk) disable iff (reset_q) !(fetch_start_valid && write_through_valid));
+  assert property (@(posedge clk) disable iff (reset_q) $onehot0({fetch_start_valid, write_through_valid, marker_valid}));
   assert property (@(posedge clk) disable iff (reset_q) push |-> occupancy != 3'(QUEUE_DEPTH + 1) || pop);
   assert property (@(posedge clk) disable iff (reset_q) fill_take |-> allocated_q != 4'd0);
   assert property (@(posedge clk) disable iff (reset_q) allocated_q != 4'd0 |-> fill_set == fill_extent[7:0]);

@@ -1,5 +1,6 @@
-// Every write and trim holds one overlap entry from acceptance until it
-// retires, and the entries of one extent form a chain in acceptance order. In
+// Every write, trim and invalidate holds one overlap entry from acceptance
+// until it retires, and the entries of one extent form a chain in acceptance
+// order. In
 // the cycle of an insert the new extent is compared with every valid chain
 // tail, and the new entry is chained behind the match or sent to the lookup.
 // The other units move an entry through its states by index and read its
@@ -16,6 +17,7 @@ module overlap_table
 
   input  logic             insert_valid,
   input  logic             insert_trim,
+  input  logic             insert_invalidate,
   input  logic [31:0]      insert_extent,
   input  logic [7:0]       insert_mask,
   input  logic [15:0]      insert_command_id,
@@ -32,6 +34,8 @@ module overlap_table
   input  map_entry_t       deliver_map_entry,
   input  logic             retire_valid,
   input  logic [5:0]       retire_entry,
+  input  logic             retire_invalidate,
+  output logic             count_release_miss,
 
   input  logic [7:0]       pin_query_set,
   output logic [3:0]       pin_query_ways,
@@ -72,10 +76,12 @@ module overlap_table
   input  logic [6:0]       completion_second_length,
 
   output logic [DEPTH-1:0] update_wait,
+  output logic [DEPTH-1:0] invalidate_entries,
   input  logic [DEPTH-1:0] update_read_select,
   output map_entry_t       update_read_map_entry,
   output logic [31:0]      update_read_extent,
   output logic             update_read_trim,
+  output logic             update_read_invalidate,
   output logic [7:0]       update_read_mask,
   output logic             update_read_cached,
   output logic [1:0]       update_read_way
@@ -84,6 +90,9 @@ module overlap_table
   logic             reset_q;
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_trim;
+  logic [DEPTH-1:0] entry_invalidate;
+  logic [DEPTH-1:0] release_fetch;
+  logic             release_miss_q;
   logic [DEPTH-1:0] entry_cached;
   logic [31:0]      entry_extent [DEPTH];
   logic [7:0]       entry_mask [DEPTH];
@@ -121,6 +130,7 @@ module overlap_table
     entry_state_t state_q;
     logic [31:0]  extent_q;
     logic         trim_q;
+    logic         invalidate_q;
     logic [7:0]   mask_q;
     logic [15:0]  command_id_q;
     logic [5:0]   predecessor_q;
@@ -147,7 +157,8 @@ module overlap_table
     assign fetch_start_here = fetch_start_valid && fetch_start_entry == 6'(i);
     assign issue_here = issue_valid && issue_entry == 6'(i);
     assign completion_here = completion_valid && completion_entry == 6'(i);
-    assign map_load = (deliver_here && deliver_found) || release_here || completion_here;
+    assign map_load = insert_here ? insert_invalidate
+                    : !invalidate_q && ((deliver_here && deliver_found) || release_here || completion_here);
 
     // Fields written only at insert
     clock_gate u_static_gate (
@@ -160,12 +171,14 @@ module overlap_table
     always_ff @(posedge static_clk) begin
       extent_q <= insert_extent;
       trim_q <= insert_trim;
+      invalidate_q <= insert_invalidate;
       mask_q <= insert_mask;
       command_id_q <= insert_command_id;
       predecessor_q <= match_entry;
     end
 
-    // Map entry, old then new
+    // Map entry, old then new. An invalidate keeps its command_id here
+    // instead, for its answer, so that the update read port carries it.
     clock_gate u_map_gate (
       .clk         (clk),
       .enable      (map_load),
@@ -174,7 +187,9 @@ module overlap_table
     );
 
     always_ff @(posedge map_clk) begin
-      if (completion_here) begin
+      if (insert_here) begin
+        map_q <= map_entry_t'({48'd0, insert_command_id});
+      end else if (completion_here) begin
         map_q <= {completion_flash_address, completion_base_length, completion_second_length, new_second_q, new_valid_q};
       end else begin
         map_q <= deliver_map_entry;
@@ -195,12 +210,12 @@ module overlap_table
       new_second_q <= action_new_second_bitmap;
     end
 
-    // Pin
+    // Pin. Behind an invalidate the way no longer holds the extent.
     always_ff @(posedge clk) begin
       if (insert_here) begin
         cached_q <= 1'b0;
       end else if ((deliver_here && deliver_found) || release_here) begin
-        cached_q <= deliver_cached;
+        cached_q <= deliver_cached && !retire_invalidate;
         way_q <= deliver_way;
       end
     end
@@ -226,7 +241,8 @@ module overlap_table
     end
 
     // State. A hit is delivered and resolved in the same cycle, so the
-    // action comes first.
+    // action comes first. An invalidate never fetches, and a write or trim
+    // released by an invalidate fetches its extent afresh.
     always_ff @(posedge clk) begin
       if (reset_q) begin
         state_q <= STATE_IDLE;
@@ -237,13 +253,21 @@ module overlap_table
       end else if (action_here) begin
         state_q <= STATE_RESOLVED;
       end else if (deliver_here) begin
-        if (!deliver_found) begin
+        if (invalidate_q) begin
+          state_q <= STATE_UPDATE;
+        end else if (!deliver_found) begin
           state_q <= STATE_FETCH_WAIT;
         end else begin
           state_q <= trim_q ? STATE_UPDATE : STATE_ACTION;
         end
       end else if (release_here) begin
-        state_q <= trim_q ? STATE_UPDATE : STATE_ACTION;
+        if (invalidate_q) begin
+          state_q <= STATE_UPDATE;
+        end else if (retire_invalidate) begin
+          state_q <= STATE_FETCH_WAIT;
+        end else begin
+          state_q <= trim_q ? STATE_UPDATE : STATE_ACTION;
+        end
       end else if (fetch_start_here) begin
         state_q <= STATE_FETCHING;
       end else if (issue_here) begin
@@ -257,6 +281,8 @@ module overlap_table
 
     assign entry_valid[i] = valid_q;
     assign entry_trim[i] = trim_q;
+    assign entry_invalidate[i] = invalidate_q;
+    assign release_fetch[i] = release_here && !invalidate_q;
     assign entry_cached[i] = cached_q;
     assign entry_extent[i] = extent_q;
     assign entry_mask[i] = mask_q;
@@ -275,9 +301,9 @@ module overlap_table
     assert property (@(posedge clk) disable iff (reset_q)
       deliver_here |-> state_q.lookup || state_q.fetching);
     assert property (@(posedge clk) disable iff (reset_q)
-      action_here |-> !trim_q && (state_q.action || state_q.lookup));
+      action_here |-> !trim_q && !invalidate_q && (state_q.action || state_q.lookup));
     assert property (@(posedge clk) disable iff (reset_q)
-      fetch_start_here |-> state_q.fetch_wait);
+      fetch_start_here |-> state_q.fetch_wait && !invalidate_q);
     assert property (@(posedge clk) disable iff (reset_q)
       issue_here |-> state_q.resolved);
     assert property (@(posedge clk) disable iff (reset_q)
@@ -320,6 +346,21 @@ module overlap_table
   end
 
   assign entries_in_use = {1'b0, in_use_q};
+
+  // A command released by an invalidate counts as a miss. The count is
+  // delayed by two cycles into the next update cycle, in which no lookup
+  // compares, so that it never meets the lookup's own count.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      release_miss_q <= 1'b0;
+      count_release_miss <= 1'b0;
+    end else begin
+      release_miss_q <= retire_valid && retire_invalidate && (|release_fetch);
+      count_release_miss <= release_miss_q;
+    end
+  end
+
+  assign invalidate_entries = entry_invalidate;
 
   // Ways pinned in the queried set
   always_comb begin
@@ -371,6 +412,7 @@ module overlap_table
     update_read_map_entry = '0;
     update_read_extent = 32'd0;
     update_read_trim = 1'b0;
+    update_read_invalidate = 1'b0;
     update_read_mask = 8'd0;
     update_read_cached = 1'b0;
     update_read_way = 2'd0;
@@ -378,6 +420,7 @@ module overlap_table
       update_read_map_entry = update_read_map_entry | ({64{update_read_select[i]}} & entry_map[i]);
       update_read_extent = update_read_extent | ({32{update_read_select[i]}} & entry_extent[i]);
       update_read_trim = update_read_trim | (update_read_select[i] & entry_trim[i]);
+      update_read_invalidate = update_read_invalidate | (update_read_select[i] & entry_invalidate[i]);
       update_read_mask = update_read_mask | ({8{update_read_select[i]}} & entry_mask[i]);
       update_read_cached = update_read_cached | (update_read_select[i] & entry_cached[i]);
       update_read_way = update_read_way | ({2{update_read_select[i]}} & entry_way[i]);

@@ -135,6 +135,7 @@ module resolver
   logic [5:0]  insert_entry;
   logic        insert_valid;
   logic        insert_trim;
+  logic        insert_invalidate;
   logic [31:0] insert_extent;
   logic [7:0]  insert_mask;
   logic [15:0] insert_command_id;
@@ -162,6 +163,7 @@ module resolver
   logic count_trim;
   logic count_hit;
   logic count_miss;
+  logic count_release_miss;
   logic error_completion;
   logic error_response;
   logic error_framing;
@@ -177,13 +179,16 @@ module resolver
   map_entry_t       deliver_map_entry;
   logic             retire_valid;
   logic [5:0]       retire_entry;
+  logic             retire_invalidate;
   logic [7:0]       pin_query_set;
   logic [3:0]       pin_query_ways;
   logic [DEPTH-1:0] update_wait;
+  logic [DEPTH-1:0] invalidate_entries;
   logic [DEPTH-1:0] update_read_select;
   map_entry_t       update_read_map_entry;
   logic [31:0]      update_read_extent;
   logic             update_read_trim;
+  logic             update_read_invalidate;
   logic [7:0]       update_read_mask;
   logic             update_read_cached;
   logic [1:0]       update_read_way;
@@ -231,6 +236,7 @@ module resolver
   logic             cache_read;
   logic [7:0]       cache_set;
   logic             cache_write_tag;
+  logic             cache_clear_tag;
   logic             cache_write_entry;
   logic [1:0]       cache_write_way;
   logic [23:0]      cache_write_tag_value;
@@ -260,6 +266,14 @@ module resolver
   logic             write_through_valid;
   logic [31:0]      write_through_extent;
   map_entry_t       write_through_map_entry;
+  logic             marker_valid;
+  logic             marker_done;
+
+  // Invalidate answers
+  logic             invalidate_room;
+  logic             invalidate_take;
+  logic [15:0]      invalidate_command_id;
+  logic             invalidate_dropped;
 
   // Staging
   logic                          claim_valid;
@@ -312,6 +326,7 @@ module resolver
     .insert_entry       (insert_entry),
     .insert_valid       (insert_valid),
     .insert_trim        (insert_trim),
+    .insert_invalidate  (insert_invalidate),
     .insert_extent      (insert_extent),
     .insert_mask        (insert_mask),
     .insert_command_id  (insert_command_id),
@@ -333,6 +348,7 @@ module resolver
     .scan_en                   (scan_en),
     .insert_valid              (insert_valid),
     .insert_trim               (insert_trim),
+    .insert_invalidate         (insert_invalidate),
     .insert_extent             (insert_extent),
     .insert_mask               (insert_mask),
     .insert_command_id         (insert_command_id),
@@ -348,6 +364,8 @@ module resolver
     .deliver_map_entry         (deliver_map_entry),
     .retire_valid              (retire_valid),
     .retire_entry              (retire_entry),
+    .retire_invalidate         (retire_invalidate),
+    .count_release_miss        (count_release_miss),
     .pin_query_set             (pin_query_set),
     .pin_query_ways            (pin_query_ways),
     .fetch_wait                (fetch_wait),
@@ -382,10 +400,12 @@ module resolver
     .completion_base_length    (completion_base_length),
     .completion_second_length  (completion_second_length),
     .update_wait               (update_wait),
+    .invalidate_entries        (invalidate_entries),
     .update_read_select        (update_read_select),
     .update_read_map_entry     (update_read_map_entry),
     .update_read_extent        (update_read_extent),
     .update_read_trim          (update_read_trim),
+    .update_read_invalidate    (update_read_invalidate),
     .update_read_mask          (update_read_mask),
     .update_read_cached        (update_read_cached),
     .update_read_way           (update_read_way)
@@ -399,6 +419,7 @@ module resolver
     .lookup_slot              (lookup_slot),
     .insert_valid             (insert_valid),
     .insert_trim              (insert_trim),
+    .insert_invalidate        (insert_invalidate),
     .insert_extent            (insert_extent),
     .insert_mask              (insert_mask),
     .insert_entry             (insert_entry),
@@ -406,6 +427,7 @@ module resolver
     .cache_read               (cache_read),
     .cache_set                (cache_set),
     .cache_write_tag          (cache_write_tag),
+    .cache_clear_tag          (cache_clear_tag),
     .cache_write_entry        (cache_write_entry),
     .cache_write_way          (cache_write_way),
     .cache_write_tag_value    (cache_write_tag_value),
@@ -425,13 +447,16 @@ module resolver
     .deliver_map_entry        (deliver_map_entry),
     .retire_valid             (retire_valid),
     .retire_entry             (retire_entry),
+    .retire_invalidate        (retire_invalidate),
     .pin_query_set            (pin_query_set),
     .pin_query_ways           (pin_query_ways),
     .update_wait              (update_wait),
+    .invalidate_entries       (invalidate_entries),
     .update_read_select       (update_read_select),
     .update_read_map_entry    (update_read_map_entry),
     .update_read_extent       (update_read_extent),
     .update_read_trim         (update_read_trim),
+    .update_read_invalidate   (update_read_invalidate),
     .update_read_mask         (update_read_mask),
     .update_read_cached       (update_read_cached),
     .update_read_way          (update_read_way),
@@ -451,6 +476,11 @@ module resolver
     .write_through_valid      (write_through_valid),
     .write_through_extent     (write_through_extent),
     .write_through_map_entry  (write_through_map_entry),
+    .marker_valid             (marker_valid),
+    .invalidate_room          (invalidate_room),
+    .invalidate_take          (invalidate_take),
+    .invalidate_command_id    (invalidate_command_id),
+    .invalidate_dropped       (invalidate_dropped),
     .count_hit                (count_hit),
     .count_miss               (count_miss)
   );
@@ -462,6 +492,7 @@ module resolver
     .cache_read             (cache_read),
     .cache_set              (cache_set),
     .cache_write_tag        (cache_write_tag),
+    .cache_clear_tag        (cache_clear_tag),
     .cache_write_entry      (cache_write_entry),
     .cache_write_way        (cache_write_way),
     .cache_write_tag_value  (cache_write_tag_value),
@@ -504,6 +535,8 @@ module resolver
     .write_through_valid     (write_through_valid),
     .write_through_extent    (write_through_extent),
     .write_through_map_entry (write_through_map_entry),
+    .marker_valid            (marker_valid),
+    .marker_done             (marker_done),
     .error_response          (error_response)
   );
 
@@ -542,6 +575,7 @@ module resolver
     .scan_en               (scan_en),
     .insert_valid          (insert_valid),
     .insert_trim           (insert_trim),
+    .insert_invalidate     (insert_invalidate),
     .insert_entry          (insert_entry),
     .issue_wait            (issue_wait),
     .issue_read_select     (issue_read_select),
@@ -696,10 +730,16 @@ module resolver
     .count_trim            (count_trim),
     .count_hit             (count_hit),
     .count_miss            (count_miss),
+    .count_release_miss    (count_release_miss),
     .error_completion      (error_completion),
     .error_response        (error_response),
     .error_framing         (error_framing),
     .entries_in_use        (entries_in_use),
+    .invalidate_take       (invalidate_take),
+    .invalidate_command_id (invalidate_command_id),
+    .invalidate_dropped    (invalidate_dropped),
+    .invalidate_effect     (marker_done),
+    .invalidate_room       (invalidate_room),
     .sensor_request_valid  (sensor_request_valid),
     .sensor_request_ready  (sensor_request_ready),
     .sensor_request_select (sensor_request_select),

@@ -7,6 +7,7 @@ package resolver_pkg;
   localparam logic [3:0] OPCODE_CONFIG_WRITE = 4'd3;
   localparam logic [3:0] OPCODE_CONFIG_READ = 4'd4;
   localparam logic [3:0] OPCODE_SENSOR_READ = 4'd5;
+  localparam logic [3:0] OPCODE_INVALIDATE = 4'd6;
 
   // Response status codes
   localparam logic [3:0] STATUS_OK = 4'd0;
@@ -37,6 +38,7 @@ package resolver_pkg;
   localparam logic [7:0] REGISTER_ERROR_COUNT = 8'h08;
   localparam logic [7:0] REGISTER_COUNTER_CLEAR = 8'h09;
   localparam logic [7:0] REGISTER_SENSOR_RESULT = 8'h0a;
+  localparam logic [7:0] REGISTER_INVALIDATE_COUNT = 8'h0d;
 
   localparam logic [31:0] IDENTITY_VALUE = 32'h4f57_5231;
   localparam logic [3:0] OVERLAY_THRESHOLD_RESET = 4'd2;
