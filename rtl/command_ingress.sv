@@ -20,6 +20,10 @@ module command_ingress
   output logic [7:0]   insert_mask,
   output logic [15:0]  insert_command_id,
 
+  input  logic         invalidate_slot_free,
+  input  logic [1:0]   invalidate_slot,
+  output logic         invalidate_accept,
+
   output logic         packet_valid,
   input  logic         packet_ready,
   output logic [127:0] packet_data,
@@ -46,6 +50,7 @@ module command_ingress
   logic [31:0] value_q;
   logic       command_clk;
   logic       executable;
+  logic       invalidate;
   logic       pass;
   logic       next_valid;
 
@@ -75,16 +80,20 @@ module command_ingress
   end
 
   // Decode
-  assign executable = ((opcode_q == OPCODE_WRITE || opcode_q == OPCODE_TRIM) && mask_q != 8'd0)
-                   || opcode_q == OPCODE_INVALIDATE;
-  assign insert_valid = command_valid_q && executable && lookup_slot && entry_available;
+  assign invalidate = opcode_q == OPCODE_INVALIDATE;
+  assign executable = ((opcode_q == OPCODE_WRITE || opcode_q == OPCODE_TRIM) && mask_q != 8'd0) || invalidate;
+  assign insert_valid = command_valid_q && executable && lookup_slot && entry_available
+                     && (invalidate_slot_free || !invalidate);
   assign packet_valid = command_valid_q && !executable;
   assign pass = insert_valid || (packet_valid && packet_ready);
 
   assign insert_trim = opcode_q == OPCODE_TRIM;
-  assign insert_invalidate = opcode_q == OPCODE_INVALIDATE;
+  assign insert_invalidate = invalidate;
   assign insert_extent = value_q;
-  assign insert_mask = mask_q;
+  assign invalidate_accept = insert_valid && invalidate;
+
+  // An invalidate has no sector mask, so the field carries its answer slot instead.
+  assign insert_mask = invalidate ? {6'd0, invalidate_slot} : mask_q;
   assign insert_command_id = command_id_q;
   assign packet_data = {opcode_q, command_id_q, mask_q, 60'd0, register_address_q, value_q};
 

@@ -2,9 +2,9 @@
 // Packets wait in a short queue and are executed one at a time in arrival
 // order; each answer is held in the response register until the host takes
 // it. A sensor read holds the packets behind it until its conversion ends,
-// and the queue keeps the command port free meanwhile. Invalidate answers
-// wait in a queue of their own, in the order the invalidates take effect,
-// and share the response register with the packets' answers.
+// and the queue keeps the command port free meanwhile. Each invalidate holds
+// one of four answer slots from acceptance to answer, and the answers leave
+// in acceptance order, sharing the response register with the packets'.
 module config_registers
   import resolver_pkg::*;
 #(
@@ -34,11 +34,14 @@ module config_registers
   input  logic         error_framing,
   input  logic [7:0]   entries_in_use,
 
-  input  logic         invalidate_take,
+  input  logic         invalidate_accept,
   input  logic [15:0]  invalidate_command_id,
+  output logic         invalidate_slot_free,
+  output logic [1:0]   invalidate_free_slot,
+  input  logic         invalidate_take,
+  input  logic [1:0]   invalidate_slot,
   input  logic         invalidate_dropped,
   input  logic         invalidate_effect,
-  output logic         invalidate_room,
 
   output logic         sensor_request_valid,
   input  logic         sensor_request_ready,
@@ -49,7 +52,7 @@ module config_registers
 
   logic        reset_q;
   localparam int QUEUE_DEPTH = 4;
-  localparam int ANSWER_DEPTH = 4;
+  localparam int ANSWER_SLOTS = 4;
 
   typedef struct packed {
     logic [3:0] opcode;
@@ -81,12 +84,15 @@ module config_registers
   logic [31:0] hit_count;
   logic [31:0] miss_count;
   logic [31:0] invalidate_count;
-  logic [15:0] answer_command_id [ANSWER_DEPTH];
-  logic        answer_dropped [ANSWER_DEPTH];
+  logic [15:0] answer_command_id [ANSWER_SLOTS];
+  logic [ANSWER_SLOTS-1:0] answer_dropped;
+  logic [ANSWER_SLOTS-1:0] answer_done;
   logic [1:0]  answer_head;
   logic [1:0]  answer_tail;
   logic [2:0]  answer_count;
-  logic [2:0]  answer_ready_count;
+  logic [1:0]  effect_order [ANSWER_SLOTS];
+  logic [1:0]  effect_head;
+  logic [1:0]  effect_tail;
   logic        packet_waiting;
   logic        invalidate_turn_q;
   logic        invalidate_answer_load;
@@ -133,12 +139,20 @@ module config_registers
 
   assign packet = queue[queue_head];
 
-  // Invalidate answers. A place is taken with the invalidate's update cycle
-  // and the answer becomes ready when its marker has passed the map port.
+  // Invalidate answer slots. A slot is taken at acceptance, learns in the
+  // invalidate's update cycle whether a way was dropped, and is done when
+  // the marker of that update has passed the map port. Markers pass in the
+  // order of the update cycles, which a short queue of slot numbers keeps.
+  assign invalidate_slot_free = answer_count != 3'(ANSWER_SLOTS);
+  assign invalidate_free_slot = answer_tail;
+
   always_ff @(posedge clk) begin
-    if (invalidate_take) begin
+    if (invalidate_accept) begin
       answer_command_id[answer_tail] <= invalidate_command_id;
-      answer_dropped[answer_tail] <= invalidate_dropped;
+    end
+    if (invalidate_take) begin
+      answer_dropped[invalidate_slot] <= invalidate_dropped;
+      effect_order[effect_tail] <= invalidate_slot;
     end
   end
 
@@ -147,25 +161,32 @@ module config_registers
       answer_head <= 2'd0;
       answer_tail <= 2'd0;
       answer_count <= 3'd0;
-      answer_ready_count <= 3'd0;
+      answer_done <= '0;
+      effect_head <= 2'd0;
+      effect_tail <= 2'd0;
     end else begin
-      if (invalidate_take) begin
+      if (invalidate_accept) begin
         answer_tail <= answer_tail + 2'd1;
       end
       if (invalidate_answer_load) begin
         answer_head <= answer_head + 2'd1;
+        answer_done[answer_head] <= 1'b0;
       end
-      answer_count <= answer_count + 3'(invalidate_take) - 3'(invalidate_answer_load);
-      answer_ready_count <= answer_ready_count + 3'(invalidate_effect) - 3'(invalidate_answer_load);
+      answer_count <= answer_count + 3'(invalidate_accept) - 3'(invalidate_answer_load);
+      if (invalidate_take) begin
+        effect_tail <= effect_tail + 2'd1;
+      end
+      if (invalidate_effect) begin
+        effect_head <= effect_head + 2'd1;
+        answer_done[effect_order[effect_head]] <= 1'b1;
+      end
     end
   end
-
-  assign invalidate_room = answer_count != 3'(ANSWER_DEPTH);
 
   // Packets and invalidate answers take turns when both wait. A sensor
   // answer goes first.
   assign packet_waiting = (queue_count != 3'd0) && !sensor_pending;
-  assign invalidate_answer_load = answer_ready_count != 3'd0 && !response_full && !sensor_finished
+  assign invalidate_answer_load = answer_count != 3'd0 && answer_done[answer_head] && !response_full && !sensor_finished
                                && !(packet_waiting && invalidate_turn_q);
 
   always_ff @(posedge clk) begin
@@ -351,7 +372,8 @@ module config_registers
 
   // The two miss counts fall in different cycles
   assert property (@(posedge clk) disable iff (reset_q) !(count_miss && count_release_miss));
-  assert property (@(posedge clk) disable iff (reset_q) answer_ready_count <= answer_count);
+  assert property (@(posedge clk) disable iff (reset_q) invalidate_accept |-> invalidate_slot_free);
+  assert property (@(posedge clk) disable iff (reset_q) invalidate_effect |-> !answer_done[effect_order[effect_head]]);
 
   assign host_rsp_valid = response_full;
 

@@ -52,7 +52,6 @@ module lookup_pipeline
   output logic [7:0]          pin_query_set,
   input  logic [3:0]          pin_query_ways,
   input  logic [DEPTH-1:0]    update_wait,
-  input  logic [DEPTH-1:0]    invalidate_entries,
   output logic [DEPTH-1:0]    update_read_select,
   input  map_entry_t          update_read_map_entry,
   input  logic [31:0]         update_read_extent,
@@ -81,9 +80,8 @@ module lookup_pipeline
   output map_entry_t          write_through_map_entry,
   output logic                marker_valid,
 
-  input  logic                invalidate_room,
   output logic                invalidate_take,
-  output logic [15:0]         invalidate_command_id,
+  output logic [1:0]          invalidate_slot,
   output logic                invalidate_dropped,
 
   output logic                count_hit,
@@ -209,10 +207,9 @@ module lookup_pipeline
   assign result_pin = (stage_lookup_q && stage_cached_q && result_same_set_q) ? 4'(index_one_hot(6'(stage_way_q))) : 4'd0;
   assign fill_pins = candidate_pins_q | result_pin;
 
-  // Update pick, without the retiring entry. An invalidate waits while its
-  // answer would find no place.
+  // Update pick, without the retiring entry
   always_comb begin
-    update_candidates = update_wait & ~(invalidate_entries & {DEPTH{!invalidate_room}});
+    update_candidates = update_wait;
     if (stage_update_q) begin
       update_candidates = update_candidates & ~DEPTH'(index_one_hot(stage_entry_q));
     end
@@ -347,9 +344,9 @@ module lookup_pipeline
   assign write_through_map_entry = stage_map_q;
   assign marker_valid = stage_update_q && stage_invalidate_q;
 
-  // Answer place of an invalidate, taken with its update cycle
+  // An invalidate's answer slot learns in its update cycle whether a way is dropped
   assign invalidate_take = take_update && update_read_invalidate;
-  assign invalidate_command_id = update_read_map_entry[15:0];
+  assign invalidate_slot = update_read_mask[1:0];
   assign invalidate_dropped = update_read_cached;
 
   // Slot and fill invariants
@@ -359,7 +356,6 @@ module lookup_pipeline
   assert property (@(posedge clk) disable iff (reset_q) lookup_valid_q |-> $onehot0(way_hit));
   assert property (@(posedge clk) disable iff (reset_q) fill_take && !(&fill_pins) |-> !fill_pins[victim_way(candidate_tree_q, fill_pins)]);
   assert property (@(posedge clk) disable iff (reset_q) fill_take |-> fill_set == $past(fill_set));
-  assert property (@(posedge clk) disable iff (reset_q) invalidate_take |-> invalidate_room);
   assert property (@(posedge clk) disable iff (reset_q) fill_take && stage_lookup_q |-> result_same_set_q == (stage_extent_q[7:0] == fill_set));
 
 endmodule

@@ -76,7 +76,6 @@ module overlap_table
   input  logic [6:0]       completion_second_length,
 
   output logic [DEPTH-1:0] update_wait,
-  output logic [DEPTH-1:0] invalidate_entries,
   input  logic [DEPTH-1:0] update_read_select,
   output map_entry_t       update_read_map_entry,
   output logic [31:0]      update_read_extent,
@@ -157,8 +156,7 @@ module overlap_table
     assign fetch_start_here = fetch_start_valid && fetch_start_entry == 6'(i);
     assign issue_here = issue_valid && issue_entry == 6'(i);
     assign completion_here = completion_valid && completion_entry == 6'(i);
-    assign map_load = insert_here ? insert_invalidate
-                    : !invalidate_q && ((deliver_here && deliver_found) || release_here || completion_here);
+    assign map_load = (deliver_here && deliver_found) || release_here || completion_here;
 
     // Fields written only at insert
     clock_gate u_static_gate (
@@ -177,8 +175,7 @@ module overlap_table
       predecessor_q <= match_entry;
     end
 
-    // Map entry, old then new. An invalidate keeps its command_id here
-    // instead, for its answer, so that the update read port carries it.
+    // Map entry, old then new
     clock_gate u_map_gate (
       .clk         (clk),
       .enable      (map_load),
@@ -187,9 +184,7 @@ module overlap_table
     );
 
     always_ff @(posedge map_clk) begin
-      if (insert_here) begin
-        map_q <= map_entry_t'({48'd0, insert_command_id});
-      end else if (completion_here) begin
+      if (completion_here) begin
         map_q <= {completion_flash_address, completion_base_length, completion_second_length, new_second_q, new_valid_q};
       end else begin
         map_q <= deliver_map_entry;
@@ -359,8 +354,6 @@ module overlap_table
       count_release_miss <= release_miss_q;
     end
   end
-
-  assign invalidate_entries = entry_invalidate;
 
   // Ways pinned in the queried set
   always_comb begin

@@ -183,7 +183,6 @@ module resolver
   logic [7:0]       pin_query_set;
   logic [3:0]       pin_query_ways;
   logic [DEPTH-1:0] update_wait;
-  logic [DEPTH-1:0] invalidate_entries;
   logic [DEPTH-1:0] update_read_select;
   map_entry_t       update_read_map_entry;
   logic [31:0]      update_read_extent;
@@ -270,9 +269,11 @@ module resolver
   logic             marker_done;
 
   // Invalidate answers
-  logic             invalidate_room;
+  logic             invalidate_slot_free;
+  logic [1:0]       invalidate_free_slot;
+  logic             invalidate_accept;
   logic             invalidate_take;
-  logic [15:0]      invalidate_command_id;
+  logic [1:0]       invalidate_slot;
   logic             invalidate_dropped;
 
   // Staging
@@ -330,6 +331,9 @@ module resolver
     .insert_extent      (insert_extent),
     .insert_mask        (insert_mask),
     .insert_command_id  (insert_command_id),
+    .invalidate_slot_free (invalidate_slot_free),
+    .invalidate_slot    (invalidate_free_slot),
+    .invalidate_accept  (invalidate_accept),
     .packet_valid       (packet_valid),
     .packet_ready       (packet_ready),
     .packet_data        (packet_data),
@@ -400,7 +404,6 @@ module resolver
     .completion_base_length    (completion_base_length),
     .completion_second_length  (completion_second_length),
     .update_wait               (update_wait),
-    .invalidate_entries        (invalidate_entries),
     .update_read_select        (update_read_select),
     .update_read_map_entry     (update_read_map_entry),
     .update_read_extent        (update_read_extent),
@@ -451,7 +454,6 @@ module resolver
     .pin_query_set            (pin_query_set),
     .pin_query_ways           (pin_query_ways),
     .update_wait              (update_wait),
-    .invalidate_entries       (invalidate_entries),
     .update_read_select       (update_read_select),
     .update_read_map_entry    (update_read_map_entry),
     .update_read_extent       (update_read_extent),
@@ -477,9 +479,8 @@ module resolver
     .write_through_extent     (write_through_extent),
     .write_through_map_entry  (write_through_map_entry),
     .marker_valid             (marker_valid),
-    .invalidate_room          (invalidate_room),
     .invalidate_take          (invalidate_take),
-    .invalidate_command_id    (invalidate_command_id),
+    .invalidate_slot          (invalidate_slot),
     .invalidate_dropped       (invalidate_dropped),
     .count_hit                (count_hit),
     .count_miss               (count_miss)
@@ -735,11 +736,14 @@ module resolver
     .error_response        (error_response),
     .error_framing         (error_framing),
     .entries_in_use        (entries_in_use),
+    .invalidate_accept     (invalidate_accept),
+    .invalidate_command_id (insert_command_id),
+    .invalidate_slot_free  (invalidate_slot_free),
+    .invalidate_free_slot  (invalidate_free_slot),
     .invalidate_take       (invalidate_take),
-    .invalidate_command_id (invalidate_command_id),
+    .invalidate_slot       (invalidate_slot),
     .invalidate_dropped    (invalidate_dropped),
     .invalidate_effect     (marker_done),
-    .invalidate_room       (invalidate_room),
     .sensor_request_valid  (sensor_request_valid),
     .sensor_request_ready  (sensor_request_ready),
     .sensor_request_select (sensor_request_select),
