@@ -158,9 +158,10 @@ way of the map cache holds the extent, and no fill of the old entry can
 follow. The invalidate sends nothing on ``map_req`` of its own and never
 changes the map manager's entry. Every write or trim to the extent accepted
 after the invalidate fetches the extent's entry from the map manager, or
-starts from the entry of a command to the extent that did. Answers leave in
-the order in which the invalidates take effect, which is the acceptance
-order for invalidates of one extent. They may pass the answers of
+starts from the entry of a command to the extent that did. Invalidates are
+answered in acceptance order, and at most four are outstanding: a fifth
+stays in the command port register, with ``host_cmd_ready`` low, until the
+oldest has been answered. Their answers may pass the answers of
 configuration and sensor packets accepted earlier (the specification,
 Configuration and sensor packets). Reset drops an invalidate that has not
 been answered.
@@ -241,12 +242,15 @@ retires in the same cycle                         If the entry retired a cycle e
                                                   later, it is chained.
 Invalidate with the overlap table full            ``host_cmd_ready`` is low, as for a write, until
                                                   an entry retires.
+Invalidate with four invalidates outstanding      It waits in the command port register, which
+                                                  holds the port, until the oldest has been
+                                                  answered. Commands behind it wait too.
 Invalidate behind a sensor read                   Not held. It takes effect and is answered while
                                                   the conversion runs; the sensor answer follows
                                                   in its place among the packets.
 Reset during an invalidate, in any cycle          The invalidate is lost and never answered. A tag
                                                   already cleared stays clear, which loses nothing,
                                                   because the sweep clears every tag anyway.
-Invalidates with four answers waiting             The next invalidate keeps its entry and waits for
-                                                  its update cycle until an answer leaves.
+Invalidate that takes effect before an older      Its answer waits for the older one's, since
+one                                               answers keep acceptance order.
 ================================================= ===============================================

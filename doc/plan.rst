@@ -252,11 +252,16 @@ as before, and a command that arrives after the invalidate has retired looks
 up and misses. An invalidate behind an invalidate finds nothing cached.
 
 The answer carries opcode 6, the command_id and status 0, with bit 0 of the
-value set when the update cleared a way. Answers wait in a queue of four,
-which an invalidate joins in its update cycle, so an invalidate that would
-find the queue full waits in its entry. They leave in the order in which the
-invalidates take effect and share the response register with the answers of
-configuration and sensor packets (Configuration and sensor packets, below).
+value set when the update cleared a way. Each invalidate holds one of four
+answer slots from its acceptance to its answer. The slot keeps the
+command_id, and its number travels in the entry's sector-mask field, which
+an invalidate does not use. So the update cycle names the slot without a
+new read port on the overlap table, whose entries lie on both sides of the
+sensor. A fifth invalidate waits in the command port register, which holds
+the port, until the oldest answer has left. Answers leave in acceptance
+order, each once its invalidate has taken effect, and share the response
+register with the answers of configuration and sensor packets
+(Configuration and sensor packets, below).
 ``INVALIDATE_COUNT`` counts the invalidates that took effect. An invalidate
 counts as one command for the command rate. The cases in which it meets
 another request are in the interface specification.
@@ -433,8 +438,9 @@ may leave before the answers of packets accepted ahead of it, and a sensor
 read never holds it. When an invalidate answer and a packet both wait for
 the response register, the invalidate answer goes first unless the answer
 before was also an invalidate's, so the two take turns. A finished sensor
-read goes before both. Invalidates wait in overlap entries, so the command
-port holds them only when the overlap table is full, as it holds writes.
+read goes before both. Up to four invalidates wait without holding the
+command port, and a fifth holds it until the oldest invalidate has been
+answered.
 
 Clocks, reset and test
 ======================
