@@ -12,6 +12,7 @@ module config_registers
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         packet_valid,
   output logic         packet_ready,
@@ -84,6 +85,7 @@ module config_registers
   logic [31:0] hit_count;
   logic [31:0] miss_count;
   logic [31:0] invalidate_count;
+  logic        invalidate_count_clk;
   logic [15:0] answer_command_id [ANSWER_SLOTS];
   logic [ANSWER_SLOTS-1:0] answer_dropped;
   logic [ANSWER_SLOTS-1:0] answer_done;
@@ -146,10 +148,27 @@ module config_registers
   assign invalidate_slot_free = answer_count != 3'(ANSWER_SLOTS);
   assign invalidate_free_slot = answer_tail;
 
-  always_ff @(posedge clk) begin
-    if (invalidate_accept) begin
-      answer_command_id[answer_tail] <= invalidate_command_id;
+  // The slots and the count change only with invalidates, which the
+  // workload sends none of, so their clocks are gated.
+  for (genvar k = 0; k < ANSWER_SLOTS; k++) begin : g_slot
+    logic        slot_clk;
+    logic [15:0] command_id_q;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (invalidate_accept && answer_tail == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      command_id_q <= invalidate_command_id;
     end
+
+    assign answer_command_id[k] = command_id_q;
+  end
+
+  always_ff @(posedge clk) begin
     if (invalidate_take) begin
       answer_dropped[invalidate_slot] <= invalidate_dropped;
       effect_order[effect_tail] <= invalidate_slot;
@@ -280,13 +299,26 @@ module config_registers
       trim_count <= 32'd0;
       hit_count <= 32'd0;
       miss_count <= 32'd0;
-      invalidate_count <= 32'd0;
     end else begin
       write_count <= write_count + 32'(count_write);
       trim_count <= trim_count + 32'(count_trim);
       hit_count <= hit_count + 32'(count_hit);
       miss_count <= miss_count + 32'(count_miss || count_release_miss);
-      invalidate_count <= invalidate_count + 32'(invalidate_effect);
+    end
+  end
+
+  clock_gate u_invalidate_count_gate (
+    .clk         (clk),
+    .enable      (reset_q || clear_counters || invalidate_effect),
+    .test_enable (scan_en),
+    .gated_clk   (invalidate_count_clk)
+  );
+
+  always_ff @(posedge invalidate_count_clk) begin
+    if (reset_q || clear_counters) begin
+      invalidate_count <= 32'd0;
+    end else begin
+      invalidate_count <= invalidate_count + 32'd1;
     end
   end
 

@@ -719,6 +719,7 @@ module resolver
   ) u_config_registers (
     .clk                   (clk),
     .reset                 (reset_stage),
+    .scan_en               (scan_en),
     .packet_valid          (packet_valid),
     .packet_ready          (packet_ready),
     .packet_data           (packet_data),
