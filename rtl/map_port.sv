@@ -176,9 +176,18 @@ module map_port
     end
   end
 
-  // Port register. A marker that would load it is dropped instead.
+  // Port register. A marker that would load it is dropped instead. The
+  // drop is told a cycle later, because it follows map_req_ready, whose
+  // budget leaves too little time to reach the answer slots.
   assign head_marker = queue_count_q != 3'd0 ? queue_marker[queue_read_q] : push_marker;
-  assign marker_done = output_load && head_marker;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      marker_done <= 1'b0;
+    end else begin
+      marker_done <= output_load && head_marker;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
