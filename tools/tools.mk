@@ -30,6 +30,13 @@ CHECK_SIMULATOR ?= $(SIMULATOR_EXE) sim --threads 4 -nospecify -f @FILES@ --top 
 PLACE_ROUTE_SETTINGS := $(abspath $(TOOLS_DIR)/place_route_settings.tcl)
 CLOCK_TREE_TOOL_OPTIONS = -max_skew 30 -no_gate_clones
 
-# Global route: estimates that foretell extraction, for the repairs of that stage
+# Global route: estimates that foretell extraction, for the repairs of that stage and the reports,
+# and the stage's settings, which add the hold repair's options below
 GLOBAL_ROUTE_ESTIMATES := $(abspath $(TOOLS_DIR)/global_route_estimates.tcl)
+GLOBAL_ROUTE_SETTINGS := $(abspath $(TOOLS_DIR)/global_route_settings.tcl)
+
+# Hold repair of the route stage: the ends under the margin alone. Without this option the repair
+# also keeps slack in hand at ends that meet the margin, and in release 1.6 the stage's two passes
+# put 1,091 buffers on 848 pins where 102 ends were under the margin.
+export HOLD_REPAIR_TOOL_OPTIONS = -hold_missed_only
 
