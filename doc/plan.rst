@@ -619,6 +619,12 @@ band above the sensor       soft placement blockage from 20 um west to 20 um
                             east of the halo, between the halo and the map
                             cache, which keeps the one passage across the
                             sensor column on every layer for wires
+passage east of the band    the band between the staging banks and the map
+                            cache, from the soft band to the map cache's east
+                            end, held to 50% cell density in global
+                            placement, because only M6 runs east over the
+                            banks and every other east-west wire below the
+                            map cache passes here
 west pins                   the whole west edge
 map pins                    north edge between the map cache and the
                             descriptor queue, where no macro lies under them
@@ -699,6 +705,12 @@ each, and a third tie cell for their inputs, 19 cells in all. A patch of the dec
 these gates for every output bit, and with one of each a cluster release
 1.4's patch had to reach 20 um for them, which missed the 1.1 GHz grade by
 up to 23 ps.
+
+The grid's count follows where the dense modules fall, and the block keeps
+at least 72 clusters, release 1.6's count. When the grid gives fewer, the
+densest 20 um squares of the other 40 um tiles get one cluster each until it
+holds 72. Release 1.7's dense logic moved out from under the sensor, where
+fewer clusters find room, and the grid alone gave 71.
 
 Spares stay out of macros with a 2 um clearance, the sensor's halo and its
 soft band, the descriptor queue's channel and every other gap under

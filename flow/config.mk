@@ -67,6 +67,10 @@ export SENSOR_RING_BLOCKAGE ?= 5
 # release 1.2 and left off: the worst VSS drop at 1.1 GHz fell from 1.49% to 1.38%, but hold buffers
 # rose from 2,259 to 3,028 and the overflow after the tree from 13 to 19 tracks (runs table).
 export QUEUE_CHANNEL_BLOCKAGE ?= 0
+# Density limit (percent) in the passage between the staging banks and the map cache east of the
+# corridor, where the overflow after the tree gathered (48 and 75 tracks on two trial builds of
+# release 1.7, against 9 in release 1.6)
+export PASSAGE_DENSITY ?= 50
 
 # Sensor keep-outs: no cells and no routing below M6 within the halo, and no digital M8 and M9
 # within the window margin, which gives the 44 um window that the sensor pads need
@@ -95,10 +99,13 @@ export PORT_NETS_KEPT = rst_n
 # Spare cells for metal-only fixes: a cluster on every tile of SPARE_PITCH um, and one on every
 # tile of SPARE_DENSE_PITCH um in a base tile where the cells of SPARE_DENSE_MODULES are denser
 # than SPARE_DENSE_RATIO times their mean. An x1 gate at the slow corner drives 40 um of M2 to M4
-# in about 40 ps (see the specification, Spare cells).
+# in about 40 ps (see the specification, Spare cells). SPARE_MIN_CLUSTERS is release 1.6's count,
+# which the grid alone missed by one in release 1.7 (71), because the dense logic moved out from
+# under the sensor.
 export SPARE_PITCH = 40
 export SPARE_DENSE_PITCH = 20
 export SPARE_DENSE_RATIO = 1.5
+export SPARE_MIN_CLUSTERS = 72
 export SPARE_DENSE_MODULES = u_overlap_table u_action_resolver u_issue_stage u_lookup_pipeline \
     u_map_port u_data_egress
 # A square of SPARE_FOCUS_SIDE x SPARE_FOCUS_SIDE clusters at SPARE_FOCUS_PITCH um about the
@@ -184,17 +191,21 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Global route: repairs on estimates read with the extraction rules (tools/). The stage's hold
-# repair otherwise pads paths against clocks that come out up to 47 ps earlier once routed.
-export PRE_GLOBAL_ROUTE_TCL = $(GLOBAL_ROUTE_ESTIMATES)
+# Global route: repairs on estimates read with the extraction rules, and hold repair of the ends
+# under the margin alone (tools/). Without the rules the stage's hold repair pads paths against
+# clocks that come out up to 47 ps earlier once routed. Without the second it also pads ends that
+# meet the margin, which took 835 buffers in release 1.6 where the ends under it needed 121.
+export PRE_GLOBAL_ROUTE_TCL = $(GLOBAL_ROUTE_SETTINGS)
 # SRAM clocks trimmed to their lead on the global routes (flow/sram_clock_trim.tcl), with delay
 # buffers of about 15 ps at the slow corner
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_clock_trim.tcl
 export SRAM_CLOCK_TRIM_CELL = BUFx2_ASAP7_75t_L
 
-# Routing: hold and slew repair again on extracted wires after detailed route
+# Routing: hold and slew repair again on extracted wires after detailed route. Sign-off's own
+# extraction read the staging SRAMs' inputs up to 5 ps worse than the flow's, so the hold margin
+# takes that on top of 5 ps. The repair used to hide it by padding ends that met the margin.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
-export ROUTE_HOLD_SLACK_MARGIN = 5
+export ROUTE_HOLD_SLACK_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 10
 
 # Final report

@@ -307,6 +307,26 @@ if {$map_cache_right > [lindex $keepout 0] && $::env(MAP_CACHE_PLACE) eq "northw
     error "floorplan: the map cache ends at x = $map_cache_right, inside the sensor halo"
 }
 
+# East of the corridor, the band between the staging banks and the map cache is the passage for
+# every wire that runs east or west below the map cache, since only M6 runs east over the banks. The
+# placer fills it with overlap-table logic, whose pins take its M2 and M4 tracks, so its density is
+# held to PASSAGE_DENSITY percent (0 for no limit).
+if {$::env(PASSAGE_DENSITY) > 0 && $arrangement eq "all_east" && $::env(MAP_CACHE_PLACE) eq "west"} {
+    set banks_top 0.0
+    foreach inst [$block getInsts] {
+        if {[string match "u_staging_buffer.*" [$inst getName]] && [[$inst getMaster] isBlock]} {
+            set banks_top [expr {max($banks_top, [[$inst getBBox] yMax] / double($dbu))}]
+        }
+    }
+    set passage_left [expr {[lindex $keepout 2] + max($::env(SENSOR_CORRIDOR_BLOCKAGE), $::env(SENSOR_RING_BLOCKAGE))}]
+    set passage_top [expr {$top + $macro_gap}]
+    if {$banks_top <= 0.0 || $passage_top <= $banks_top || $map_cache_right <= $passage_left} {
+        error "floorplan: no passage between the staging banks (top $banks_top) and the map cache (bottom $passage_top, east end $map_cache_right)"
+    }
+    create_blockage -region [list $passage_left $banks_top $map_cache_right $passage_top] -max_density $::env(PASSAGE_DENSITY)
+    puts [format "floorplan: passage %.1f %.1f %.1f %.1f at most %d%% full" $passage_left $banks_top $map_cache_right $passage_top $::env(PASSAGE_DENSITY)]
+}
+
 # Descriptor queue on the east edge, upper half, pins facing west. With all banks east, the engine
 # pins take the east edge above them, so the queue moves 12 um in from the east edge, its halves
 # facing an 8 um channel. It draws the densest current of the block, and at the north edge it lay

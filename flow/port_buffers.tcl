@@ -52,3 +52,11 @@ foreach name $::env(PORT_NETS_KEPT) {
         [$iterm getInst] setDoNotTouch 1
     }
 }
+
+# The passage's density limit steers global placement alone. Taps and spares stand fixed under it,
+# which the legalizer's check refuses, so it goes before detailed placement.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}

@@ -25,9 +25,11 @@ foreach net [$block getNets] {
 }
 
 # Hold repair
+# HOLD_REPAIR_TOOL_OPTIONS (tools/) keeps the repair to the ends under the margin. Without it,
+# release 1.6 put 256 buffers on 230 pins here for 8 ends under the margin.
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_OPTIONS) -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # Slew on the routed wires

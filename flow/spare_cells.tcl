@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
     }
 }
 foreach blockage [$block getBlockages] {
+    # A density limit only steers the placer, and goes before detailed placement
+    if {[$blockage getMaxDensity] > 0.0} continue
     set box [$blockage getBBox]
     set rectangle [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend keepouts $rectangle
@@ -114,6 +116,7 @@ set dense_threshold [expr {$::env(SPARE_DENSE_RATIO) * $dense_cells / double($fi
 # any dense tile, so that a dense area has no gap at a base tile's edge
 set ratio [expr {max(1, round(double($::env(SPARE_PITCH)) / $::env(SPARE_DENSE_PITCH)))}]
 set centres {}
+set reserves {}
 for {set base_row 0} {$base_row * $ratio < $fine_rows} {incr base_row} {
     for {set base_column 0} {$base_column * $ratio < $fine_columns} {incr base_column} {
         set members {}
@@ -133,6 +136,15 @@ for {set base_row 0} {$base_row * $ratio < $fine_rows} {incr base_row} {
                     [expr {[lindex $core_box 1] + ($row + 0.5) * $fine_height}] [expr {$fine_width / 2}] dense]
             }
         } else {
+            foreach member $members {
+                lassign $member column row
+                set count 0
+                if {[dict exists $density "$column $row"]} {
+                    set count [dict get $density "$column $row"]
+                }
+                lappend reserves [list $count [expr {[lindex $core_box 0] + ($column + 0.5) * $fine_width}] \
+                    [expr {[lindex $core_box 1] + ($row + 0.5) * $fine_height}] [expr {$fine_width / 2}] reserve]
+            }
             set first [lindex $members 0]
             set last [lindex $members end]
             set x [expr {[lindex $core_box 0] + ([lindex $first 0] + [lindex $last 0] + 1) * $fine_width / 2}]
@@ -302,11 +314,22 @@ foreach mterm [$tie_master getMTerms] {
         set tie_pin [$mterm getName]
     }
 }
+# The grid's count follows where the dense modules fall, so when it holds fewer than
+# SPARE_MIN_CLUSTERS, the densest 20 um squares of the other tiles take one cluster each until it
+# does. Release 1.7's dense logic left the squares under the sensor, where fewer clusters fit.
+set reserves [lsort -integer -decreasing -index 0 $reserves]
 set cluster 0
 set created 0
 set dropped 0
 set grades {}
-foreach centre $centres {
+set position 0
+while {$position < [llength $centres] || ($cluster < $::env(SPARE_MIN_CLUSTERS) && [llength $reserves] > 0)} {
+    if {$position == [llength $centres]} {
+        lappend centres [lrange [lindex $reserves 0] 1 end]
+        set reserves [lrange $reserves 1 end]
+    }
+    set centre [lindex $centres $position]
+    incr position
     lassign $centre x y reach grade
     lassign [dict get $mixes [expr {$grade eq "focus" ? "focus" : "base"}]] masters tied_pins
     set sites [find_sites $x $y [expr {round($reach)}] $masters]
@@ -375,6 +398,6 @@ foreach {net state} $kept {
 }
 
 puts "spare cells: $created cells in $cluster clusters ([join [lmap {grade count} $grades { string cat "$count $grade" }] {, }]), $dropped centres without room"
-if {$cluster == 0} {
-    error "spare cells: no cluster placed"
+if {$cluster < $::env(SPARE_MIN_CLUSTERS)} {
+    error "spare cells: $cluster clusters, fewer than SPARE_MIN_CLUSTERS ($::env(SPARE_MIN_CLUSTERS))"
 }

@@ -254,3 +254,16 @@ report-unit-cells:
 	    $(call SYNTHESIZE,$(UNIT_BUILD)) > $(UNIT_BUILD)/synth.log 2>&1 \
 	    || { tail -20 $(UNIT_BUILD)/synth.log; echo "UNIT CELLS FAIL: log $(UNIT_BUILD)/synth.log"; exit 1; }
 	@python3 scripts/unit_cells.py $(UNIT_BUILD)/synth.log
+
+# Report (not a check): placed setup paths from the command port register through the overlap
+# table's tail match and insert, at the slow corner, of the build OVERLAP_BUILD
+OVERLAP_BUILD ?= $(FLOW_BUILD)
+OVERLAP_LOG ?= $(OVERLAP_BUILD)/checks/overlap_paths.log
+.PHONY: report-overlap-paths
+report-overlap-paths:
+	@mkdir -p $(dir $(OVERLAP_LOG))
+	@CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(OVERLAP_BUILD)/orfs) NUM_CORES=$(TOOL_THREADS) \
+	    run RUN_SCRIPT=$(abspath scripts/overlap_paths.tcl) RUN_LOG_NAME_STEM=overlap_paths \
+	    > $(OVERLAP_LOG) 2>&1 || { grep -E 'OVERLAP PATHS FAIL|Error' $(OVERLAP_LOG); echo "OVERLAP PATHS FAIL: log $(OVERLAP_LOG)"; exit 1; }
+	@grep -E '^OVERLAP PATH' $(OVERLAP_LOG) || { echo "OVERLAP PATHS FAIL: no paths in $(OVERLAP_LOG)"; exit 1; }
