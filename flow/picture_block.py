@@ -146,7 +146,7 @@ picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell(top.name)
 um = round(1 / layout.dbu)
-layer_names = ["rows", "cells", "macros", "sensor", "band", "halo", "pins", "die", "plates", "text"]
+layer_names = ["rows", "cells", "macros", "sensor", "band", "halo", "pins", "die", "leaders", "plates", "text"]
 layers = {name: picture.layer(number, 0) for number, name in enumerate(layer_names, start=1)}
 
 canvas.shapes(layers["rows"]).insert(row_area)
@@ -178,6 +178,8 @@ for _, side, box in pins:
 font = db.TextGenerator.default_generator()
 text_height = 5.5 * um
 padding = um
+gap = 3 * um
+leader_width = um // 8
 
 
 def text_region(string, rotate=False):
@@ -187,11 +189,61 @@ def text_region(string, rotate=False):
     return region.moved(-region.bbox().center().x, -region.bbox().center().y)
 
 
+plates = []
+
+
 def place_text(string, center, rotate=False, plate=False):
     region = text_region(string, rotate).moved(center.x, center.y)
     canvas.shapes(layers["text"]).insert(region)
     if plate:
-        canvas.shapes(layers["plates"]).insert(region.bbox().enlarged(padding, padding))
+        plates.append(region.bbox().enlarged(padding, padding))
+        canvas.shapes(layers["plates"]).insert(plates[-1])
+
+
+def is_free(box):
+    return not any(box.overlaps(other) for other in plates + list(macros.values()))
+
+
+def leader(start, end):
+    line = db.Box(start, end)
+    if line.width() < line.height():
+        line = db.Box(line.center().x - leader_width, line.bottom, line.center().x + leader_width, line.top)
+    else:
+        line = db.Box(line.left, line.center().y - leader_width, line.right, line.center().y + leader_width)
+    canvas.shapes(layers["leaders"]).insert(line)
+
+
+def label_beside(string, target, side, clear):
+    """Label target from outside the box clear, on its west, east or south side, at the first free
+    place nearest the middle of target, with a leader line to target's edge"""
+    size = text_region(string).bbox().enlarged(padding, padding)
+    steps = [0] + [sign * step * um for step in range(1, 200) for sign in (1, -1)]
+    for step in steps:
+        if side == "west":
+            plate = db.Box(clear.left - gap - size.width(), target.center().y + step - size.height() // 2,
+                           clear.left - gap, target.center().y + step + size.height() // 2)
+            inside = target.bottom <= plate.center().y <= target.top
+        elif side == "east":
+            plate = db.Box(clear.right + gap, target.center().y + step - size.height() // 2,
+                           clear.right + gap + size.width(), target.center().y + step + size.height() // 2)
+            inside = target.bottom <= plate.center().y <= target.top
+        else:
+            plate = db.Box(target.center().x + step - size.width() // 2, clear.bottom - gap - size.height(),
+                           target.center().x + step + size.width() // 2, clear.bottom - gap)
+            inside = plate.left < target.right and plate.right > target.left
+        if inside and is_free(plate):
+            break
+    else:
+        sys.exit(f"picture_block: no free place for the label {string}")
+    place_text(string, plate.center(), plate=True)
+    if side == "west":
+        leader(db.Point(plate.right, plate.center().y), db.Point(target.left, plate.center().y))
+    elif side == "east":
+        leader(db.Point(plate.left, plate.center().y), db.Point(target.right, plate.center().y))
+    else:
+        x = min(max(target.center().x, plate.left + padding), plate.right - padding)
+        x = min(max(x, target.left + padding), target.right - padding)
+        leader(db.Point(x, plate.top), db.Point(x, target.bottom))
 
 
 # Groups too narrow for their label get it on their west side
@@ -212,13 +264,30 @@ margins = {halo_box.left - sensor.left, sensor.right - halo_box.right,
 if len(margins) != 1:
     sys.exit(f"picture_block: the halo is not even round the sensor ({sorted(margins)})")
 margin = -margins.pop() * picture.dbu
-halo_label = db.Point(halo_box.center().x, halo_box.bottom - 2 * padding - text_height // 2)
-place_text(f"{margin:g} um halo", halo_label, plate=True)
 
-# Soft blockage bands that touch the halo, each labelled with its size
+# Soft blockages that touch the halo, each labelled with its size. A band above the halo is tall
+# enough for its label. The ring round the rest of the halo is narrower than the type, so each of
+# its bands is labelled beside it, outside the ring, and the halo from beyond the ring's west band.
+ring = db.Box(halo_box)
+ring_bands = []
 for box in band_boxes:
-    place_text(f"soft blockage {round(box.width() * picture.dbu, 1):g} x {round(box.height() * picture.dbu, 1):g} um",
-               box.center(), plate=True)
+    label = f"soft blockage {round(box.width() * picture.dbu, 1):g} x {round(box.height() * picture.dbu, 1):g} um"
+    if box.bottom >= halo_box.top:
+        place_text(label, box.center(), plate=True)
+        continue
+    if box.right <= halo_box.left:
+        side = "west"
+    elif box.left >= halo_box.right:
+        side = "east"
+    elif box.top <= halo_box.bottom:
+        side = "south"
+    else:
+        sys.exit(f"picture_block: soft blockage {box} overlaps the halo")
+    ring += box
+    ring_bands.append((label, box, side))
+for label, box, side in ring_bands:
+    label_beside(label, box, side, ring)
+label_beside(f"{margin:g} um halo", halo_box, "west", ring)
 
 # Side labels beyond the pin marks
 label_offset = mark_length + 2 * padding + text_height // 2
@@ -251,6 +320,7 @@ styles = [
     ("halo", 0xffffff, 0xc0282d, 2),
     ("pins", 0x2f6f3e, 0x2f6f3e, 1),
     ("die", 0xffffff, 0x404040, 1),
+    ("leaders", 0x202020, 0x202020, 1),
     ("plates", 0xffffff, 0x404040, 1),
     ("text", 0x000000, 0x000000, 0),
 ]
