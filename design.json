@@ -54,14 +54,14 @@
       "+test=same_extent +seed=2",
       "+test=miss_storm +seed=3",
       "+test=staging_full +seed=4",
-      "+test=backpressure +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=backpressure +seed=12",
+      "+test=backpressure",
       "+test=completion_order +seed=7",
       "+test=config_sensor +seed=8",
       "+test=reset_alone +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_traffic +seed=10",
-      "+test=reset_sensor +seed=11"
+      "+test=reset_sensor +seed=11",
+      "+test=invalidate_cases +seed=15",
+      "+test=invalidate_random +seed=16"
     ],
     "timescale": "1ns/1ps"
   },

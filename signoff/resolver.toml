@@ -161,6 +161,14 @@ build = "sed -i \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b
 command = "make bench-verilator BENCH_RUNS='workload'"
 says = "FAIL"
 
+# The same tag gate with the wrapper's assertion deleted: the bench's own hit prediction fails
+# the workload, whose extents stay cached once warm
+[[fault]]
+name = "tag_gate_stuck_closed_unasserted"
+build = "sed -i -e \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" -e '/access_finds_edge: assert/d' rtl/sram_256x32.sv"
+command = "make bench-verilator BENCH_RUNS='workload'"
+says = "was predicted to hit, but it fetched"
+
 [[fault]]
 name = "entry_gate_stuck_closed"
 build = "sed -i \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" rtl/sram_256x64.sv"
@@ -176,11 +184,11 @@ says = "FAIL"
 [[fault]]
 name = "queue_read_gate_stuck_closed"
 build = "sed -i \"s/assign read_clock_enable = read_enable;/assign read_clock_enable = 1'b0;/\" rtl/regfile_128x64.sv"
-command = "make bench-verilator BENCH_RUNS='backpressure_5'"
+command = "make bench-verilator BENCH_RUNS='backpressure'"
 says = "FAIL"
 
 [[fault]]
 name = "queue_write_gate_stuck_closed"
 build = "sed -i \"s/assign write_clock_enable = write_enable;/assign write_clock_enable = 1'b0;/\" rtl/regfile_128x64.sv"
-command = "make bench-verilator BENCH_RUNS='backpressure_5'"
+command = "make bench-verilator BENCH_RUNS='backpressure'"
 says = "FAIL"

@@ -4,6 +4,11 @@
 package resolver_ref_pkg;
   import resolver_pkg::*;
 
+  // Invalidate codes under names of their own, so that the bench also builds against a package
+  // without them
+  localparam logic [3:0] INVALIDATE_OPCODE = 4'd6;
+  localparam logic [7:0] INVALIDATE_COUNT_ADDRESS = 8'h0d;
+
   // Event kinds for the counters
   typedef enum int {
     EVENT_BAD_COMPLETION,
@@ -13,6 +18,8 @@ package resolver_ref_pkg;
     EVENT_WRITE_THROUGH,
     EVENT_WRITE,
     EVENT_TRIM,
+    EVENT_INVALIDATE,
+    EVENT_INVALIDATE_ANSWER,
     EVENT_KINDS
   } event_kind_t;
 
@@ -25,10 +32,20 @@ package resolver_ref_pkg;
   localparam int DEPTH_MIN = 24;
   localparam int DEPTH_MAX = 48;
 
-  // Progress of a write or trim
+  // Progress of a write, trim or invalidate
   localparam int COMMAND_WAITING = 0;
   localparam int COMMAND_ISSUED = 1;
   localparam int COMMAND_EXECUTED = 2;
+
+  // Lookup predictions
+  localparam int PREDICT_NONE = 0;
+  localparam int PREDICT_HIT = 1;
+  localparam int PREDICT_MISS = 2;
+
+  // Whether a command looked up: surely, surely not (chained), or either
+  localparam int CHAIN_NO = 0;
+  localparam int CHAIN_YES = 1;
+  localparam int CHAIN_MAYBE = 2;
 
   typedef struct {
     int unsigned serial;
@@ -48,6 +65,19 @@ package resolver_ref_pkg;
     logic [5:0] entry;
     longint descriptor_cycle;
     longint completion_cycle;
+    longint close_cycle;
+    bit passed;
+    bit fetched;
+    int prediction;
+    bit after_invalidate;
+    bit unchained;
+    int blocking_write;
+    bit room;
+    int chaining;
+    bit dropped;
+    bit drop_directed;
+    bit drop_expected;
+    bit swept;
   } command_record_t;
 
   // A counter clear (COUNTER_CLEAR or reset)
@@ -71,6 +101,9 @@ package resolver_ref_pkg;
     longint earliest_execution;
     bit directed;
     logic [31:0] directed_value;
+    bit ranged;
+    longint range_low;
+    longint range_high;
   } response_record_t;
 
   // Decision table
@@ -143,6 +176,15 @@ package resolver_ref_pkg;
     return result;
   endfunction
 
+  function automatic string command_name(logic [3:0] opcode);
+    case (opcode)
+      OPCODE_WRITE: return "write";
+      OPCODE_TRIM: return "trim";
+      INVALIDATE_OPCODE: return "invalidate";
+      default: return "packet";
+    endcase
+  endfunction
+
   function automatic string action_name(logic [1:0] action);
     case (action)
       ACTION_RECOMPRESS: return "recompress";
@@ -158,6 +200,9 @@ package resolver_ref_pkg;
     int commands[$];
     map_entry_t expected_write_throughs[$];
     int fetches;
+    // Since reset: the latest command, and the first one since the latest invalidate
+    int last_command;
+    int residence_first;
   endclass
 
   class resolver_reference;
@@ -198,6 +243,25 @@ package resolver_ref_pkg;
     response_record_t responses[$];
     int action_counts[4];
 
+    // Invalidates waiting for their answers, and the commands of each set since reset
+    int invalidates_open[$];
+    int invalidates_shown;
+    int set_commands[int][$];
+
+    // Lookups by prediction, counted when the command's outcome is seen. A run may require every
+    // lookup to be predicted, except those of a sweep whose outcome depends on the cycle.
+    bit require_predicted;
+    int lookups_hit;
+    int lookups_miss;
+    int lookups_unpredicted;
+    int lookups_maybe_chained;
+    int lookups_swept;
+    int relocations;
+    int invalidate_answers;
+
+    // Values seen by the reads with a range
+    logic [31:0] range_seen[int];
+
     // Split candidates within the sector limit and above it
     int split_candidates_within;
     int split_candidates_over;
@@ -206,6 +270,14 @@ package resolver_ref_pkg;
       depth = 0;
       held_peak = 0;
       write_serial = 0;
+      require_predicted = 0;
+      lookups_hit = 0;
+      lookups_miss = 0;
+      lookups_unpredicted = 0;
+      lookups_maybe_chained = 0;
+      lookups_swept = 0;
+      relocations = 0;
+      invalidate_answers = 0;
       reset(0);
     endfunction
 
@@ -215,7 +287,12 @@ package resolver_ref_pkg;
       foreach (extents[extent]) begin
         extents[extent].commands.delete();
         extents[extent].expected_write_throughs.delete();
+        extents[extent].last_command = -1;
+        extents[extent].residence_first = -1;
       end
+      invalidates_open.delete();
+      invalidates_shown = 0;
+      set_commands.delete();
       open_extents.delete();
       open_count = 0;
       outstanding_by_entry.delete();
@@ -248,6 +325,8 @@ package resolver_ref_pkg;
         extents[extent] = new();
         extents[extent].current = '0;
         extents[extent].fetches = 0;
+        extents[extent].last_command = -1;
+        extents[extent].residence_first = -1;
       end
       return extents[extent];
     endfunction
@@ -332,7 +411,7 @@ package resolver_ref_pkg;
       return total;
     endfunction
 
-    // Writes and trims: per-extent order
+    // Writes, trims and invalidates: per-extent order
     function int accept_command(command_t packet, longint cycle);
       command_record_t record;
       extent_state state;
@@ -347,24 +426,211 @@ package resolver_ref_pkg;
       record.state = COMMAND_WAITING;
       record.descriptor_cycle = -1;
       record.completion_cycle = -1;
+      record.close_cycle = -1;
+      record.blocking_write = -1;
       if (packet.opcode == OPCODE_WRITE) begin
         record.serial = write_serial;
         write_serial++;
         note_event(EVENT_WRITE, cycle);
-      end else begin
+      end else if (packet.opcode == OPCODE_TRIM) begin
         note_event(EVENT_TRIM, cycle);
+      end else begin
+        note_event(EVENT_INVALIDATE, cycle);
       end
+      state = state_of(record.extent);
+
+      // Chaining as far as the acceptance tells: unchained when every earlier command of the
+      // extent has closed. A write still open here chains the command if it completes three or
+      // more cycles later and an entry was free, which is known once the outcome is seen.
+      record.unchained = 1;
+      foreach (state.commands[i]) begin
+        int earlier = state.commands[i];
+        if (!commands[earlier].closed) record.unchained = 0;
+        if (commands[earlier].opcode == OPCODE_WRITE && !commands[earlier].completed) begin
+          record.blocking_write = earlier;
+        end
+      end
+      record.room = depth != 0 && open_count < depth;
+      record.prediction = predict(record, state);
+      record.after_invalidate = state.last_command >= 0
+          && commands[state.last_command].opcode == INVALIDATE_OPCODE;
+
       commands.push_back(record);
       index = commands.size() - 1;
-      state = state_of(record.extent);
+      if (state.last_command < 0 || record.after_invalidate) state.residence_first = index;
+      state.last_command = index;
       state.commands.push_back(index);
+      set_commands[int'(record.extent[7:0])].push_back(index);
+      if (record.opcode == INVALIDATE_OPCODE) invalidates_open.push_back(index);
       open_extents[record.extent] = 1;
       open_count++;
-      advance(record.extent);
       return index;
     endfunction
 
-    // Execute trims that have reached the head of their extent
+    // Hit or miss of a new command, by the rules that the specification decides. The first
+    // lookup after reset or after an invalidate misses, and so does a command released by an
+    // invalidate. Otherwise the extent has been in a way since the first command after those,
+    // and it still is when no other extent of its set may have filled a way since then and fewer
+    // than four others were active, so that no fill of the extent was skipped.
+    function int predict(command_record_t record, extent_state state);
+      if (state.last_command < 0) return PREDICT_MISS;
+      if (commands[state.last_command].opcode == INVALIDATE_OPCODE) return PREDICT_MISS;
+      if (set_quiet(record.extent, commands[state.residence_first].accept_cycle,
+                    record.accept_cycle)) begin
+        return PREDICT_HIT;
+      end
+      return PREDICT_NONE;
+    endfunction
+
+    function bit set_quiet(logic [31:0] extent, longint first, longint last);
+      int set_index = int'(extent[7:0]);
+      bit others[bit [31:0]];
+      if (!set_commands.exists(set_index)) return 1;
+      for (int i = 0; i < set_commands[set_index].size(); i++) begin
+        int index = set_commands[set_index][i];
+        if (commands[index].extent == extent || commands[index].accept_cycle > last) continue;
+        if (commands[index].close_cycle >= 0 && commands[index].close_cycle < first) continue;
+        if (commands[index].opcode != INVALIDATE_OPCODE
+            && (commands[index].fetched || !commands[index].passed)) begin
+          return 0;
+        end
+        others[commands[index].extent] = 1;
+      end
+      return others.num() < 4;
+    endfunction
+
+    // An outcome given by a directed case, where the rules above leave it open (for an
+    // invalidate, whether it drops a cached entry), or a lookup left out of the prediction
+    function void expect_lookup(int index, bit hit);
+      commands[index].prediction = hit ? PREDICT_HIT : PREDICT_MISS;
+      commands[index].drop_directed = 1;
+      commands[index].drop_expected = hit;
+    endfunction
+
+    function void mark_swept(int index);
+      commands[index].swept = 1;
+    endfunction
+
+    // Chaining once the outcome is seen, when every earlier write of the extent has completed
+    function int chaining_of(int index);
+      int blocking = commands[index].blocking_write;
+      if (commands[index].unchained) return CHAIN_NO;
+      if (blocking >= 0 && commands[index].room
+          && (!commands[blocking].completed
+              || commands[blocking].completion_cycle >= commands[index].accept_cycle + 3)) begin
+        return CHAIN_YES;
+      end
+      return CHAIN_MAYBE;
+    endfunction
+
+    // A write has been handed over, a trim written through or an invalidate answered: the
+    // outcome of its lookup is known
+    function string lookup_seen(int index);
+      command_record_t record;
+      string what;
+      commands[index].chaining = chaining_of(index);
+      record = commands[index];
+      what = $sformatf("%s id %h of extent %h", command_name(record.opcode), record.command_id,
+                       record.extent);
+      if (record.opcode != INVALIDATE_OPCODE && record.prediction == PREDICT_MISS
+          && !record.fetched) begin
+        return $sformatf("%s was predicted to miss, but it went on without a fetch", what);
+      end
+      if (record.chaining == CHAIN_YES && !(record.after_invalidate
+                                            && record.opcode != INVALIDATE_OPCODE)) begin
+        return "";
+      end
+      if (record.swept) begin
+        lookups_swept++;
+        return "";
+      end
+      if (record.chaining == CHAIN_MAYBE && !(record.after_invalidate
+                                              && record.opcode != INVALIDATE_OPCODE)) begin
+        lookups_maybe_chained++;
+      end
+      case (record.prediction)
+        PREDICT_HIT: lookups_hit++;
+        PREDICT_MISS: lookups_miss++;
+        default: begin
+          lookups_unpredicted++;
+          if (require_predicted) begin
+            return $sformatf("the lookup of %s was not predicted, but this run predicts every lookup",
+                             what);
+          end
+        end
+      endcase
+      return "";
+    endfunction
+
+    // What a command adds to HIT_COUNT and MISS_COUNT, as bounds
+    function void counted_lookups(int index, output int hit_low, output int hit_high,
+                                  output int miss_low, output int miss_high);
+      command_record_t record = commands[index];
+      bit counted_miss;
+      hit_low = 0;
+      hit_high = 0;
+      miss_low = 0;
+      miss_high = 0;
+      if (record.opcode == INVALIDATE_OPCODE) begin
+        counted_miss = !record.dropped;
+      end else if (record.fetched) begin
+        miss_low = 1;
+        miss_high = 1;
+        return;
+      end else begin
+        counted_miss = 0;
+      end
+      if (record.chaining == CHAIN_YES) return;
+      if (counted_miss) begin
+        miss_high = 1;
+        if (record.chaining == CHAIN_NO) miss_low = 1;
+      end else begin
+        hit_high = 1;
+        if (record.chaining == CHAIN_NO) hit_low = 1;
+      end
+    endfunction
+
+    // Counter bounds at the end of a run, against the last clear: a lookup counts between its
+    // acceptance and its close, and an invalidate takes effect before its answer
+    function void counter_bounds(output int hit_low, output int hit_high, output int miss_low,
+                                 output int miss_high, output int invalidate_low,
+                                 output int invalidate_high);
+      clear_record_t clear = clears[clears.size()-1];
+      hit_low = 0;
+      hit_high = 0;
+      miss_low = 0;
+      miss_high = 0;
+      invalidate_low = 0;
+      invalidate_high = 0;
+      foreach (commands[i]) begin
+        int hl;
+        int hh;
+        int ml;
+        int mh;
+        bit surely_after;
+        bit maybe_after;
+        if (commands[i].accept_cycle < reset_cycle || commands[i].close_cycle < 0) continue;
+        surely_after = commands[i].accept_cycle >= clear.response_cycle;
+        maybe_after = commands[i].close_cycle > clear.accept_cycle;
+        counted_lookups(i, hl, hh, ml, mh);
+        if (surely_after) begin
+          hit_low += hl;
+          miss_low += ml;
+        end
+        if (maybe_after) begin
+          hit_high += hh;
+          miss_high += mh;
+        end
+        if (commands[i].opcode == INVALIDATE_OPCODE) begin
+          if (surely_after) invalidate_low++;
+          if (maybe_after) invalidate_high++;
+        end
+      end
+    endfunction
+
+    // Execute trims and invalidates that have reached the head of their extent. This is done
+    // only when an entry is needed, so that a relocation behind an invalidate reaches the trims
+    // accepted after it.
     function void advance(logic [31:0] extent);
       extent_state state = state_of(extent);
       foreach (state.commands[i]) begin
@@ -375,10 +641,37 @@ package resolver_ref_pkg;
         if (commands[index].opcode == OPCODE_WRITE) begin
           break;
         end
-        state.current = trimmed_entry(state.current, commands[index].sector_mask);
-        state.expected_write_throughs.push_back(state.current);
+        if (commands[index].opcode == OPCODE_TRIM) begin
+          state.current = trimmed_entry(state.current, commands[index].sector_mask);
+          state.expected_write_throughs.push_back(state.current);
+        end
         commands[index].state = COMMAND_EXECUTED;
       end
+    endfunction
+
+    // The map manager moved the extent. Every command of it that is still open must have been
+    // accepted after an invalidate that has been answered, and must not have fetched yet.
+    function string relocate(logic [31:0] extent, map_entry_t entry);
+      extent_state state = state_of(extent);
+      longint invalidated = -1;
+      foreach (commands[i]) begin
+        if (commands[i].extent == extent && commands[i].opcode == INVALIDATE_OPCODE
+            && commands[i].closed && commands[i].accept_cycle >= reset_cycle) begin
+          invalidated = commands[i].accept_cycle;
+        end
+      end
+      foreach (state.commands[i]) begin
+        int index = state.commands[i];
+        if (!commands[index].closed && (commands[index].accept_cycle <= invalidated
+                                        || invalidated < 0 || commands[index].fetched
+                                        || commands[index].passed)) begin
+          return $sformatf("extent %h relocated while command id %h may hold its old entry",
+                           extent, commands[index].command_id);
+        end
+      end
+      state.current = entry;
+      relocations++;
+      return "";
     endfunction
 
     function bit extent_busy(logic [31:0] extent);
@@ -401,6 +694,7 @@ package resolver_ref_pkg;
         message = $sformatf("descriptor for extent %h with no command", descriptor.extent);
         return -1;
       end
+      advance(descriptor.extent);
       state = extents[descriptor.extent];
       foreach (state.commands[i]) begin
         if (commands[state.commands[i]].state != COMMAND_EXECUTED) begin
@@ -482,8 +776,11 @@ package resolver_ref_pkg;
                                                      state.current);
       commands[index].entry = descriptor.entry;
       commands[index].descriptor_cycle = cycle;
+      commands[index].passed = 1;
       outstanding_by_entry[int'(descriptor.entry)] = index;
       action_counts[descriptor.action]++;
+      message = lookup_seen(index);
+      if (message != "") return -1;
       return index;
     endfunction
 
@@ -513,6 +810,7 @@ package resolver_ref_pkg;
       extent_state state;
       map_entry_t expected;
       note_event(EVENT_WRITE_THROUGH, cycle);
+      if (extents.exists(extent)) advance(extent);
       if (!extents.exists(extent) || extents[extent].expected_write_throughs.size() == 0) begin
         return $sformatf("write-through of extent %h (%h) with none expected", extent, entry);
       end
@@ -523,19 +821,114 @@ package resolver_ref_pkg;
                          expected);
       end
       foreach (state.commands[i]) begin
-        if (!commands[state.commands[i]].closed) begin
-          commands[state.commands[i]].closed = 1;
+        int index = state.commands[i];
+        if (!commands[index].closed && commands[index].opcode != INVALIDATE_OPCODE) begin
+          commands[index].closed = 1;
+          commands[index].close_cycle = cycle;
+          if (commands[index].opcode == OPCODE_TRIM) begin
+            string message;
+            commands[index].passed = 1;
+            message = lookup_seen(index);
+            if (message != "") return message;
+          end
           break;
         end
       end
+      drop_closed(extent);
+      return "";
+    endfunction
+
+    function void drop_closed(logic [31:0] extent);
+      extent_state state = extents[extent];
       while (state.commands.size() != 0 && commands[state.commands[0]].closed) begin
         void'(state.commands.pop_front());
         open_count--;
       end
       if (state.commands.size() == 0) open_extents.delete(extent);
+    endfunction
+
+    // An invalidate answer: the oldest invalidate still to be answered, after every command of
+    // its extent accepted ahead of it has been written through, with the bit that the
+    // prediction gives
+    function string check_invalidate_answer(response_t response, longint cycle);
+      int index = -1;
+      int position = -1;
+      string where;
+      string message;
+      extent_state state;
+      bit expected;
+      bit known = 1;
+      foreach (invalidates_open[i]) begin
+        if (commands[invalidates_open[i]].command_id == response.command_id) begin
+          index = invalidates_open[i];
+          position = i;
+          break;
+        end
+      end
+      if (index < 0) begin
+        return $sformatf("invalidate answer %h with no invalidate of id %h outstanding", response,
+                         response.command_id);
+      end
+      where = $sformatf("answer to invalidate id %h of extent %h", response.command_id,
+                        commands[index].extent);
+      if (position != 0) begin
+        return $sformatf("%s came before the answer to invalidate id %h, accepted ahead of it",
+                         where, commands[invalidates_open[0]].command_id);
+      end
+      if (response.status != STATUS_OK || response.register_address != 8'd0
+          || response.value[31:1] != 31'd0) begin
+        return $sformatf("%s: %h, expected status 0, register address 0 and value bits 31:1 zero",
+                         where, response);
+      end
+      state = extents[commands[index].extent];
+      foreach (state.commands[i]) begin
+        int earlier = state.commands[i];
+        if (earlier == index) break;
+        if (!commands[earlier].closed) begin
+          return $sformatf("%s came before %s id %h, accepted ahead of it, was closed", where,
+                           command_name(commands[earlier].opcode), commands[earlier].command_id);
+        end
+      end
+      if (commands[index].drop_directed) begin
+        expected = commands[index].drop_expected;
+      end else if (commands[index].prediction == PREDICT_HIT) begin
+        expected = 1;
+      end else if (commands[index].prediction == PREDICT_MISS) begin
+        expected = 0;
+      end else begin
+        known = 0;
+      end
+      if (known && response.value[0] != expected) begin
+        return $sformatf("%s: bit 0 is %0d, but the lookup was predicted to give %0d", where,
+                         response.value[0], expected);
+      end
+      commands[index].dropped = response.value[0];
+      commands[index].closed = 1;
+      commands[index].close_cycle = cycle;
+      commands[index].state = COMMAND_EXECUTED;
+      invalidates_open.delete(position);
+      if (invalidates_shown > 0) invalidates_shown--;
+      note_event(EVENT_INVALIDATE_ANSWER, cycle);
+      invalidate_answers++;
+      message = lookup_seen(index);
+      if (message != "") return message;
+      drop_closed(commands[index].extent);
       return "";
     endfunction
 
+    function bit answered(int index);
+      return commands[index].closed;
+    endfunction
+
+    // Invalidates whose answers have not appeared on host_rsp. Answers come in acceptance order,
+    // so the ones shown are the oldest.
+    function int unanswered_invalidates();
+      return invalidates_open.size() - invalidates_shown;
+    endfunction
+
+    // A fetch belongs to the oldest write or trim of the extent that has not been handed over or
+    // written through and has not fetched, because commands of one extent take their entries in
+    // order. An invalidate never fetches.
     function string check_fetch(logic [31:0] extent, longint cycle);
       extent_state state = state_of(extent);
       note_event(EVENT_FETCH, cycle);
@@ -543,7 +936,22 @@ package resolver_ref_pkg;
       if (state.commands.size() == 0) begin
         return $sformatf("fetch of extent %h with no command of it in flight", extent);
       end
-      return "";
+      foreach (state.commands[i]) begin
+        int index = state.commands[i];
+        if (commands[index].opcode == INVALIDATE_OPCODE || commands[index].passed
+            || commands[index].fetched) begin
+          continue;
+        end
+        commands[index].fetched = 1;
+        if (commands[index].prediction == PREDICT_HIT && !commands[index].swept) begin
+          return $sformatf("%s id %h of extent %h was predicted to hit, but it fetched",
+                           command_name(commands[index].opcode), commands[index].command_id,
+                           extent);
+        end
+        return "";
+      end
+      return $sformatf("fetch of extent %h with no write or trim of it waiting for its entry",
+                       extent);
     endfunction
 
     function int fetch_count(logic [31:0] extent);
@@ -600,7 +1008,7 @@ package resolver_ref_pkg;
             end
             REGISTER_IDENTITY, REGISTER_STATUS, REGISTER_WRITE_COUNT, REGISTER_TRIM_COUNT,
             REGISTER_HIT_COUNT, REGISTER_MISS_COUNT, REGISTER_ERROR_COUNT,
-            REGISTER_SENSOR_RESULT: begin
+            REGISTER_SENSOR_RESULT, INVALIDATE_COUNT_ADDRESS: begin
               record.status = STATUS_READ_ONLY;
               record.allow_zero = 1;
               record.check_value = 0;
@@ -618,7 +1026,7 @@ package resolver_ref_pkg;
             REGISTER_COUNTER_CLEAR: record.value = 32'd0;
             REGISTER_SENSOR_RESULT: record.value = sensor_register;
             REGISTER_STATUS, REGISTER_WRITE_COUNT, REGISTER_TRIM_COUNT, REGISTER_HIT_COUNT,
-            REGISTER_MISS_COUNT, REGISTER_ERROR_COUNT: begin
+            REGISTER_MISS_COUNT, REGISTER_ERROR_COUNT, INVALIDATE_COUNT_ADDRESS: begin
               record.check_value = 0;
             end
             default: record.status = STATUS_BAD_ADDRESS;
@@ -639,10 +1047,15 @@ package resolver_ref_pkg;
       responses.push_back(record);
     endfunction
 
-    // The oldest unanswered packet's response has appeared on host_rsp. Packets behind a
-    // sensor read execute only now, so we take one cycle before as their earliest execution.
-    function void response_presented(longint cycle);
-      if (responses.size() == 0 || responses[0].packet.opcode != OPCODE_SENSOR_READ) begin
+    // A response has appeared on host_rsp. Unless it is an invalidate's, it is the oldest
+    // unanswered packet's. Packets behind a sensor read execute only now, so we take one cycle
+    // before as their earliest execution.
+    function void response_presented(logic [3:0] opcode, longint cycle);
+      if (opcode == INVALIDATE_OPCODE && invalidates_shown < invalidates_open.size()) begin
+        invalidates_shown++;
+      end
+      if (opcode == INVALIDATE_OPCODE || responses.size() == 0
+          || responses[0].packet.opcode != OPCODE_SENSOR_READ) begin
         return;
       end
       sensor_presented++;
@@ -659,8 +1072,15 @@ package resolver_ref_pkg;
       responses[responses.size()-1].directed_value = value;
     endfunction
 
+    // A range for the newest packet, a read of a counter at the end of a run
+    function void expect_range(longint low, longint high);
+      responses[responses.size()-1].ranged = 1;
+      responses[responses.size()-1].range_low = low;
+      responses[responses.size()-1].range_high = high;
+    endfunction
+
     function int pending_responses();
-      return responses.size();
+      return responses.size() + invalidates_open.size();
     endfunction
 
     // Value range of a counter register for one read. Packets may wait in their own queue
@@ -678,10 +1098,34 @@ package resolver_ref_pkg;
           low = count_events(EVENT_TRIM, clear.response_cycle + 1, record.earliest_execution - lag);
           high = count_events(EVENT_TRIM, clear.accept_cycle, response_cycle);
         end
-        default: begin
+        INVALIDATE_COUNT_ADDRESS: begin
           low = 0;
-          high = count_events(EVENT_WRITE, clear.accept_cycle, response_cycle)
-              + count_events(EVENT_TRIM, clear.accept_cycle, response_cycle) + 2;
+          high = 0;
+          foreach (commands[i]) begin
+            if (commands[i].opcode != INVALIDATE_OPCODE || commands[i].accept_cycle < reset_cycle) begin
+              continue;
+            end
+            if (commands[i].accept_cycle >= clear.response_cycle && commands[i].closed
+                && commands[i].close_cycle < record.earliest_execution - lag) begin
+              low++;
+            end
+            if (commands[i].accept_cycle < response_cycle
+                && (!commands[i].closed || commands[i].close_cycle > clear.accept_cycle)) begin
+              high++;
+            end
+          end
+        end
+        default: begin
+          // A lookup counts between a command's acceptance and its close. A command released by
+          // an invalidate counts its miss at the release, long after its acceptance.
+          low = 0;
+          high = 0;
+          foreach (commands[i]) begin
+            if (commands[i].accept_cycle >= reset_cycle && commands[i].accept_cycle < response_cycle
+                && (!commands[i].closed || commands[i].close_cycle > clear.accept_cycle)) begin
+              high++;
+            end
+          end
           if (address == REGISTER_MISS_COUNT && clear.is_reset) begin
             low = count_events(EVENT_FETCH, clear.response_cycle, record.earliest_execution);
           end
@@ -722,7 +1166,8 @@ package resolver_ref_pkg;
         end
         if (commands[i].accept_cycle <= response_cycle) accepted++;
       end
-      high = accepted - count_events(EVENT_WRITE_THROUGH, reset_cycle, record.accept_cycle);
+      high = accepted - count_events(EVENT_WRITE_THROUGH, reset_cycle, record.accept_cycle)
+          - count_events(EVENT_INVALIDATE_ANSWER, reset_cycle, record.accept_cycle);
       if (high > depth) high = depth;
       if (low > depth) low = depth;
     endfunction
@@ -732,6 +1177,7 @@ package resolver_ref_pkg;
       string where;
       int low;
       int high;
+      if (response.opcode == INVALIDATE_OPCODE) return check_invalidate_answer(response, cycle);
       if (responses.size() == 0) begin
         return $sformatf("response %h with no packet outstanding", response);
       end
@@ -761,6 +1207,15 @@ package resolver_ref_pkg;
             break;
           end
         end
+      end
+      if (record.ranged) begin
+        range_seen[int'(record.packet.register_address)] = response.value;
+        if (longint'(response.value) < record.range_low
+            || longint'(response.value) > record.range_high) begin
+          return $sformatf("%s: %0d, expected %0d to %0d", where, response.value,
+                           record.range_low, record.range_high);
+        end
+        return "";
       end
       if (record.directed) begin
         if (response.value != record.directed_value) begin
@@ -837,6 +1292,9 @@ package resolver_ref_pkg;
       end
       if (responses.size() != 0) begin
         return $sformatf("%0d responses outstanding", responses.size());
+      end
+      if (invalidates_open.size() != 0) begin
+        return $sformatf("%0d invalidates not answered", invalidates_open.size());
       end
       return "";
     endfunction

@@ -199,6 +199,10 @@ module resolver_tb;
     int tlast_fault;
     bit directed;
     logic [31:0] expected;
+    bit swept;
+    bit ranged;
+    longint range_low;
+    longint range_high;
   } host_item_t;
 
   typedef struct {
@@ -228,6 +232,15 @@ module resolver_tb;
   bit threshold_changes = 0;
   bit counter_clears = 0;
   int busy_target_percent = 3;
+  int invalidate_percent = 0;
+  int highest_read_address = 12;
+
+  // Opcode 6 became the invalidate: a bad opcode drawn as 6 is sent as 0, with no extra draw,
+  // so that the older runs keep their random streams
+  int opcode_six_draws = 0;
+
+  // Extents that the firmware model keeps commands away from, around a relocation
+  bit stopped_extents[bit [31:0]];
 
   // Engine model
   typedef struct {
@@ -474,13 +487,28 @@ module resolver_tb;
     command_t packet = item.packet;
     last_progress = cycle;
     if (first_accept_after_reset < 0) first_accept_after_reset = cycle;
-    if ((packet.opcode == OPCODE_WRITE || packet.opcode == OPCODE_TRIM)
+
+    // A fifth invalidate holds the port register until the oldest answer appears
+    if (reference.unanswered_invalidates() > 4) begin
+      fail($sformatf("command %h taken with %0d invalidates unanswered", packet,
+                     reference.unanswered_invalidates()));
+    end
+    if (packet.opcode == INVALIDATE_OPCODE) begin
+      int index = reference.accept_command(packet, cycle);
+      string message = reference.check_capacity();
+      if (message != "") fail(message);
+      index_of_id[int'(packet.command_id)] = index;
+      if (item.directed) reference.expect_lookup(index, item.expected[0]);
+      if (item.swept) reference.mark_swept(index);
+    end else if ((packet.opcode == OPCODE_WRITE || packet.opcode == OPCODE_TRIM)
         && packet.sector_mask != 8'd0) begin
       bit busy = reference.extent_busy(packet.value);
       int index = reference.accept_command(packet, cycle);
       string message = reference.check_capacity();
       if (message != "") fail(message);
       index_of_id[int'(packet.command_id)] = index;
+      if (item.directed) reference.expect_lookup(index, item.expected[0]);
+      if (item.swept) reference.mark_swept(index);
       if (measuring) window_commands++;
       if (packet.opcode == OPCODE_WRITE) begin
         write_info_t info;
@@ -515,6 +543,7 @@ module resolver_tb;
       if (packet.opcode == OPCODE_SENSOR_READ) last_sensor_cycle = cycle;
       reference.accept_packet(packet, cycle, code);
       if (item.directed) reference.expect_value(item.expected);
+      if (item.ranged) reference.expect_range(item.range_low, item.range_high);
     end
   endtask
 
@@ -808,6 +837,10 @@ module resolver_tb;
     item.tlast_fault = 0;
     item.directed = 0;
     item.expected = 32'd0;
+    item.swept = 0;
+    item.ranged = 0;
+    item.range_low = 0;
+    item.range_high = 0;
     return item;
   endfunction
 
@@ -822,6 +855,15 @@ module resolver_tb;
     next_command_id++;
     if (next_command_id == 16'd0) next_command_id = 16'd1;
     return packet;
+  endfunction
+
+  // The drawn extent of the pool, or the next one that is not stopped
+  function automatic logic [31:0] pool_extent(int position);
+    for (int i = 0; i < pool.size(); i++) begin
+      logic [31:0] extent = pool[(position + i) % pool.size()];
+      if (!stopped_extents.exists(extent)) return extent;
+    end
+    return pool[position];
   endfunction
 
   function automatic logic [31:0] busy_pool_extent();
@@ -847,7 +889,12 @@ module resolver_tb;
 
   function automatic host_item_t generate_random();
     int draw = random_range(0, 99);
-    logic [31:0] extent = pool[random_range(0, pool.size() - 1)];
+    logic [31:0] extent = pool_extent(random_range(0, pool.size() - 1));
+    if (draw < invalidate_percent) begin
+      return make_item(make_command(INVALIDATE_OPCODE, 8'(random_word()), extent,
+                                    8'(random_word())));
+    end
+    draw -= invalidate_percent;
     if (draw < write_percent) begin
       return make_item(make_command(OPCODE_WRITE, random_mask(random_range(1, max_write_sectors)),
                                     extent, 8'd0));
@@ -867,7 +914,8 @@ module resolver_tb;
         return make_item(make_command(OPCODE_CONFIG_WRITE, 8'd0, 32'd1,
                                       REGISTER_COUNTER_CLEAR));
       end
-      return make_item(make_command(OPCODE_CONFIG_READ, 8'd0, 32'd0, 8'(random_range(0, 12))));
+      return make_item(make_command(OPCODE_CONFIG_READ, 8'd0, 32'd0,
+                                    8'(random_range(0, highest_read_address))));
     end
     draw -= config_percent;
     if (draw < sensor_percent) begin
@@ -878,6 +926,10 @@ module resolver_tb;
     if (draw < bad_percent) begin
       logic [3:0] opcode = 4'(random_range(5, 16));
       if (opcode == 4'd5) opcode = OPCODE_WRITE;
+      if (opcode == INVALIDATE_OPCODE) begin
+        opcode = 4'd0;
+        opcode_six_draws++;
+      end
       return make_item(make_command(opcode, 8'd0, extent, 8'(random_word())));
     end
     return make_item(make_command(OPCODE_TRIM, random_mask(1), extent, 8'd0));
@@ -985,13 +1037,13 @@ module resolver_tb;
     response_taken = host_rsp_valid && host_rsp_ready;
     map_response_taken = map_rsp_valid && map_rsp_ready;
     completion_taken = eng_cpl_valid && eng_cpl_ready;
-    if (command_taken) host_command_taken();
-    if (beat_taken) host_beat_taken();
     if (host_rsp_valid && !response_shown) begin
-      reference.response_presented(cycle);
+      reference.response_presented(host_rsp_data[63:60], cycle);
       response_shown = 1;
       if (host_rsp_data[63:60] == OPCODE_SENSOR_READ) sensor_answer_cycle = cycle;
     end
+    if (command_taken) host_command_taken();
+    if (beat_taken) host_beat_taken();
     if (response_taken) begin
       string message = reference.check_response(host_rsp_data, cycle);
       last_progress = cycle;
@@ -1347,11 +1399,41 @@ module resolver_tb;
     completion_order = random_range(0, 2);
   endtask
 
-  // End of every run
-  task automatic finish_run();
+  function automatic void expect_counter(logic [7:0] address, longint low, longint high);
+    host_item_t item = make_item(make_command(OPCODE_CONFIG_READ, 8'd0, 32'd0, address));
+    item.ranged = 1;
+    item.range_low = low;
+    item.range_high = high;
+    host_queue.push_back(item);
+  endfunction
+
+  // End of every run and phase: nothing open, the map manager's map equal to ours, and the
+  // lookup counters against what the map port and the answers showed
+  // The lookup counters since the last clear, against what the map port and the answers showed
+  int hit_low;
+  int hit_high;
+  int miss_low;
+  int miss_high;
+  int invalidate_low;
+  int invalidate_high;
+
+  task automatic check_counters();
+    wait_quiet(20000);
+    reference.counter_bounds(hit_low, hit_high, miss_low, miss_high, invalidate_low,
+                             invalidate_high);
+    expect_counter(REGISTER_HIT_COUNT, longint'(hit_low), longint'(hit_high));
+    expect_counter(REGISTER_MISS_COUNT, longint'(miss_low), longint'(miss_high));
+    expect_counter(INVALIDATE_COUNT_ADDRESS, longint'(invalidate_low), longint'(invalidate_high));
+    wait_quiet(2000);
+  endtask
+
+  task automatic close_phase();
+    longint quiet_cycle;
     wait_quiet(20000);
     expect_read(REGISTER_STATUS, {16'd0, 8'd0, 8'(reference.depth)});
     wait_quiet(2000);
+    quiet_cycle = cycle;
+    check_counters();
     begin
       string message = reference.check_quiet();
       if (message != "") fail(message);
@@ -1371,11 +1453,127 @@ module resolver_tb;
              reference.split_candidates_within, SPLIT_SECTOR_LIMIT,
              reference.split_candidates_over);
     $display("commands %0d, beats out %0d, completions %0d, cycles %0d",
-             reference.commands.size(), beats_out_total, completions_sent, cycle);
+             reference.commands.size(), beats_out_total, completions_sent, quiet_cycle);
     $display("overlap table of %0d entries, at least %0d held at once", reference.depth,
              reference.held_peak);
+    $display("lookups: predicted %0d (hits %0d, misses %0d), unpredicted %0d",
+             reference.lookups_hit + reference.lookups_miss, reference.lookups_hit,
+             reference.lookups_miss, reference.lookups_unpredicted + reference.lookups_swept);
+    $display("lookups that may have been chained instead %0d, left to the fill-cycle sweep %0d",
+             reference.lookups_maybe_chained, reference.lookups_swept);
+    $display("counters since the last clear: HIT_COUNT %0d (%0d to %0d), MISS_COUNT %0d (%0d to %0d), INVALIDATE_COUNT %0d (%0d to %0d)",
+             reference.range_seen[int'(REGISTER_HIT_COUNT)], hit_low, hit_high,
+             reference.range_seen[int'(REGISTER_MISS_COUNT)], miss_low, miss_high,
+             reference.range_seen[int'(INVALIDATE_COUNT_ADDRESS)], invalidate_low,
+             invalidate_high);
+    $display("invalidates answered %0d, relocations %0d, bad opcodes drawn as 6 and sent as 0: %0d",
+             reference.invalidate_answers, reference.relocations,
+             opcode_six_draws);
+  endtask
+
+  task automatic finish_run();
+    close_phase();
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // A phase starts like a run of its own: every model and knob as at time 0, the seed's random
+  // stream, and the cycle count from zero, so that it repeats the run with that seed
+  task automatic restart_bench(int unsigned phase_seed);
+    seed = phase_seed;
+    random_state = {seed, ~seed} ^ 64'h2545_f491_4f6c_dd1d;
+    void'(random_word());
+    reference = new();
+    cycle = 0;
+    watchdog_cycles = 200000;
+    sensor_stimulus_pkg::temperature_code = 10'h155;
+    sensor_stimulus_pkg::voltage_code = 10'h2aa;
+
+    // Knobs
+    default_knobs();
+    completion_hold = 0;
+    data_hold = 0;
+    map_request_hold = 0;
+    map_response_hold = 0;
+    descriptor_hold = 0;
+    response_hold = 0;
+    data_stop_id = 16'd0;
+    data_stop_beat = 0;
+    threshold_changes = 0;
+    counter_clears = 0;
+    busy_target_percent = 3;
+    invalidate_percent = 0;
+    highest_read_address = 12;
+    opcode_six_draws = 0;
+    stopped_extents.delete();
+
+    // Host, engine and map manager
+    host_queue.delete();
+    host_writes.delete();
+    next_command_id = 16'd1;
+    index_of_id.delete();
+    traffic_mode = TRAFFIC_NONE;
+    traffic_remaining = 0;
+    pool.delete();
+    egress_writes.delete();
+    completion_items.delete();
+    completion_index = -1;
+    bad_completions_pending = 0;
+    bad_completion_entry = 6'd0;
+    completions_sent = 0;
+    backing.delete();
+    map_responses.delete();
+    last_map_due = 0;
+    map_response_stray = 0;
+    stray_responses_pending = 0;
+    set_extents.delete();
+
+    // Reset and port state
+    reset_cycles = 0;
+    reset_hold = 0;
+    release_cycle = 0;
+    ports_open = 0;
+    ports_were_open = 0;
+    reset_applied = 0;
+    ports_open_cycle = 0;
+    ready_rise_cycles = 0;
+    last_progress = 0;
+    first_accept_after_reset = -1;
+    last_sensor_cycle = 0;
+    sensor_answer_cycle = -1;
+    last_response_cycle = 0;
+    previous_desc_waiting = 0;
+    previous_data_waiting = 0;
+    previous_request_waiting = 0;
+    previous_response_waiting = 0;
+    response_shown = 0;
+
+    // Staging view and measurement
+    write_info.delete();
+    unissued_writes.delete();
+    reserving_writes.delete();
+    occupied_slots = 0;
+    measuring = 0;
+    latency_window = 0;
+    window_start = 0;
+    window_end = 0;
+    window_commands = 0;
+    window_beats_in = 0;
+    qualified_writes = 0;
+    largest_latency = 0;
+    latency_total = 0;
+    excluded_busy = 0;
+    excluded_miss = 0;
+    excluded_backpressure = 0;
+    beats_out_total = 0;
+    first_beat_out = -1;
+    last_beat_out = -1;
+    window_writes_open = 0;
+    output_first_cycle = -1;
+    output_last_cycle = -1;
+    output_beats_before = 0;
+    output_beats_through = 0;
+    $display("phase with seed %0d", seed);
   endtask
 
   // Runs
@@ -1392,6 +1590,7 @@ module resolver_tb;
     watchdog_cycles = 50000;
     default_knobs();
     start_run(10);
+    reference.require_predicted = 1;
 
     // One extent a set, so that every extent stays cached once warm
     make_pool(128, 0, 128, 80);
@@ -2087,6 +2286,16 @@ module resolver_tb;
     wait_quiet(40000);
   endtask
 
+  // Release 1.6's three backpressure runs as phases, each from its own seed and reset
+  task automatic run_backpressure_phases();
+    int unsigned seeds[3] = '{5, 6, 12};
+    foreach (seeds[i]) begin
+      if (i > 0) close_phase();
+      restart_bench(seeds[i]);
+      run_backpressure();
+    end
+  endtask
+
   task automatic run_completion_order();
     watchdog_cycles = 60000;
     default_knobs();
@@ -2183,11 +2392,13 @@ module resolver_tb;
     send_config_write(REGISTER_SPLIT_THRESHOLD, 32'd32);
     wait_quiet(2000);
 
-    // Bad opcodes and zero masks
+    // Bad opcodes and zero masks. Opcode 6 is the invalidate now, so its place goes to a second
+    // opcode 0 and the error count stays 13.
     extent = new_extent(70);
     void'(send(make_command(4'd0, 8'h01, extent, 8'h11)));
     for (int opcode = 6; opcode < 16; opcode++) begin
-      void'(send(make_command(4'(opcode), 8'h01, extent, 8'(opcode))));
+      logic [3:0] sent = (4'(opcode) == INVALIDATE_OPCODE) ? 4'd0 : 4'(opcode);
+      void'(send(make_command(sent, 8'h01, extent, 8'(opcode))));
     end
     void'(send(make_command(OPCODE_WRITE, 8'h00, extent, 8'h00)));
     void'(send(make_command(OPCODE_TRIM, 8'h00, extent, 8'h00)));
@@ -2629,18 +2840,591 @@ module resolver_tb;
     check_split_coverage();
   endtask
 
+  // Invalidates
+
+  function automatic logic [15:0] send_invalidate(logic [31:0] extent);
+    return send(make_command(INVALIDATE_OPCODE, 8'd0, extent, 8'd0));
+  endfunction
+
+  // A write, trim or invalidate whose lookup the case decides: hit (for an invalidate, a cached
+  // entry dropped) or miss
+  function automatic logic [15:0] send_expecting(logic [3:0] opcode, logic [31:0] extent,
+                                                 logic [7:0] mask, bit hit);
+    host_item_t item = make_item(make_command(opcode, mask, extent, 8'd0));
+    item.directed = 1;
+    item.expected = {31'd0, hit};
+    host_queue.push_back(item);
+    return item.packet.command_id;
+  endfunction
+
+  function automatic bit answered_id(logic [15:0] command_id);
+    return index_of_id.exists(int'(command_id))
+        && reference.answered(index_of_id[int'(command_id)]);
+  endfunction
+
+  function automatic longint close_cycle_of(logic [15:0] command_id);
+    return reference.commands[index_of_id[int'(command_id)]].close_cycle;
+  endfunction
+
+  function automatic longint accept_cycle_of(logic [15:0] command_id);
+    return reference.commands[index_of_id[int'(command_id)]].accept_cycle;
+  endfunction
+
+  function automatic bit dropped_of(logic [15:0] command_id);
+    return reference.commands[index_of_id[int'(command_id)]].dropped;
+  endfunction
+
+  task automatic wait_answer(logic [15:0] command_id, int limit, string what);
+    int waited = 0;
+    while (!answered_id(command_id)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("no answer to %s (invalidate %h) within %0d cycles", what,
+                                         command_id, limit));
+    end
+  endtask
+
+  // The map manager moves the extent and rewrites its entry
+  function automatic void relocate_extent(logic [31:0] extent);
+    map_entry_t entry = random_entry();
+    string message = reference.relocate(extent, entry);
+    if (message != "") fail(message);
+    backing[extent] = entry;
+  endfunction
+
+  // Relocation in the order of the integration notes: no more writes or trims to the extent,
+  // an invalidate, its answer, the move, and commands again
+  task automatic relocate_in_traffic(logic [31:0] extent);
+    logic [15:0] id;
+    stopped_extents[extent] = 1'b1;
+    id = send_invalidate(extent);
+    wait_answer(id, 30000, "the invalidate of a relocation");
+    relocate_extent(extent);
+    stopped_extents.delete(extent);
+  endtask
+
+  // An item sent around the release of a held map response, as send_around_response
+  task automatic send_item_around_response(host_item_t item, int offset);
+    if (offset < 0) begin
+      map_response_hold = 0;
+      wait_cycles(-offset);
+      host_queue.push_back(item);
+    end else begin
+      host_queue.push_back(item);
+      wait_cycles(offset);
+      map_response_hold = 0;
+    end
+  endtask
+
+  // Four new extents in one set, filled in turn and then touched again except the first, which
+  // leaves the first as the victim of the next fill. Four fills in a row take four ways, so the
+  // touches hit.
+  function automatic void fill_set(int set, ref logic [31:0] set_ways[$]);
+    set_ways.delete();
+    for (int i = 0; i < 4; i++) begin
+      set_ways.push_back(new_extent(set));
+      place_entry(set_ways[i], random_entry());
+    end
+  endfunction
+
+  task automatic warm_set(logic [31:0] set_ways[$]);
+    foreach (set_ways[i]) begin
+      void'(send_expecting(OPCODE_TRIM, set_ways[i], 8'h80, 1'b0));
+      wait_quiet(2000);
+    end
+    for (int i = 1; i < 4; i++) begin
+      void'(send_expecting(OPCODE_TRIM, set_ways[i], 8'h80, 1'b1));
+      wait_quiet(2000);
+    end
+  endtask
+
+  // Registers and the counters of a known sequence
+  task automatic invalidate_registers();
+    logic [31:0] extent = new_extent(20);
+    note("invalidate count, and the counters of a known sequence");
+    expect_read(INVALIDATE_COUNT_ADDRESS, 32'd0);
+    send_config_write(INVALIDATE_COUNT_ADDRESS, 32'h1234_5678);
+    expect_read(INVALIDATE_COUNT_ADDRESS, 32'd0);
+    wait_quiet(2000);
+    place_entry(extent, random_entry());
+
+    // The mask and register address of an invalidate are ignored
+    void'(send(make_command(INVALIDATE_OPCODE, 8'hff, extent, 8'h5a)));
+    wait_quiet(2000);
+    void'(send_write(extent, 8'h01));
+    wait_quiet(2000);
+    void'(send(make_command(INVALIDATE_OPCODE, 8'h00, extent, 8'h0d)));
+    wait_quiet(2000);
+    void'(send_invalidate(extent));
+    wait_quiet(2000);
+    void'(send_trim(extent, 8'h01));
+    wait_quiet(2000);
+    expect_read(REGISTER_HIT_COUNT, 32'd1);
+    expect_read(REGISTER_MISS_COUNT, 32'd4);
+    expect_read(INVALIDATE_COUNT_ADDRESS, 32'd3);
+    expect_read(REGISTER_WRITE_COUNT, 32'd1);
+    expect_read(REGISTER_TRIM_COUNT, 32'd1);
+    expect_read(REGISTER_ERROR_COUNT, 32'd0);
+    wait_quiet(2000);
+    check(reference.fetch_count(extent) == 2,
+          $sformatf("%0d fetches in the known sequence, expected 2", reference.fetch_count(extent)));
+    send_config_write(REGISTER_COUNTER_CLEAR, 32'd1);
+    expect_read(INVALIDATE_COUNT_ADDRESS, 32'd0);
+    expect_read(REGISTER_HIT_COUNT, 32'd0);
+    expect_read(REGISTER_MISS_COUNT, 32'd0);
+    wait_quiet(2000);
+  endtask
+
+  // Back to back with a write or trim, in both orders, on a cached and on a new extent
+  task automatic invalidate_back_to_back();
+    note("back to back with writes and trims");
+    for (int kind = 0; kind < 2; kind++) begin
+      logic [3:0] opcode = (kind == 0) ? OPCODE_WRITE : OPCODE_TRIM;
+      logic [31:0] cached = new_extent(30 + kind);
+      logic [31:0] fresh = new_extent(32 + kind);
+      logic [31:0] behind = new_extent(34 + kind);
+      logic [15:0] id;
+      logic [15:0] first;
+      int fetches;
+      place_entry(cached, random_entry());
+      place_entry(fresh, random_entry());
+      place_entry(behind, random_entry());
+      warm('{cached});
+
+      // Command, then the invalidate chained behind it
+      first = send(make_command(opcode, 8'h02, cached, 8'd0));
+      id = send_invalidate(cached);
+      wait_quiet(3000);
+      check(dropped_of(id), "an invalidate chained behind a hit did not drop the way");
+      check(close_cycle_of(id) > close_cycle_of(first),
+            "an invalidate was answered before the write-through of the command ahead of it");
+
+      // Invalidate, then the command chained behind it, which must fetch
+      warm('{cached});
+      fetches = reference.fetch_count(cached);
+      id = send_invalidate(cached);
+      first = send(make_command(opcode, 8'h04, cached, 8'd0));
+      wait_quiet(3000);
+      check(reference.fetch_count(cached) == fetches + 1,
+            "a command chained behind an invalidate did not fetch its extent");
+
+      // The same on extents that are not cached
+      id = send_invalidate(fresh);
+      void'(send(make_command(opcode, 8'h08, fresh, 8'd0)));
+      wait_quiet(3000);
+      check(!dropped_of(id), "an invalidate of an extent never fetched dropped a way");
+      void'(send(make_command(opcode, 8'h08, behind, 8'd0)));
+      id = send_invalidate(behind);
+      wait_quiet(3000);
+      check(dropped_of(id), "an invalidate behind a fill did not drop the filled way");
+    end
+  endtask
+
+  // The invalidate arrives while the write ahead of it waits for its fetch
+  task automatic invalidate_fetch_outstanding();
+    logic [31:0] extent = new_extent(40);
+    logic [15:0] write_id;
+    logic [15:0] id;
+    int waited = 0;
+    note("invalidate while a fetch of its extent is outstanding");
+    place_entry(extent, random_entry());
+    map_delay_min = 80;
+    map_delay_max = 80;
+    write_id = send_write(extent, 8'h01);
+    while (reference.fetch_count(extent) == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) fail("the write ahead of the invalidate did not fetch");
+    end
+    id = send_invalidate(extent);
+    wait_sent();
+    check(map_responses.size() != 0, "the fetch was answered before the invalidate was taken");
+    wait_quiet(3000);
+    check(dropped_of(id), "the invalidate behind the missing write did not drop the filled way");
+    check(close_cycle_of(id) > close_cycle_of(write_id),
+          "the invalidate was answered before the write-through of the write ahead of it");
+    map_delay_min = 2;
+    map_delay_max = 12;
+  endtask
+
+  // A fill in the invalidate's compare cycle, on another way of the set and on its own way, with
+  // the map response let go from four cycles after the invalidate to seven cycles before it
+  task automatic invalidate_fill_cycle();
+    bit dropped[int];
+    bit seen_kept = 0;
+    bit seen_dropped = 0;
+    note("a fill in the compare cycle of an invalidate");
+    for (int way_kind = 0; way_kind < 2; way_kind++) begin
+      bit own_way = way_kind[0];
+      for (int offset = -4; offset < 8; offset++) begin
+        logic [31:0] set_ways[$];
+        logic [31:0] filled;
+        logic [31:0] target;
+        host_item_t item;
+        int set = (own_way ? 112 : 96) + offset + 4;
+        fill_set(set, set_ways);
+        warm_set(set_ways);
+        filled = new_extent(set);
+        place_entry(filled, random_entry());
+        target = own_way ? set_ways[0] : set_ways[3];
+        map_delay_min = 1;
+        map_delay_max = 1;
+        map_response_hold = 1;
+        void'(send_write(filled, 8'h01));
+        while (map_responses.size() == 0) @(negedge clk);
+
+        // On another way the hit stands. On the fill's own way the outcome turns on the cycle.
+        item = make_item(make_command(INVALIDATE_OPCODE, 8'd0, target, 8'd0));
+        if (own_way) begin
+          item.swept = 1;
+        end else begin
+          item.directed = 1;
+          item.expected = 32'd1;
+        end
+        send_item_around_response(item, offset);
+        wait_quiet(5000);
+        if (own_way) dropped[offset] = dropped_of(item.packet.command_id);
+
+        // The filled extent must still hit and the invalidated one miss
+        void'(send_write(filled, 8'h02));
+        void'(send_write(target, 8'h02));
+        wait_quiet(5000);
+        check(reference.fetch_count(filled) == 1,
+              $sformatf("the extent filled around an invalidate in its set (own way %0d, offset %0d) missed afterwards",
+                        own_way, offset));
+      end
+      map_delay_min = 2;
+      map_delay_max = 12;
+    end
+
+    // Later invalidates compare earlier against the fill: dropped, then turned into a miss
+    foreach (dropped[offset]) begin
+      if (dropped[offset]) seen_dropped = 1;
+      else seen_kept = 1;
+      if (offset > -4) begin
+        check(!(dropped[offset - 1] && !dropped[offset]),
+              $sformatf("an invalidate dropped its way at offset %0d but not at %0d", offset - 1,
+                        offset));
+      end
+    end
+    note($sformatf("invalidate on the fill's way: dropped at %0d offsets of 12", count_set(dropped)));
+    check(seen_dropped && seen_kept,
+          "the invalidate's compare did not move across the fill, so its write cycle was not reached");
+  endtask
+
+  // An invalidate's hit leaves the tree pseudo-LRU alone, and a fill takes the way that the tree
+  // names even when an invalidate has emptied another. In a set filled in turn and touched
+  // except for its first extent A, the tree names A's way. The invalidate of the second way of
+  // A's pair would point the tree at the other pair if it counted as a use.
+  task automatic invalidate_tree();
+    logic [31:0] set_ways[$];
+    logic [31:0] filled;
+    note("tree pseudo-LRU after an invalidate");
+    fill_set(90, set_ways);
+    warm_set(set_ways);
+    void'(send_expecting(INVALIDATE_OPCODE, set_ways[2], 8'd0, 1'b1));
+    wait_quiet(2000);
+    filled = new_extent(90);
+    place_entry(filled, random_entry());
+    void'(send_expecting(OPCODE_WRITE, filled, 8'h01, 1'b0));
+    wait_quiet(2000);
+    void'(send_expecting(OPCODE_TRIM, set_ways[1], 8'h01, 1'b1));
+    wait_quiet(2000);
+    void'(send_expecting(OPCODE_TRIM, set_ways[3], 8'h01, 1'b1));
+    wait_quiet(2000);
+    void'(send_expecting(OPCODE_TRIM, set_ways[0], 8'h01, 1'b0));
+    wait_quiet(2000);
+  endtask
+
+  function automatic int count_set(bit flags[int]);
+    int total = 0;
+    foreach (flags[i]) total += int'(flags[i]);
+    return total;
+  endfunction
+
+  // A command from 0 to 14 cycles after the invalidate, around its retire: chained or not, it
+  // must fetch
+  task automatic invalidate_retire_cycle();
+    logic [31:0] extent = new_extent(50);
+    note("a command around the retire of an invalidate");
+    place_entry(extent, random_entry());
+    warm('{extent});
+    for (int offset = 0; offset < 15; offset++) begin
+      int fetches = reference.fetch_count(extent);
+      logic [15:0] id = send_invalidate(extent);
+      wait_sent();
+      wait_cycles(offset);
+      if (offset % 2 != 0) void'(send_trim(extent, random_mask(1)));
+      else void'(send_write(extent, random_mask(1)));
+      wait_quiet(3000);
+      check(dropped_of(id), "an invalidate of a cached extent dropped nothing");
+      check(reference.fetch_count(extent) == fetches + 1,
+            $sformatf("a command %0d cycles after an invalidate did not fetch", offset));
+    end
+  endtask
+
+  // Overlap table full: an invalidate waits at the port until an entry frees. With host_rsp_ready
+  // held low, six invalidates are taken: one answer shown, four outstanding and the fifth in the
+  // port register.
+  task automatic invalidate_table_full();
+    logic [31:0] extent = new_extent(60);
+    logic [15:0] id;
+    int offered;
+    int taken;
+    note("invalidates with the overlap table full");
+    place_entry(extent, random_entry());
+    warm('{extent});
+    descriptor_hold = 1;
+    for (int i = 0; i < reference.depth; i++) begin
+      void'(send_write(new_extent(128 + i % 64), 8'h01));
+    end
+    id = send_invalidate(extent);
+    wait_cycles(400);
+    check(host_queue.size() == 1 && host_queue[0].packet.command_id == id,
+          "the invalidate was taken while the writes held every entry");
+    descriptor_hold = 0;
+    wait_answer(id, 5000, "the invalidate behind the full table");
+    wait_quiet(10000);
+
+    response_hold = 1;
+    offered = 8;
+    for (int i = 0; i < offered; i++) void'(send_invalidate(new_extent(128 + i)));
+    send_config_read(REGISTER_IDENTITY);
+    wait_cycles(400);
+    taken = offered + 1 - host_queue.size();
+    note($sformatf("%0d of %0d invalidates taken with their answers held", taken, offered));
+    check(taken == 6, $sformatf("%0d invalidates taken with answers held, expected 6", taken));
+    response_hold = 0;
+    wait_quiet(5000);
+  endtask
+
+  // Behind a sensor read the answer is not held, while a configuration read waits
+  task automatic invalidate_behind_sensor();
+    logic [31:0] extent = new_extent(64);
+    logic [15:0] id;
+    note("invalidate behind a sensor read");
+    place_entry(extent, random_entry());
+    warm('{extent});
+    send_sensor_read(1'b0);
+    id = send_invalidate(extent);
+    expect_read(REGISTER_IDENTITY, IDENTITY_VALUE);
+    wait_quiet(3000);
+    check(close_cycle_of(id) < sensor_answer_cycle,
+          $sformatf("the invalidate answered in cycle %0d, after the sensor read ahead of it (%0d)",
+                    close_cycle_of(id), sensor_answer_cycle));
+  endtask
+
+  // The answer waits for the write-through of a command ahead, held at map_req across its
+  // retire
+  task automatic invalidate_behind_write_through();
+    logic [31:0] extent = new_extent(66);
+    note("invalidate behind a write-through held at map_req");
+    place_entry(extent, random_entry());
+    for (int kind = 0; kind < 2; kind++) begin
+      logic [15:0] first;
+      logic [15:0] id;
+      warm('{extent});
+      map_request_hold = 1;
+      first = (kind == 0) ? send_trim(extent, 8'h01) : send_write(extent, 8'h02);
+      wait_sent();
+      if (kind != 0) wait_descriptor(first);
+      wait_cycles(kind == 0 ? 30 : 400);
+      id = send_invalidate(extent);
+      wait_sent();
+      wait_cycles(100);
+      check(!answered_id(id),
+            "an invalidate was answered while the write-through ahead of it waited at map_req");
+      map_request_hold = 0;
+      wait_quiet(3000);
+      check(close_cycle_of(id) > close_cycle_of(first),
+            "the invalidate's answer came before the write-through ahead of it");
+    end
+  endtask
+
+  // Relocation as the integration notes give it, and with commands chained behind the
+  // invalidate whose fetches wait at map_req until the entry has moved
+  task automatic invalidate_relocation();
+    logic [31:0] extent = new_extent(70);
+    logic [15:0] id;
+    logic [15:0] write_id;
+    note("relocation");
+    place_entry(extent, random_entry());
+    warm('{extent});
+    id = send_invalidate(extent);
+    wait_answer(id, 2000, "the invalidate ahead of a relocation");
+    relocate_extent(extent);
+    void'(send_write(extent, 8'h01));
+    wait_quiet(3000);
+    check(reference.fetch_count(extent) == 2, "the first write after the relocation did not fetch");
+
+    map_request_hold = 1;
+    id = send_invalidate(extent);
+    write_id = send_write(extent, 8'h0c);
+    void'(send_trim(extent, 8'h04));
+    wait_answer(id, 2000, "an invalidate with commands chained behind it");
+    relocate_extent(extent);
+    map_request_hold = 0;
+    wait_quiet(3000);
+    check(reference.fetch_count(extent) == 3,
+          "the write chained behind the invalidate did not fetch the moved entry");
+  endtask
+
+  // A reset in every cycle of an invalidate, then a write in the first ready cycle, which must
+  // miss. Then a minimum reset in traffic with one invalidate waiting for its answer and one
+  // chained behind a write.
+  task automatic invalidate_resets();
+    logic [31:0] extent = new_extent(74);
+    logic [31:0] chained = new_extent(75);
+    logic [15:0] id;
+    logic [15:0] write_id;
+    logic [15:0] chained_id;
+    logic [15:0] waiting_ids[$];
+    int duration;
+    note("resets during invalidates");
+    place_entry(extent, random_entry());
+    place_entry(chained, random_entry());
+    warm('{extent});
+    id = send_invalidate(extent);
+    wait_quiet(2000);
+    duration = int'(close_cycle_of(id) - accept_cycle_of(id));
+    $display("an invalidate of a cached extent takes %0d cycles from its command to its answer",
+             duration);
+    for (int offset = 0; offset <= duration + 2; offset++) begin
+      warm('{extent});
+      id = send_invalidate(extent);
+      wait_sent();
+      wait_cycles(offset);
+      pulse_reset(8, offset % 3 == 1);
+      void'(send_write(extent, 8'h01));
+      wait_open();
+      check(first_accept_after_reset == ports_open_cycle,
+            "the first command after a reset during an invalidate was not taken at once");
+      wait_quiet(3000);
+    end
+
+    // Six invalidates with their answers held, the last in the port register
+    response_hold = 1;
+    for (int i = 0; i < 6; i++) waiting_ids.push_back(send_invalidate(new_extent(76 + i)));
+    wait_sent();
+    wait_cycles(20);
+    pulse_reset(8, 1'b0);
+    response_hold = 0;
+    void'(send_write(extent, 8'h01));
+    wait_open();
+    check(first_accept_after_reset == ports_open_cycle,
+          "the first command after a reset with six invalidates waiting was not taken at once");
+    wait_quiet(3000);
+    foreach (waiting_ids[i]) check(!answered_id(waiting_ids[i]), "an invalidate lost to the reset was answered");
+
+    make_pool(32, 140, 32, 70);
+    write_percent = 30;
+    trim_percent = 40;
+    invalidate_percent = 12;
+    config_percent = 10;
+    sensor_percent = 2;
+    random_knobs();
+    warm('{extent, chained});
+    start_traffic(TRAFFIC_RANDOM, 100000);
+    wait_cycles(random_range(300, 800));
+    write_id = send_write(chained, 8'h03);
+    chained_id = send_invalidate(chained);
+    id = send_invalidate(extent);
+    traffic_remaining = 0;
+    wait_sent();
+    check(!answered_id(id) && !reference.commands[index_of_id[int'(write_id)]].completed,
+          "the invalidates were done before the reset, so the case was not reached");
+    pulse_reset(8, 1'b1);
+    void'(send_write(chained, 8'h01));
+    wait_open();
+    check(first_accept_after_reset == ports_open_cycle,
+          "the first command after a reset in traffic was not taken at once");
+    wait_quiet(5000);
+    check(!answered_id(id) && !answered_id(chained_id), "an invalidate lost to the reset was answered");
+    invalidate_percent = 0;
+    default_knobs();
+  endtask
+
+  task automatic run_invalidate_cases();
+    watchdog_cycles = 150000;
+    default_knobs();
+    start_run(10);
+    reference.require_predicted = 1;
+    invalidate_registers();
+    invalidate_back_to_back();
+    check_counters();
+    invalidate_fetch_outstanding();
+    invalidate_fill_cycle();
+    invalidate_tree();
+    check_counters();
+    invalidate_retire_cycle();
+    invalidate_table_full();
+    check_counters();
+    invalidate_behind_sensor();
+    invalidate_behind_write_through();
+    invalidate_relocation();
+    check_counters();
+    invalidate_resets();
+  endtask
+
+  // Random invalidates among writes, trims, configuration and sensor packets, with relocations
+  // and resets. Every extent has a set of its own, so that every lookup is predicted.
+  task automatic run_invalidate_random();
+    watchdog_cycles = 150000;
+    default_knobs();
+    start_run(10);
+    reference.require_predicted = 1;
+    make_pool(40, 0, 40, 70);
+    highest_read_address = 13;
+    threshold_changes = 1;
+    counter_clears = 1;
+    for (int round = 0; round < 4; round++) begin
+      int length;
+      invalidate_percent = 15;
+      write_percent = 15;
+      trim_percent = 35;
+      config_percent = 15;
+      sensor_percent = 3;
+      bad_percent = 3;
+
+      // The data ports run near full rate, so that a relocation does not wait long for the writes
+      // ahead of its invalidate
+      random_knobs();
+      data_gap_percent = random_range(0, 10);
+      data_ready_percent = random_range(70, 100);
+      start_traffic(TRAFFIC_RANDOM, 100000);
+      repeat (2) begin
+        wait_cycles(random_range(100, 600));
+        relocate_in_traffic(pool[random_range(0, pool.size() - 1)]);
+      end
+      wait_cycles(random_range(100, 600));
+      traffic_remaining = 0;
+      length = random_range(8, 16);
+      pulse_reset(length, chance(50));
+      send_pool_command(100);
+      wait_open();
+      check(first_accept_after_reset == ports_open_cycle,
+            "the first command after a reset was not taken at once");
+    end
+    start_traffic(TRAFFIC_RANDOM, 80);
+    wait_quiet(20000);
+    relocate_in_traffic(pool[0]);
+    void'(send_write(pool[0], 8'h01));
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload": run_workload();
       "same_extent": run_same_extent();
       "miss_storm": run_miss_storm();
       "staging_full": run_staging_full();
-      "backpressure": run_backpressure();
+      "backpressure": run_backpressure_phases();
       "completion_order": run_completion_order();
       "config_sensor": run_config_sensor();
       "reset_alone": run_reset_alone();
       "reset_traffic": run_reset_traffic();
       "reset_sensor": run_reset_sensor();
+      "invalidate_cases": run_invalidate_cases();
+      "invalidate_random": run_invalidate_random();
       "split_rule": run_split_rule();
       "split_random": run_split_random();
       default: fail({"unknown test ", test_name});
