@@ -135,9 +135,11 @@ First round
      - Replacement ages in the tag words undo fills, since rewriting other
        ways' tag words from an earlier read can overwrite a fill.
      - medium
-     - Tag words are written only by fills and the tag sweep; pseudo-LRU
-       state is kept in flops.
-     - pipeline model; run ``miss_storm``
+     - Tag words are written only by fills, by the tag sweep and, from
+       release 1.7, by an invalidate, which clears the valid bit in the way
+       that it pins itself; pseudo-LRU state is kept in flops.
+     - pipeline model; run ``miss_storm``; run ``invalidate_cases`` (fill
+       and invalidate in one set)
    * - 15
      - A 64-bit entry cannot hold two image addresses after an overlay or
        split.
@@ -257,3 +259,72 @@ These cases came from reading the specification against the requirements.
        the queue's write gates, keep 80 ps at 909 ps. An enable one cycle
        early was not needed.
      - sign-off ``slack`` at 1.0 and 1.1 GHz
+
+Release 1.7: extent invalidation
+================================
+
+These findings came from reading the requirements, the specification and
+the interface specification against the change's requirements before it was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A command accepted after an invalidate has no way to reach the map
+       manager. W2 chained behind W1 or behind the invalidate is released
+       with its predecessor's entry and way and uses the dropped entry; a
+       lookup of its own would wait without bound or delay a hit.
+     - high
+     - A write or trim released by an invalidate is sent to fetch its
+       extent and counts in ``MISS_COUNT``; the register's definition says
+       so. Later commands of the chain start from its entry.
+     - runs ``invalidate_cases`` (write behind an invalidate, relocation in
+       between) and ``invalidate_random``
+   * - 2
+     - The answer can leave before a retired command's write-through: W1
+       retires while ``map_req_ready`` is low, the invalidate finds nothing
+       pending and is answered, and the firmware relocates from an entry
+       that lacks W1's update.
+     - high
+     - The invalidate takes effect when a marker that it puts into the
+       in-order map request queue reaches the port register, after every
+       request queued before it has been handed over.
+     - run ``invalidate_cases`` (write-through held at ``map_req``)
+   * - 3
+     - The reference cannot predict every lookup, because the victim of a
+       fill depends on which of two updates takes the shared update cycle,
+       and the victim with the pseudo-LRU way pinned was not stated.
+     - high
+     - The specification states the victim with pins; the reference
+       predicts the lookups that the specification decides and counts the
+       rest as unpredicted.
+     - every run (predicted and unpredicted counts in the run record); all
+       lookups of ``workload``, ``invalidate_cases`` and
+       ``invalidate_random`` predicted
+   * - 4
+     - Opcode 6 is a bad opcode in the released bench, which sends it in the
+       configuration and random runs, and reads 0x0B and 0x0C as unknown
+       registers.
+     - high
+     - Bad opcodes become 0 and 7 to 15; ``INVALIDATE_COUNT`` takes 0x0D,
+       which no released check reads.
+     - runs ``config_sensor`` and the random runs (named in the run record)
+   * - 5
+     - The new runs do not fit the sign-off's bench of twelve runs, which
+       release 1.6 fills.
+     - high
+     - The three backpressure runs of release 1.6 become three phases of
+       one run, each with its seed, mix and checks, which frees two runs
+       for ``invalidate_cases`` and ``invalidate_random``.
+     - the sign-off's bench check (twelve runs)
+
+Each case of the interface specification's table in which an invalidate
+meets another request is a phase of ``invalidate_cases``.
+

@@ -67,3 +67,7 @@ W7.6 (ring 5 um; six feeds a net),1322b22+flow,final (working tree),-,-,-,2 tria
 release-1.6,b7e5fe6,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.57 mW),+0.130,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,080"
 release-1.6-1.1GHz,b7e5fe6,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 98.13 mW),+0.039,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,080"
 release-1.6-confirm,6ef1798,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 30 pass),+0.130,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,080"
+H0 (release 1.6 sources at 4 threads),35f20f6,final; the routed DEF of R1.6,+0.130,0,+0.009,2 trial / 9 after the tree,0,"63,292 (1,179 spares)","10,569",1/3/5/0 after,"180, 80","769,079"
+H1 (missed ends alone at the global route),35f20f6+flow,final (working tree),-,-,-,2 trial / 9 after the tree,0,"62,944 (1,179 spares)","10,532",1/3/5/0 after,"180, 80","768,848"
+H2 (missed ends alone at both route passes),35f20f6+flow,final (working tree); sign-off timing at 1.0 GHz (8 pass),+0.140,0,+0.002,2 trial / 9 after the tree,0,"62,354 (1,179 spares)","10,498",1/3/5/0 after,"180, 80","768,357"
+H3 (as H2; 10 ps margin after detailed route),51e5939,final; sign-off timing at 1.0 GHz (8 pass),+0.140,0,+0.006,2 trial / 9 after the tree,0,"62,417 (1,179 spares)","10,502",1/3/5/0 after,"180, 80","768,416"
