@@ -3344,6 +3344,90 @@ module resolver_tb;
     default_knobs();
   endtask
 
+  // A write released by an invalidate fetches afresh and must not pin the way that the
+  // invalidate cleared. With the other three ways pinned by writes whose completions are held, a
+  // fill of another extent of the set can take only that way.
+  task automatic invalidate_release_pin();
+    logic [31:0] set_ways[$];
+    logic [31:0] cleared;
+    logic [31:0] filled;
+    logic [15:0] id;
+    logic [15:0] filled_id;
+    logic [15:0] released_id;
+    int fetches;
+    int waited;
+    note("a fill beside a write released by an invalidate");
+    fill_set(210, set_ways);
+    warm_set(set_ways);
+    cleared = set_ways[3];
+    filled = new_extent(210);
+    place_entry(filled, random_entry());
+    map_response_hold = 1;
+    completion_hold = 1;
+
+    // Three ways pinned
+    for (int i = 0; i < 3; i++) begin
+      id = send_expecting(OPCODE_WRITE, set_ways[i], 8'h01, 1'b1);
+      wait_descriptor(id, 2000, "a hit that pins its way");
+    end
+
+    // The fifth extent misses
+    filled_id = send_expecting(OPCODE_WRITE, filled, 8'h02, 1'b0);
+    waited = 0;
+    while (reference.fetch_count(filled) == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) fail("the write to the fifth extent of the set did not fetch");
+    end
+    wait_cycles(4);
+
+    // Invalidate and the write released by its retire
+    fetches = reference.fetch_count(cleared);
+    id = send_expecting(INVALIDATE_OPCODE, cleared, 8'd0, 1'b1);
+    released_id = send_expecting(OPCODE_WRITE, cleared, 8'h04, 1'b0);
+    wait_answer(id, 2000, "the invalidate ahead of the released write");
+    check(dropped_of(id), "the invalidate of a cached extent dropped nothing");
+    check(accept_cycle_of(released_id) <= accept_cycle_of(id) + 2,
+          "the write behind the invalidate was not taken right behind it");
+    waited = 0;
+    while (reference.fetch_count(cleared) == fetches) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) fail("the write released by the invalidate did not fetch");
+    end
+    wait_cycles(4);
+
+    // Both fills, in request order
+    map_response_hold = 0;
+    wait_descriptor(filled_id, 2000, "the write to the fifth extent");
+    wait_descriptor(released_id, 2000, "the write released by the invalidate");
+    wait_cycles(4);
+    completion_hold = 0;
+    wait_quiet(3000);
+
+    // The filled extent must hit. The map port is held so that a fetch is caught before the map
+    // manager takes it.
+    map_request_hold = 1;
+    id = send_expecting(OPCODE_WRITE, filled, 8'h08, 1'b1);
+    waited = 0;
+    while (!index_of_id.exists(int'(id)) || !write_info.exists(index_of_id[int'(id)])
+           || !write_info[index_of_id[int'(id)]].issued) begin
+      @(negedge clk);
+      waited++;
+      if (map_req_valid) begin
+        fail($sformatf("write id %h fetched extent %h, so the fill for write id %h was skipped while write id %h, released by an invalidate, still pinned the cleared way",
+                       id, filled, filled_id, released_id));
+      end
+      if (waited > 2000) fail($sformatf("no descriptor for write id %h of extent %h", id, filled));
+    end
+    map_request_hold = 0;
+    wait_quiet(3000);
+
+    // The released write found every way pinned
+    void'(send_expecting(OPCODE_WRITE, cleared, 8'h10, 1'b0));
+    wait_quiet(3000);
+  endtask
+
   task automatic run_invalidate_cases();
     watchdog_cycles = 150000;
     default_knobs();
@@ -3364,6 +3448,7 @@ module resolver_tb;
     invalidate_relocation();
     check_counters();
     invalidate_resets();
+    invalidate_release_pin();
   endtask
 
   // Random invalidates among writes, trims, configuration and sensor packets, with relocations
