@@ -2,6 +2,43 @@
 Release notes
 =============
 
+Release 1.7
+===========
+
+Release 1.7 is commit bcd5f27 with its record and documents. It adds
+extent invalidation. The map manager moves an extent's compressed data when
+it collects garbage and then rewrites the extent's map entry, and the
+resolver's cached copy of that entry would still name the old place. An
+invalidate (opcode 6) drops that copy in order with the writes and trims to
+the extent, and is answered once every earlier command to the extent has
+completed and every earlier write-through of it has left on ``map_req``.
+A write or trim behind it fetches the entry afresh. Opcode 6 was a bad
+opcode before, so the bad opcodes are now 0 and 7 to 15, and
+``INVALIDATE_COUNT`` (0x0D) counts the invalidates. No port, width or pin
+changes, and the layout is a full-layer revision inside release 1.4's
+outline and pins.
+
+The flow changes with it. The route stage's hold repair now mends only the
+ends under its margin, and hold buffers fell from 2,101 to 1,388. Global
+placement keeps the passage between the staging banks and the map cache at
+most half full, the spare grid keeps at least 72 clusters, and the README
+picture labels the sensor and its soft bands apart.
+
+The bench takes the three backpressure runs of release 1.6 as phases of one
+run, which frees two of the sign-off's twelve runs for invalidate_cases and
+invalidate_random. It predicts hit or miss for every lookup that the
+specification decides, checks the counters at the end of every run, and
+catches a tag gate held closed by its own prediction.
+
+``make signoff`` from a clean checkout ends in SIGNOFF OPEN at 1.0 GHz with
+29 checks passing and the data-rate goal open, and at 1.1 GHz every
+check passes but the record check. The run record (Release 1.7 run) gives
+the attribution, the builds, the bench's figures and both grades. Power on
+the workload fell to 93.44 mW. Two of the release's own targets stay open:
+the overflow after the tree is 37 tracks against 20, and 18 of the 20
+macro clock pins are within 10 ps of their lead at SS, against 19 in
+release 1.6.
+
 Release 1.6
 ===========
 

@@ -71,3 +71,7 @@ H0 (release 1.6 sources at 4 threads),35f20f6,final; the routed DEF of R1.6,+0.1
 H1 (missed ends alone at the global route),35f20f6+flow,final (working tree),-,-,-,2 trial / 9 after the tree,0,"62,944 (1,179 spares)","10,532",1/3/5/0 after,"180, 80","768,848"
 H2 (missed ends alone at both route passes),35f20f6+flow,final (working tree); sign-off timing at 1.0 GHz (8 pass),+0.140,0,+0.002,2 trial / 9 after the tree,0,"62,354 (1,179 spares)","10,498",1/3/5/0 after,"180, 80","768,357"
 H3 (as H2; 10 ps margin after detailed route),51e5939,final; sign-off timing at 1.0 GHz (8 pass),+0.140,0,+0.006,2 trial / 9 after the tree,0,"62,417 (1,179 spares)","10,502",1/3/5/0 after,"180, 80","768,416"
+T9.7 (marker drop registered),f9dbaeb+flow,final (working tree); sign-off slack at 909 ps (2 pass),+0.034 at 909 ps,0,+0.007,8 trial / 37 after the tree,0,"63,559 (1,179 spares)","10,618",1/4/32/0 after,"200, 0","775,947"
+T10.7 (passage limit 70%),97ddad2 with PASSAGE_DENSITY=70,final (working tree),-,-,-,6 trial / 33 after the tree,0,-,-,-,-,-
+release-1.7,b2575f2,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.44 mW),+0.125,0,+0.007,8 trial / 37 after the tree,0,"63,559 (1,179 spares)","10,618",1/4/32/0 after,"200, 0","775,947"
+release-1.7-1.1GHz,b2575f2,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 97.99 mW),+0.034,0,+0.007,8 trial / 37 after the tree,0,"63,559 (1,179 spares)","10,618",1/4/32/0 after,"200, 0","775,947"
