@@ -326,5 +326,27 @@ built.
      - the sign-off's bench check (twelve runs)
 
 Each case of the interface specification's table in which an invalidate
-meets another request is a phase of ``invalidate_cases``.
+meets another request is covered by a phase of ``invalidate_cases``
+(tb/README.rst gives each phase's sequence and check):
+
+================================================= ===================================
+Case                                              Covered by
+================================================= ===================================
+invalidate right behind a write or trim, and a    phase back to back (both orders,
+write or trim right behind an invalidate          cached and not)
+invalidate while a fetch of its extent is         phase fetch outstanding
+outstanding
+lookup compared in the cycle in which a fill      phase fill in the compare cycle
+writes its way, or another way of the set         (both sweeps)
+last pending entry of the extent retiring         phase retire cycle
+in the same cycle
+overlap table full; four invalidates outstanding  phase table full
+behind a sensor read                              phase behind a sensor read
+reset in any cycle of an invalidate               phase resets, and the resets of
+                                                  ``invalidate_random``
+invalidate that takes effect before an older one  ``invalidate_random`` (answer order
+                                                  checked on every answer)
+write-through of the extent held at ``map_req``   phase behind a write-through
+write released by an invalidate, its pin          phase pin after a release
+================================================= ===================================
 

@@ -32,12 +32,14 @@ catches a tag gate held closed by its own prediction.
 
 ``make signoff`` from a clean checkout ends in SIGNOFF OPEN at 1.0 GHz with
 29 checks passing and the data-rate goal open, and at 1.1 GHz every
-check passes but the record check. The run record (Release 1.7 run) gives
+check passes but the record check. A second clean run of the commit with
+the record (152092d) built the same layout and passed the record check as
+well (30 checks, C1.7). The run record (Release 1.7 run) gives
 the attribution, the builds, the bench's figures and both grades. Power on
-the workload fell to 93.44 mW. Two of the release's own targets stay open:
-the overflow after the tree is 37 tracks against 20, and 18 of the 20
+the workload fell to 93.44 mW. Three of the release's own targets stay open:
+the overflow after the tree is 37 tracks against 20, 18 of the 20
 macro clock pins are within 10 ps of their lead at SS, against 19 in
-release 1.6.
+release 1.6, and the sign-off's mutant check catches 28 of 30, against 29.
 
 Release 1.6
 ===========

@@ -357,9 +357,15 @@ invalidate's own way (``retire_invalidate`` stuck at 0 in
 the cleared way while it fetches, and nothing else differs, so the bench
 passed. The last phase of invalidate_cases (pin after a release) now fills
 another extent of the set in that window, with the other three ways pinned,
-and expects that extent to hit afterwards. That mutant is the thirteenth of
-``make invalidate-mutants`` (stale_pin above). The design was not changed
-to remove it. C1.7 runs the sign-off's draw again with this bench.
+and expects that extent to hit afterwards. That kills the change made in
+every entry, the thirteenth of ``make invalidate-mutants`` (stale_pin
+above). The sign-off's mutant acts in entry 25 alone, and the phase's
+released write takes a lower entry, so the mutant still survives in C1.7
+and in CI (28 of 30). A version of the phase that walks the released write
+over the entries, with held writes below it, reached entries 5 to 34 but
+hung on the design partway through and was not kept. Entries 0 to 4 cannot
+be reached that way, since the phase's own five commands take them. The
+design was not changed to remove the mutant, and the score stays open.
 
 Times
 -----
@@ -545,8 +551,8 @@ sign-off mutants                    at least 29 of 30     28 of 30              
 
 The area limit is release 1.6's area plus the flow synthesis's 124.2 um2
 for the change, and the power limit release 1.6's power plus the predicted
-0.35 mW. The mutant row is R1.7's, before the new phase of
-invalidate_cases; C1.7 gives the figure with it.
+0.35 mW. The mutant row is the same in C1.7 and CI, after the new phase of
+invalidate_cases (Bench, Fault and mutants).
 
 Open and weaknesses
 ===================
@@ -565,5 +571,25 @@ Open and weaknesses
   What is not checked).
 - The issue stage's 444 more cells in the unit synthesis are not traced
   beyond the reading that its own change is one term.
+- The sign-off's mutant score is 28 of 30 against 29 (Bench, Fault and
+  mutants).
 - The data-rate goal stays open as in release 1.6.
+
+Confirming run
+==============
+
+C1.7 is ``make signoff TOOL_THREADS=8`` from a clean clone of 152092d, the
+commit with this record's runs and the documents, 57 minutes. It built the
+same routed DEF as R1.7 (SHA-256 82592499a674a361...), and its bench
+carries the phase pin after a release.
+
+.. code-block:: text
+
+  PASS  faults       10 of 10 items passed, 409 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+
+The own checks pass as in R1.7, and the mutant check caught 28 of 30.
+CI (.ci/run under ``env -i`` with an empty HOME, on a clean clone of
+152092d) passed in 10 minutes 12 seconds.
 
