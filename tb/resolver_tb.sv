@@ -263,6 +263,9 @@ module resolver_tb;
   logic [5:0] bad_completion_entry = 6'd0;
   int completions_sent = 0;
 
+  // Completions held back by command id while the others go on
+  bit completion_kept[int];
+
   // Map manager model
   typedef struct {
     logic [31:0] extent;
@@ -394,11 +397,24 @@ module resolver_tb;
     return set_extents[set_index].size() == 1 && set_extents[set_index][0] == extent;
   endfunction
 
+  function automatic bit completion_is_kept(int position);
+    return completion_kept.exists(int'(reference.commands[completion_items[position].index].command_id));
+  endfunction
+
+  // Writes whose completions are kept back count as quiet once they wait only for them
+  function automatic int kept_waiting();
+    int total = 0;
+    foreach (completion_items[i]) total += int'(completion_is_kept(i));
+    return total;
+  endfunction
+
   function automatic bit quiet();
     return ports_open && host_queue.size() == 0 && !host_cmd_valid && host_writes.size() == 0
-        && egress_writes.size() == 0 && completion_items.size() == 0 && !eng_cpl_valid
+        && egress_writes.size() == 0 && completion_items.size() == completion_kept.num()
+        && kept_waiting() == completion_kept.num() && !eng_cpl_valid
         && map_responses.size() == 0 && !map_rsp_valid && traffic_remaining == 0
-        && reference.unclosed_commands() == 0 && reference.pending_responses() == 0
+        && reference.unclosed_commands() == completion_kept.num()
+        && reference.pending_responses() == 0
         && bad_completions_pending == 0 && stray_responses_pending == 0;
   endfunction
 
@@ -700,14 +716,14 @@ module resolver_tb;
     int chosen = -1;
     int due_count = 0;
     foreach (completion_items[i]) begin
-      if (completion_items[i].due <= cycle) due_count++;
+      if (completion_items[i].due <= cycle && !completion_is_kept(i)) due_count++;
     end
     if (due_count == 0) return -1;
     case (completion_order)
       ORDER_RANDOM: begin
         int draw = random_range(0, due_count - 1);
         foreach (completion_items[i]) begin
-          if (completion_items[i].due <= cycle) begin
+          if (completion_items[i].due <= cycle && !completion_is_kept(i)) begin
             if (draw == 0) return i;
             draw--;
           end
@@ -716,16 +732,16 @@ module resolver_tb;
       ORDER_REVERSE: begin
         bit stale = 0;
         foreach (completion_items[i]) begin
-          if (completion_items[i].due + 300 <= cycle) stale = 1;
+          if (completion_items[i].due + 300 <= cycle && !completion_is_kept(i)) stale = 1;
         end
         if (due_count < reverse_batch && !stale) return -1;
         for (int i = completion_items.size() - 1; i >= 0; i--) begin
-          if (completion_items[i].due <= cycle) return i;
+          if (completion_items[i].due <= cycle && !completion_is_kept(i)) return i;
         end
       end
       default: begin
         foreach (completion_items[i]) begin
-          if (completion_items[i].due <= cycle
+          if (completion_items[i].due <= cycle && !completion_is_kept(i)
               && (chosen < 0 || completion_items[i].due < completion_items[chosen].due)) begin
             chosen = i;
           end
@@ -1492,6 +1508,7 @@ module resolver_tb;
     // Knobs
     default_knobs();
     completion_hold = 0;
+    completion_kept.delete();
     data_hold = 0;
     map_request_hold = 0;
     map_response_hold = 0;
@@ -3428,6 +3445,177 @@ module resolver_tb;
     wait_quiet(3000);
   endtask
 
+  function automatic int overlap_entry_of(logic [15:0] command_id);
+    return int'(reference.commands[index_of_id[int'(command_id)]].entry);
+  endfunction
+
+  // A write or trim whose completion is kept back until the case lets it go
+  function automatic logic [15:0] send_kept(logic [3:0] opcode, logic [31:0] extent,
+                                            logic [7:0] mask, bit hit, ref logic [15:0] kept_ids[$]);
+    logic [15:0] id = send_expecting(opcode, extent, mask, hit);
+    completion_kept[int'(id)] = 1'b1;
+    kept_ids.push_back(id);
+    return id;
+  endfunction
+
+  // A one-sector write to a fresh extent that keeps the lowest free entry
+  task automatic hold_entry(int entry, int set, output logic [15:0] id);
+    id = send_write(new_extent(set), 8'h01);
+    completion_kept[int'(id)] = 1'b1;
+    wait_descriptor(id, 2000, "a write that holds an entry");
+    check(overlap_entry_of(id) == entry,
+          $sformatf("the write held for entry %0d took entry %0d", entry, overlap_entry_of(id)));
+    wait_quiet(3000);
+  endtask
+
+  // The pin case with the released write in a chosen entry. Held writes below the target keep
+  // their entries. With a held write to free, the invalidate waits behind a write to its extent
+  // instead, and the held write is let go between the invalidate and the released write, so
+  // that the released write takes the freed entry below the case's own.
+  task automatic release_pin_at(int target, int set, logic [15:0] freed);
+    logic [31:0] set_ways[$];
+    logic [31:0] cleared;
+    logic [31:0] filled;
+    logic [15:0] phase_ids[$];
+    logic [15:0] id;
+    logic [15:0] ahead_id;
+    logic [15:0] filled_id;
+    logic [15:0] released_id;
+    int fetches;
+    int waited;
+    fill_set(set, set_ways);
+    warm_set(set_ways);
+    cleared = set_ways[3];
+    filled = new_extent(set);
+    place_entry(filled, random_entry());
+    map_response_hold = 1;
+
+    // Three ways pinned
+    for (int i = 0; i < 3; i++) begin
+      id = send_kept(OPCODE_WRITE, set_ways[i], 8'h01, 1'b1, phase_ids);
+      wait_descriptor(id, 2000, "a hit that pins its way");
+    end
+
+    // The fifth extent misses
+    filled_id = send_kept(OPCODE_WRITE, filled, 8'h02, 1'b0, phase_ids);
+    waited = 0;
+    while (reference.fetch_count(filled) == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) fail("the write to the fifth extent of the set did not fetch");
+    end
+    wait_cycles(4);
+
+    // Invalidate and the released write
+    fetches = reference.fetch_count(cleared);
+    if (freed == 16'd0) begin
+      id = send_expecting(INVALIDATE_OPCODE, cleared, 8'd0, 1'b1);
+      released_id = send_kept(OPCODE_WRITE, cleared, 8'h04, 1'b0, phase_ids);
+      wait_answer(id, 2000, "the invalidate ahead of the released write");
+      check(accept_cycle_of(released_id) <= accept_cycle_of(id) + 2,
+            "the write behind the invalidate was not taken right behind it");
+    end else begin
+      ahead_id = send_kept(OPCODE_WRITE, cleared, 8'h20, 1'b1, phase_ids);
+      wait_descriptor(ahead_id, 2000, "a hit on the extent to be invalidated");
+      id = send_expecting(INVALIDATE_OPCODE, cleared, 8'd0, 1'b1);
+      wait_sent();
+      wait_cycles(4);
+      completion_kept.delete(int'(freed));
+      waited = 0;
+      while (close_cycle_of(freed) < 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 2000) fail($sformatf("the held write %h did not retire once let go", freed));
+      end
+      released_id = send_kept(OPCODE_WRITE, cleared, 8'h04, 1'b0, phase_ids);
+      wait_sent();
+      wait_cycles(4);
+      check(!reference.commands[index_of_id[int'(ahead_id)]].completed,
+            "the write ahead of the invalidate completed before the released write was taken");
+      completion_kept.delete(int'(ahead_id));
+      wait_answer(id, 2000, "the invalidate behind a write, ahead of the released write");
+    end
+    check(dropped_of(id), "the invalidate of a cached extent dropped nothing");
+    waited = 0;
+    while (reference.fetch_count(cleared) == fetches) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) fail("the write released by the invalidate did not fetch");
+    end
+    wait_cycles(4);
+
+    // Both fills, in request order, and the released write's entry from its descriptor
+    map_response_hold = 0;
+    wait_descriptor(filled_id, 2000, "the write to the fifth extent");
+    wait_descriptor(released_id, 2000, "the write released by the invalidate");
+    check(overlap_entry_of(released_id) == target,
+          $sformatf("the released write %h took entry %0d, not entry %0d", released_id,
+                    overlap_entry_of(released_id), target));
+    wait_cycles(4);
+    foreach (phase_ids[i]) completion_kept.delete(int'(phase_ids[i]));
+    wait_quiet(3000);
+
+    // The filled extent must hit
+    map_request_hold = 1;
+    id = send_expecting(OPCODE_WRITE, filled, 8'h08, 1'b1);
+    waited = 0;
+    while (!index_of_id.exists(int'(id)) || !write_info.exists(index_of_id[int'(id)])
+           || !write_info[index_of_id[int'(id)]].issued) begin
+      @(negedge clk);
+      waited++;
+      if (map_req_valid) begin
+        fail($sformatf("write id %h fetched extent %h, so the fill for write id %h was skipped while write id %h, released by an invalidate in entry %0d, still pinned the cleared way",
+                       id, filled, filled_id, released_id, target));
+      end
+      if (waited > 2000) fail($sformatf("no descriptor for write id %h of extent %h", id, filled));
+    end
+    map_request_hold = 0;
+    wait_quiet(3000);
+
+    void'(send_expecting(OPCODE_WRITE, cleared, 8'h10, 1'b0));
+    wait_quiet(3000);
+  endtask
+
+  // The pin case once for every entry of the table. From entry 5 up, held writes fill the
+  // entries below the case's own five commands. Entries 0 to 4 lie below those commands, so
+  // there a held low entry is freed just before the released write is sent.
+  task automatic invalidate_release_walk();
+    logic [15:0] held_ids[$];
+    logic [15:0] id;
+    int held_set = 96;
+    note("the released write walked over the overlap entries");
+    for (int target = 5; target < reference.depth; target++) begin
+      while (held_ids.size() < target - 5) begin
+        hold_entry(held_ids.size(), held_set, id);
+        held_ids.push_back(id);
+        held_set++;
+      end
+      note($sformatf("released write to entry %0d", target));
+      release_pin_at(target, 212 + target, 16'd0);
+    end
+    completion_kept.delete();
+    held_ids.delete();
+    wait_quiet(5000);
+
+    // Low entries
+    for (int entry = 0; entry < 5; entry++) begin
+      hold_entry(entry, held_set, id);
+      held_ids.push_back(id);
+      held_set++;
+    end
+    for (int target = 0; target < 5; target++) begin
+      note($sformatf("released write to entry %0d", target));
+      release_pin_at(target, 212 + target, held_ids[target]);
+      if (target < 4) begin
+        hold_entry(target, held_set, id);
+        held_ids[target] = id;
+        held_set++;
+      end
+    end
+    completion_kept.delete();
+    wait_quiet(5000);
+  endtask
+
   task automatic run_invalidate_cases();
     watchdog_cycles = 150000;
     default_knobs();
@@ -3449,6 +3637,7 @@ module resolver_tb;
     check_counters();
     invalidate_resets();
     invalidate_release_pin();
+    invalidate_release_walk();
   endtask
 
   // Random invalidates among writes, trims, configuration and sensor packets, with relocations
