@@ -200,6 +200,13 @@ Completions in any order                          Each retires its own entry, on
                                                   each. Updates of different extents may reach the
                                                   map manager in any order; those of one extent
                                                   keep acceptance order.
+Writes whose completions are held back, then      Each write keeps its overlap entry until its
+released together                                 own completion, and the data queued on
+                                                  ``host_wdata`` leave at one beat a cycle. So 23
+                                                  one-sector writes released together need at
+                                                  least 2,944 cycles to drain, and the last
+                                                  retires on its completion, which comes within
+                                                  100 cycles of its last beat.
 Completion naming an entry that is not waiting    Dropped, counted in ERROR_COUNT bits 7:0.
 Map response with no fetch outstanding            Dropped, counted in ERROR_COUNT bits 15:8.
 Configuration write against commands in flight    Takes effect in the cycle after it executes.
