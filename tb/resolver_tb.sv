@@ -303,6 +303,10 @@ module resolver_tb;
   logic [63:0] previous_response_data;
   bit response_shown = 0;
 
+  // Responses taken by the host, kept while a phase asks for them
+  bit answer_logging = 0;
+  logic [63:0] answer_log[$];
+
   // Staging view and latency qualification
   typedef struct {
     int sectors;
@@ -1050,6 +1054,7 @@ module resolver_tb;
       last_response_cycle = cycle;
       response_shown = 0;
       if (message != "") fail(message);
+      if (answer_logging) answer_log.push_back(host_rsp_data);
     end
     if (map_req_valid && map_req_ready) map_request_taken(map_response_taken);
     if (map_response_taken) begin
@@ -3428,6 +3433,160 @@ module resolver_tb;
     wait_quiet(3000);
   endtask
 
+  // Answers that waited together for the response register, in the order the host took them.
+  // The first was already in the register. A finished sensor read must leave next, and after
+  // that an invalidate answer and a packet's take turns, the invalidate's first unless the
+  // answer before was also an invalidate's. Right after a sensor answer either may go (see the
+  // bench's readings of the specification).
+  function automatic void check_answer_turns(string case_name, logic [15:0] held_id,
+                                             logic [15:0] invalidate_ids[$],
+                                             logic [15:0] packet_ids[$], bit sensor_waits,
+                                             logic [15:0] sensor_id);
+    int previous_kind;
+    int expected_count = 1 + invalidate_ids.size() + packet_ids.size() + int'(sensor_waits);
+    string order = "";
+    check(answer_log.size() == expected_count,
+          $sformatf("%s: %0d answers taken, expected %0d", case_name, answer_log.size(),
+                    expected_count));
+    foreach (answer_log[i]) begin
+      response_t answer = response_t'(answer_log[i]);
+      int kind = (answer.opcode == INVALIDATE_OPCODE) ? 0
+               : (answer.opcode == OPCODE_SENSOR_READ) ? 2 : 1;
+      string kind_name = "a packet's";
+      bit allowed;
+      string expected;
+      if (kind == 0) kind_name = "an invalidate's";
+      order = {order, $sformatf(" %s%h", (kind == 0) ? "I" : (kind == 2) ? "S" : "C",
+                                answer.command_id)};
+      if (i == 0) begin
+        check(answer.command_id == held_id,
+              $sformatf("%s: the first answer is id %h, expected the held one, id %h", case_name,
+                        answer.command_id, held_id));
+      end else if (sensor_waits) begin
+        check(kind == 2 && answer.command_id == sensor_id,
+              $sformatf("%s: answer %0d is id %h, expected the finished sensor read, id %h",
+                        case_name, i, answer.command_id, sensor_id));
+        sensor_waits = 0;
+      end else begin
+        if (invalidate_ids.size() != 0 && packet_ids.size() != 0) begin
+          if (previous_kind == 0) begin
+            allowed = kind == 1 && answer.command_id == packet_ids[0];
+            expected = $sformatf("the packet id %h, since the answer before was an invalidate's",
+                                 packet_ids[0]);
+          end else if (previous_kind == 1) begin
+            allowed = kind == 0 && answer.command_id == invalidate_ids[0];
+            expected = $sformatf("the invalidate id %h, since the answer before was a packet's",
+                                 invalidate_ids[0]);
+          end else begin
+            allowed = (kind == 0 && answer.command_id == invalidate_ids[0])
+                   || (kind == 1 && answer.command_id == packet_ids[0]);
+            expected = $sformatf("the invalidate id %h or the packet id %h", invalidate_ids[0],
+                                 packet_ids[0]);
+            note($sformatf("%s: after the sensor answer %s went first", case_name, kind_name));
+          end
+        end else if (invalidate_ids.size() != 0) begin
+          allowed = kind == 0 && answer.command_id == invalidate_ids[0];
+          expected = $sformatf("the invalidate id %h", invalidate_ids[0]);
+        end else begin
+          allowed = kind == 1 && packet_ids.size() != 0 && answer.command_id == packet_ids[0];
+          expected = (packet_ids.size() != 0) ? $sformatf("the packet id %h", packet_ids[0])
+                                              : "no answer";
+        end
+        check(allowed, $sformatf("%s: answer %0d is %s id %h, expected %s (order so far%s)",
+                                 case_name, i, kind_name, answer.command_id, expected, order));
+        if (kind == 0) void'(invalidate_ids.pop_front());
+        else void'(packet_ids.pop_front());
+      end
+      previous_kind = kind;
+    end
+    note($sformatf("%s: answers in the order%s", case_name, order));
+  endfunction
+
+  task automatic wait_response_shown(string what);
+    int waited = 0;
+    while (!host_rsp_valid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) fail($sformatf("no answer shown for %s", what));
+    end
+  endtask
+
+  // Invalidate answers, configuration answers and a finished sensor read wait together behind
+  // host_rsp_ready held low, and are then let go. The invalidates are of extents never fetched,
+  // so each takes effect within a few cycles.
+  task automatic invalidate_answer_turn();
+    logic [15:0] held_id;
+    logic [15:0] sensor_id;
+    logic [15:0] invalidate_ids[$];
+    logic [15:0] packet_ids[$];
+    note("answer turns behind held responses");
+    wait_quiet(3000);
+    answer_logging = 1;
+
+    // A configuration answer held: the invalidates' turn comes first
+    response_hold = 1;
+    answer_log.delete();
+    held_id = next_command_id;
+    send_config_read(REGISTER_IDENTITY);
+    wait_response_shown("the held configuration read");
+    invalidate_ids.delete();
+    packet_ids.delete();
+    for (int i = 0; i < 3; i++) begin
+      invalidate_ids.push_back(send_invalidate(new_extent(220 + i)));
+      packet_ids.push_back(next_command_id);
+      send_config_read((i == 1) ? REGISTER_SPLIT_THRESHOLD : REGISTER_IDENTITY);
+    end
+    wait_sent();
+    wait_cycles(300);
+    response_hold = 0;
+    wait_quiet(3000);
+    check_answer_turns("configuration answer held", held_id, invalidate_ids, packet_ids, 0, 16'd0);
+
+    // An invalidate answer held: the packets' turn comes first
+    response_hold = 1;
+    answer_log.delete();
+    held_id = send_invalidate(new_extent(224));
+    wait_response_shown("the held invalidate");
+    invalidate_ids.delete();
+    packet_ids.delete();
+    for (int i = 0; i < 3; i++) begin
+      packet_ids.push_back(next_command_id);
+      send_config_read(REGISTER_OVERLAY_THRESHOLD);
+    end
+    for (int i = 0; i < 3; i++) invalidate_ids.push_back(send_invalidate(new_extent(225 + i)));
+    wait_sent();
+    wait_cycles(300);
+    response_hold = 0;
+    wait_quiet(3000);
+    check_answer_turns("invalidate answer held", held_id, invalidate_ids, packet_ids, 0, 16'd0);
+
+    // A sensor read converts while an invalidate answer is held and more answers queue behind
+    // it. The finished sensor read leaves next, then the turns.
+    response_hold = 1;
+    answer_log.delete();
+    sensor_id = next_command_id;
+    send_sensor_read(1'b1);
+    wait_sent();
+    wait_cycles(4);
+    held_id = send_invalidate(new_extent(228));
+    wait_response_shown("the invalidate behind the sensor read");
+    invalidate_ids.delete();
+    packet_ids.delete();
+    for (int i = 0; i < 2; i++) begin
+      packet_ids.push_back(next_command_id);
+      send_config_read(REGISTER_SENSOR_RESULT);
+      invalidate_ids.push_back(send_invalidate(new_extent(229 + i)));
+    end
+    packet_ids.push_back(next_command_id);
+    send_config_read(REGISTER_IDENTITY);
+    wait_sent();
+    wait_cycles(600);
+    response_hold = 0;
+    wait_quiet(3000);
+    check_answer_turns("finished sensor read", held_id, invalidate_ids, packet_ids, 1, sensor_id);
+    answer_logging = 0;
+  endtask
+
   task automatic run_invalidate_cases();
     watchdog_cycles = 150000;
     default_knobs();
@@ -3449,6 +3608,7 @@ module resolver_tb;
     check_counters();
     invalidate_resets();
     invalidate_release_pin();
+    invalidate_answer_turn();
   endtask
 
   // Random invalidates among writes, trims, configuration and sensor packets, with relocations
@@ -3494,6 +3654,7 @@ module resolver_tb;
     wait_quiet(20000);
     relocate_in_traffic(pool[0]);
     void'(send_write(pool[0], 8'h01));
+
   endtask
 
   task automatic run_selected();
