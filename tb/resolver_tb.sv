@@ -3612,7 +3612,8 @@ module resolver_tb;
   endtask
 
   // Random invalidates among writes, trims, configuration and sensor packets, with relocations
-  // and resets. Every extent has a set of its own, so that every lookup is predicted.
+  // and resets. Every extent has a set of its own, so that every lookup is predicted. A second
+  // phase, from its own seed, shares the sets.
   task automatic run_invalidate_random();
     watchdog_cycles = 150000;
     default_knobs();
@@ -3655,6 +3656,44 @@ module resolver_tb;
     relocate_in_traffic(pool[0]);
     void'(send_write(pool[0], 8'h01));
 
+    close_phase();
+    restart_bench(17);
+    invalidate_shared_sets();
+  endtask
+
+  // Six extents a set, so that fills, evictions and invalidates of one set meet in random
+  // traffic. A lookup that the reference cannot decide is left unpredicted and counted, and the
+  // counters are still held to their bounds at the end.
+  task automatic invalidate_shared_sets();
+    watchdog_cycles = 150000;
+    default_knobs();
+    start_run(10);
+    reference.require_predicted = 0;
+    make_pool(36, 200, 6, 70);
+    highest_read_address = 13;
+    threshold_changes = 1;
+    counter_clears = 1;
+    for (int round = 0; round < 3; round++) begin
+      invalidate_percent = 20;
+      write_percent = 15;
+      trim_percent = 40;
+      config_percent = 12;
+      sensor_percent = 2;
+      bad_percent = 2;
+      random_knobs();
+      data_gap_percent = random_range(0, 10);
+      data_ready_percent = random_range(70, 100);
+      start_traffic(TRAFFIC_RANDOM, 100000);
+      wait_cycles(random_range(300, 900));
+      relocate_in_traffic(pool[random_range(0, pool.size() - 1)]);
+      wait_cycles(random_range(300, 900));
+      traffic_remaining = 0;
+      wait_quiet(20000);
+      check_counters();
+    end
+    note($sformatf("shared sets: %0d lookups predicted, %0d left unpredicted",
+                   reference.lookups_hit + reference.lookups_miss,
+                   reference.lookups_unpredicted));
   endtask
 
   task automatic run_selected();
