@@ -138,7 +138,7 @@ INVALIDATE_MUTANT_RUNS := invalidate_cases invalidate_random workload same_exten
 	backpressure completion_order config_sensor reset_alone reset_traffic reset_sensor
 INVALIDATE_MUTANTS := no_tag_clear wrong_way no_release_fetch early_answer marker_skipped \
 	dropped_inverted count_stuck clear_skips_count not_chained release_miss_uncounted fifth_slot \
-	plru_touched stale_pin turn_ignored
+	plru_touched stale_pin turn_ignored stale_pin_2 stale_pin_25 stale_pin_34
 INVALIDATE_MUTANT_FILE_no_tag_clear := map_cache.sv
 INVALIDATE_MUTANT_EDIT_no_tag_clear := s/valid = !sweep_active_q \&\& !cache_clear_tag;/valid = !sweep_active_q;/
 INVALIDATE_MUTANT_FILE_wrong_way := lookup_pipeline.sv
@@ -167,6 +167,14 @@ INVALIDATE_MUTANT_FILE_stale_pin := overlap_table.sv
 INVALIDATE_MUTANT_EDIT_stale_pin := s/cached_q <= deliver_cached \&\& !retire_invalidate;/cached_q <= deliver_cached;/
 INVALIDATE_MUTANT_FILE_turn_ignored := config_registers.sv
 INVALIDATE_MUTANT_EDIT_turn_ignored := s/ \&\& !(packet_waiting \&\& invalidate_turn_q);/;/
+
+# The stale pin in one entry alone: below 5, the entry of the sign-off's survivor, and the last
+INVALIDATE_MUTANT_FILE_stale_pin_2 := overlap_table.sv
+INVALIDATE_MUTANT_EDIT_stale_pin_2 := s/cached_q <= deliver_cached \&\& !retire_invalidate;/cached_q <= deliver_cached \&\& !(retire_invalidate \&\& i != 2);/
+INVALIDATE_MUTANT_FILE_stale_pin_25 := overlap_table.sv
+INVALIDATE_MUTANT_EDIT_stale_pin_25 := s/cached_q <= deliver_cached \&\& !retire_invalidate;/cached_q <= deliver_cached \&\& !(retire_invalidate \&\& i != 25);/
+INVALIDATE_MUTANT_FILE_stale_pin_34 := overlap_table.sv
+INVALIDATE_MUTANT_EDIT_stale_pin_34 := s/cached_q <= deliver_cached \&\& !retire_invalidate;/cached_q <= deliver_cached \&\& !(retire_invalidate \&\& i != 34);/
 
 invalidate-mutants: $(BENCH_VERILATOR)
 	@mkdir -p $(INVALIDATE_MUTANT_BUILD)
