@@ -3624,8 +3624,7 @@ module resolver_tb;
   // Answers that waited together for the response register, in the order the host took them.
   // The first was already in the register. A finished sensor read must leave next, and after
   // that an invalidate answer and a packet's take turns, the invalidate's first unless the
-  // answer before was also an invalidate's. Right after a sensor answer either may go (see the
-  // bench's readings of the specification).
+  // answer before was also an invalidate's. A sensor answer is a packet's.
   function automatic void check_answer_turns(string case_name, logic [15:0] held_id,
                                              logic [15:0] invalidate_ids[$],
                                              logic [15:0] packet_ids[$], bit sensor_waits,
@@ -3661,16 +3660,10 @@ module resolver_tb;
             allowed = kind == 1 && answer.command_id == packet_ids[0];
             expected = $sformatf("the packet id %h, since the answer before was an invalidate's",
                                  packet_ids[0]);
-          end else if (previous_kind == 1) begin
+          end else begin
             allowed = kind == 0 && answer.command_id == invalidate_ids[0];
             expected = $sformatf("the invalidate id %h, since the answer before was a packet's",
                                  invalidate_ids[0]);
-          end else begin
-            allowed = (kind == 0 && answer.command_id == invalidate_ids[0])
-                   || (kind == 1 && answer.command_id == packet_ids[0]);
-            expected = $sformatf("the invalidate id %h or the packet id %h", invalidate_ids[0],
-                                 packet_ids[0]);
-            note($sformatf("%s: after the sensor answer %s went first", case_name, kind_name));
           end
         end else if (invalidate_ids.size() != 0) begin
           allowed = kind == 0 && answer.command_id == invalidate_ids[0];
