@@ -213,7 +213,7 @@ module config_registers
       invalidate_turn_q <= 1'b0;
     end else if (invalidate_answer_load) begin
       invalidate_turn_q <= 1'b1;
-    end else if (execute) begin
+    end else if (execute || sensor_answer_load) begin
       invalidate_turn_q <= 1'b0;
     end
   end
