@@ -347,6 +347,47 @@ reset in any cycle of an invalidate               phase resets, and the resets o
 invalidate that takes effect before an older one  ``invalidate_random`` (answer order
                                                   checked on every answer)
 write-through of the extent held at ``map_req``   phase behind a write-through
-write released by an invalidate, its pin          phase pin after a release
+write released by an invalidate, its pin          phase pin after a release, and phase
+                                                  released write in every entry
+invalidate answer waiting while a sensor answer   phase answer turns
+leaves
+writes whose completions are held back, released  phase released write in every entry
+together
 ================================================= ===================================
+
+Release 1.8: findings of the bench
+==================================
+
+These findings came from phases that release 1.8 added to the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After a finished sensor read's answer the block let a waiting packet
+       answer go before a waiting invalidate answer. The turn flag kept the
+       value from the invalidate answer that filled the response register
+       during the conversion, while the specification gives the invalidate
+       the turn after a packet's answer.
+     - low
+     - The sensor answer clears the turn flag, as a packet's execution
+       does.
+     - phase answer turns of ``invalidate_cases``, and the sign-off fault
+       ``turn_kept_after_sensor``
+   * - 2
+     - A phase that walked the write released by an invalidate over the
+       overlap entries stopped at entry 23, which looked like a deadlock.
+       The block was streaming the data of 23 released writes at full rate
+       when the phase's own 3,000-cycle limit ran out.
+     - none (bench)
+     - The phase holds back only the completions of its held writes and
+       builds them up one entry at a time. The interface states what the
+       block waits for when held completions are released together.
+     - phase released write in every entry of ``invalidate_cases``
 

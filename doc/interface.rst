@@ -258,6 +258,9 @@ Invalidate behind a sensor read                   Not held. It takes effect and 
 Reset during an invalidate, in any cycle          The invalidate is lost and never answered. A tag
                                                   already cleared stays clear, which loses nothing,
                                                   because the sweep clears every tag anyway.
+Invalidate answer waiting while a finished        It goes right after the sensor answer, which is
+sensor read's answer leaves                       a packet's, and from then on invalidate and
+                                                  packet answers take turns.
 Invalidate that takes effect before an older      Its answer waits for the older one's, since
 one                                               answers keep acceptance order.
 ================================================= ===============================================

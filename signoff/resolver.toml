@@ -192,3 +192,11 @@ name = "queue_write_gate_stuck_closed"
 build = "sed -i \"s/assign write_clock_enable = write_enable;/assign write_clock_enable = 1'b0;/\" rtl/regfile_128x64.sv"
 command = "make bench-verilator BENCH_RUNS='backpressure'"
 says = "FAIL"
+
+# The answer turn after a finished sensor read reverted to the turn before it: the answer-turn phase
+# of invalidate_cases sees a packet's answer where an invalidate's must go
+[[fault]]
+name = "turn_kept_after_sensor"
+build = "sed -i 's/end else if (execute || sensor_answer_load) begin/end else if (execute) begin/' rtl/config_registers.sv"
+command = "make bench-verilator BENCH_RUNS='invalidate_cases'"
+says = "FAIL"
