@@ -438,7 +438,8 @@ may leave before the answers of packets accepted ahead of it, and a sensor
 read never holds it. When an invalidate answer and a packet both wait for
 the response register, the invalidate answer goes first unless the answer
 before was also an invalidate's, so the two take turns. A finished sensor
-read goes before both. Up to four invalidates wait without holding the
+read goes before both, and since its answer is a packet's, a waiting
+invalidate answer goes right after it. Up to four invalidates wait without holding the
 command port, and a fifth holds it until the oldest invalidate has been
 answered.
 
