@@ -69,7 +69,8 @@ export SENSOR_RING_BLOCKAGE ?= 5
 export QUEUE_CHANNEL_BLOCKAGE ?= 0
 # Density limit (percent) in the passage between the staging banks and the map cache east of the
 # corridor, where the overflow after the tree gathered (48 and 75 tracks on two trial builds of
-# release 1.7, against 9 in release 1.6)
+# release 1.7, against 9 in release 1.6). It starts east of bank 0's channel, because over the
+# channel's mouth it pushed the overlap table's logic down into the channel (floorplan.tcl).
 export PASSAGE_DENSITY ?= 50
 
 # Sensor keep-outs: no cells and no routing below M6 within the halo, and no digital M8 and M9
@@ -89,6 +90,16 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Write-data stages, the bank whose pins place them and the side (channel, or west of the bank's
+# low half), each register level with the pin that it writes (flow/write_data_stages.tcl). The port
+# register writes banks 0 and 1 and the second stage, which writes banks 2 and 3 from bank 2's
+# channel. Left to global placement, 134 second-stage registers sat west of bank 2, low in the rows,
+# and the wires to banks 2 and 3 ran along the south edge on M6 (37 tracks of overflow after the tree
+# in release 1.7). The port register stands west of bank 0 rather than in its channel, where its
+# inputs crossed bank 0's low half in the same band as the overlap table's wires, and rather than
+# beside the ports, where its short input paths took hold buffers at 281 ends in the tree stage
+# against 37.
+export WRITE_DATA_STAGES = u_write_ingress.port_data 0 west u_staging_buffer.stage_data 2 channel
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 # Largest half-perimeter (um) of the flops that one scan enable buffer drives

@@ -1,6 +1,9 @@
 # After the first global placement: spare cells, then the scan chains, which take the spare flops
 # by location
 
+# The staging write-data registers stand at their bank pins through both global placements
+source [file join [file dirname [info script]] write_data_stages.tcl]
+
 # The stock step skips its placement when every pin is already placed, as the pin table places
 # them, and would leave the cells at the origin. The same placement then runs here, with the pins.
 if {[all_pins_placed] && ![info exists ::env(FLOORPLAN_DEF)]} {

@@ -319,6 +319,10 @@ if {$::env(PASSAGE_DENSITY) > 0 && $arrangement eq "all_east" && $::env(MAP_CACH
         }
     }
     set passage_left [expr {[lindex $keepout 2] + max($::env(SENSOR_CORRIDOR_BLOCKAGE), $::env(SENSOR_RING_BLOCKAGE))}]
+    # Over the mouth of bank 0's channel the limit pushed logic down into the channel, where the
+    # first write-data stage stands, so the passage starts at the channel's east side.
+    set bank0_east [expr {[[[staging 0 high] getBBox] xMin] / double($dbu)}]
+    set passage_left [expr {max($passage_left, $bank0_east)}]
     set passage_top [expr {$top + $macro_gap}]
     if {$banks_top <= 0.0 || $passage_top <= $banks_top || $map_cache_right <= $passage_left} {
         error "floorplan: no passage between the staging banks (top $banks_top) and the map cache (bottom $passage_top, east end $map_cache_right)"

@@ -56,7 +56,7 @@ FLOORPLAN_INPUTS = $(LAYOUT_GRADE) $(SYNTH_NETLIST) constraints/func.sdc flow/co
     $(SENSOR_VIEWS) $(PIN_TABLE_FILE)
 # Pin table of the floorplan, from flow/config.mk
 PIN_TABLE_FILE := $(shell $(MAKE) --no-print-directory -s -f flow/config.mk FLOW_DIR=flow --eval 'pin-table-file: ; @echo $$(PIN_TABLE)' pin-table-file)
-PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/first_placement.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
+PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/first_placement.tcl flow/write_data_stages.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
 GROUTE_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/groute.tcl
 # The placement hooks' dont-touch marks travel in the database, not in the DEF
 CTS_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/tools.mk tools/place_route_settings.tcl

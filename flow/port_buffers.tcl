@@ -60,3 +60,12 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+# The staging write-data registers are free again for detailed placement and the repairs
+foreach {pattern bank side} $::env(WRITE_DATA_STAGES) {
+    foreach inst [$block getInsts] {
+        if {[string first $pattern [$inst getName]] == 0 && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
