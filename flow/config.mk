@@ -206,7 +206,18 @@ export MAX_ROUTING_LAYER = M7
 # under the margin alone (tools/). Without the rules the stage's hold repair pads paths against
 # clocks that come out up to 47 ps earlier once routed. Without the second it also pads ends that
 # meet the margin, which took 835 buffers in release 1.6 where the ends under it needed 121.
-export PRE_GLOBAL_ROUTE_TCL = $(GLOBAL_ROUTE_SETTINGS)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
+export GLOBAL_ROUTE_SETTINGS
+# Power recovery after the stage's repairs, on every path with setup slack above the margin (ps),
+# or above the worst slack that the repairs left where that is less (flow/global_route_prepare.tcl).
+# The tree stage's repair sizes every cell for slack and area, and release 1.7 ended with 4,283 SLVT
+# cells (6.74%), 4,171 of them on paths with over 60 ps to spare at 909 ps once routed. Release
+# 1.5's route stage gave most of them back (5.98% to 3.49%) only because its worst path lay under
+# the repair's own allowance, which made it size every cell again. Release 1.7's did not. The margin
+# guards the +0.100 ns at 1.0 GHz, which release 1.7 met with 125 ps from 18 ps at this stage at
+# 909 ps.
+export RECOVER_POWER = 100
+export RECOVER_POWER_SETUP_MARGIN = 15
 # SRAM clocks trimmed to their lead on the global routes (flow/sram_clock_trim.tcl), with delay
 # buffers of about 15 ps at the slow corner
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_clock_trim.tcl

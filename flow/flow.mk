@@ -60,7 +60,7 @@ PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flo
 GROUTE_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/groute.tcl
 # The placement hooks' dont-touch marks travel in the database, not in the DEF
 CTS_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/tools.mk tools/place_route_settings.tcl
-ROUTE_INPUTS = $(LAYOUT_GRADE) $(CTS_DEF) flow/config.mk flow/route_hold.tcl flow/sram_clock_trim.tcl constraints/func.sdc \
+ROUTE_INPUTS = $(LAYOUT_GRADE) $(CTS_DEF) flow/config.mk flow/global_route_prepare.tcl flow/route_hold.tcl flow/sram_clock_trim.tcl constraints/func.sdc \
     tools/tools.mk tools/global_route_estimates.tcl tools/global_route_settings.tcl
 FINAL_INPUTS = $(LAYOUT_GRADE) $(ROUTED_DEF) flow/config.mk flow/layer_rc.tcl flow/gds_pins.py
 
