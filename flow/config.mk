@@ -77,6 +77,9 @@ export PASSAGE_DENSITY ?= 50
 # within the window margin, which gives the 44 um window that the sensor pads need
 export SENSOR_HALO = 5
 export SENSOR_WINDOW_MARGIN = 7
+# Width (um) east of the window, above the staging banks, where the rows are fed from one end and
+# take no cells (flow/tapcell.tcl)
+export SENSOR_WINDOW_CLEARANCE = 4
 
 # Pins
 # The chip top is built around release 1.4's pins, so the floorplan places every pin from its table

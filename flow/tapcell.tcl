@@ -77,3 +77,32 @@ foreach row [$block getRows] {
     incr added
 }
 puts "tapcell: $added taps added in rows that had none"
+
+# Rows that start at the window's east side, above the staging banks, are fed from one end, because
+# the digital M8 and M9 stop at the window. The worst drop of release 1.7 (VSS 1.05%, a tree buffer)
+# and of a release 1.8 trial build (VDD 1.68%, a tree buffer and three SRAM clock taps) lay in their
+# first 4 um, so cells keep SENSOR_WINDOW_CLEARANCE from the row ends there (VDD 0.85%, VSS 0.94%).
+# The row-end taps stay outside, since a fixed cell under a blockage fails the placement check.
+set banks_top 0
+foreach inst [$block getInsts] {
+    if {[string match "u_staging_buffer.*" [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set banks_top [expr {max($banks_top, [[$inst getBBox] yMax])}]
+    }
+}
+set tap_width [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+set row_start ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $window_right && [$box yMin] >= $banks_top && [$box yMax] <= $window_top} {
+        if {$row_start eq "" || [$box xMin] < $row_start} {
+            set row_start [$box xMin]
+        }
+    }
+}
+if {$row_start ne "" && $::env(SENSOR_WINDOW_CLEARANCE) > 0} {
+    odb::dbBlockage_create $block [expr {$row_start + $tap_width}] $banks_top \
+        [expr {$row_start + round($::env(SENSOR_WINDOW_CLEARANCE) * $dbu)}] $window_top
+    puts [format "tapcell: no cells from %.2f to %.2f um east of the sensor window" \
+        [expr {($row_start + $tap_width) / double($dbu)}] [expr {$row_start / double($dbu) + $::env(SENSOR_WINDOW_CLEARANCE)}]]
+}
+
