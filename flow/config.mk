@@ -69,13 +69,17 @@ export SENSOR_RING_BLOCKAGE ?= 5
 export QUEUE_CHANNEL_BLOCKAGE ?= 0
 # Density limit (percent) in the passage between the staging banks and the map cache east of the
 # corridor, where the overflow after the tree gathered (48 and 75 tracks on two trial builds of
-# release 1.7, against 9 in release 1.6)
+# release 1.7, against 9 in release 1.6). It starts east of bank 0's channel, because over the
+# channel's mouth it pushed the overlap table's logic down into the channel (floorplan.tcl).
 export PASSAGE_DENSITY ?= 50
 
 # Sensor keep-outs: no cells and no routing below M6 within the halo, and no digital M8 and M9
 # within the window margin, which gives the 44 um window that the sensor pads need
 export SENSOR_HALO = 5
 export SENSOR_WINDOW_MARGIN = 7
+# Width (um) east of the window, above the staging banks, where the rows are fed from one end and
+# take no cells (flow/tapcell.tcl)
+export SENSOR_WINDOW_CLEARANCE = 4
 
 # Pins
 # The chip top is built around release 1.4's pins, so the floorplan places every pin from its table
@@ -89,6 +93,16 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Write-data stages, the bank whose pins place them and the side (channel, or west of the bank's
+# low half), each register level with the pin that it writes (flow/write_data_stages.tcl). The port
+# register writes banks 0 and 1 and the second stage, which writes banks 2 and 3 from bank 2's
+# channel. Left to global placement, 134 second-stage registers sat west of bank 2, low in the rows,
+# and the wires to banks 2 and 3 ran along the south edge on M6 (37 tracks of overflow after the tree
+# in release 1.7). The port register stands west of bank 0 rather than in its channel, where its
+# inputs crossed bank 0's low half in the same band as the overlap table's wires, and rather than
+# beside the ports, where its short input paths took hold buffers at 281 ends in the tree stage
+# against 37.
+export WRITE_DATA_STAGES = u_write_ingress.port_data 0 west u_staging_buffer.stage_data 2 channel
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 # Largest half-perimeter (um) of the flops that one scan enable buffer drives
@@ -195,7 +209,18 @@ export MAX_ROUTING_LAYER = M7
 # under the margin alone (tools/). Without the rules the stage's hold repair pads paths against
 # clocks that come out up to 47 ps earlier once routed. Without the second it also pads ends that
 # meet the margin, which took 835 buffers in release 1.6 where the ends under it needed 121.
-export PRE_GLOBAL_ROUTE_TCL = $(GLOBAL_ROUTE_SETTINGS)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
+export GLOBAL_ROUTE_SETTINGS
+# Power recovery after the stage's repairs, on every path with setup slack above the margin (ps),
+# or above the worst slack that the repairs left where that is less (flow/global_route_prepare.tcl).
+# The tree stage's repair sizes every cell for slack and area, and release 1.7 ended with 4,283 SLVT
+# cells (6.74%), 4,171 of them on paths with over 60 ps to spare at 909 ps once routed. Release
+# 1.5's route stage gave most of them back (5.98% to 3.49%) only because its worst path lay under
+# the repair's own allowance, which made it size every cell again. Release 1.7's did not. The margin
+# guards the +0.100 ns at 1.0 GHz, which release 1.7 met with 125 ps from 18 ps at this stage at
+# 909 ps.
+export RECOVER_POWER = 100
+export RECOVER_POWER_SETUP_MARGIN = 15
 # SRAM clocks trimmed to their lead on the global routes (flow/sram_clock_trim.tcl), with delay
 # buffers of about 15 ps at the slow corner
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_clock_trim.tcl
