@@ -109,6 +109,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export SCAN_ENABLE_SPAN = 60
 # Input ports whose net to the port buffer repair may not change (flow/port_buffers.tcl)
 export PORT_NETS_KEPT = rst_n
+# Input ports that always get a port buffer of their own (setup-critical enables)
+export PORT_BUFFERS_ALWAYS = map_req_ready eng_data_tready
 
 # Spare cells for metal-only fixes: a cluster on every tile of SPARE_PITCH um, and one on every
 # tile of SPARE_DENSE_PITCH um in a base tile where the cells of SPARE_DENSE_MODULES are denser

@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # buffer_ports left eng_data_tready driving two gates directly, which sign-off fails. Each input
-# that still reaches anything but a buffer or inverter gets a buffer beside its pin.
+# that still reaches anything but a buffer or inverter gets a buffer beside its pin, and so does
+# each of PORT_BUFFERS_ALWAYS behind a buffer of its own, which repair may take out. In release
+# 1.8's first integrated build it took out map_req_ready's and left the port on a NAND.
 set block [ord::get_db_block]
 set added 0
 foreach bterm [$block getBTerms] {
@@ -19,7 +21,7 @@ foreach bterm [$block getBTerms] {
             set bare 1
         }
     }
-    if {!$bare} continue
+    if {!$bare && [$bterm getName] ni $::env(PORT_BUFFERS_ALWAYS)} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
