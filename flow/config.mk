@@ -157,8 +157,10 @@ export SRAM_CLOCK_WIRE_COST = 0.37
 # padded here and trimmed after the global route (flow/sram_clock_trim.tcl).
 export SRAM_CLOCK_CHOICE_MARGIN = 20
 # Feeds longer than this (um) get a repeater of about this delay (ps) halfway, since the staging
-# banks 240 um from the root came out 20 ps behind their lead on a single tap
-export SRAM_CLOCK_REPEATER_REACH = 150
+# banks 240 um from the root came out 20 ps behind their lead on a single tap. The descriptor
+# queue's feeds of 136 and 145 um to the east edge had none in release 1.7, ended in 64 to 71 ps
+# of slew, and came out 5 ps later once extracted than the global route's estimate (others 0 to 3).
+export SRAM_CLOCK_REPEATER_REACH = 120
 export SRAM_CLOCK_REPEATER_DELAY = 20
 # Counted with the gate, the staging banks 160 to 260 um from the clock port reach the lead only
 # from the root net, so the farthest SRAMs choose first. Ten feeds on the root also took bank 0,

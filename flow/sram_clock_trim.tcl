@@ -46,7 +46,12 @@ set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 set tolerance $::env(SRAM_CLOCK_TOLERANCE)
 puts [format "SRAM clock trim: register mean %.1f ps, target %.1f ps" $register_mean $target]
 
-# Trim buffers, one a round, beside the first gate
+# Trim buffers, one a round, ahead of the buffer that drives the gates
+# Beside the gates, a trim buffer of the descriptor queue drove its read and write gates and the
+# wire between them, and added 30 ps at the slow corner, where one gate took 22 ps. That is more
+# than the tolerance window is wide, and release 1.7's queue came out 13 ps late. Driving one
+# buffer input, the step is about the same for every SRAM, and it also sharpens the edge that a
+# long feed leaves.
 global_route -start_incremental
 set trimmed 0
 for {set round 0} {$round < 6} {incr round} {
@@ -55,11 +60,19 @@ for {set round 0} {$round < 6} {incr round} {
         set arrival [slow_arrival [get_pins $inst_name/[lindex $pin_names 0]]]
         if {$arrival eq "" || $arrival >= $target - $tolerance} continue
         set gate_names [lsort -unique [dict get $sram_gates $inst_name]]
-        set loads [lmap gate_name $gate_names { get_pins $gate_name/CLK }]
-        lassign [[[$block findInst [lindex $gate_names 0]] findITerm CLK] getAvgXY] found gate_x gate_y
-        set trim [insert_buffer -load_pins $loads -buffer_cell $::env(SRAM_CLOCK_TRIM_CELL) \
+        set driver ""
+        foreach iterm [[[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "sram_clock_trim: no buffer drives the clock gates of $inst_name"
+        }
+        lassign [[$driver findITerm A] getAvgXY] found buffer_x buffer_y
+        set trim [insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(SRAM_CLOCK_TRIM_CELL) \
             -buffer_name sram_clock_trim -net_name sram_clock \
-            -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]]
+            -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]]
         set_dont_touch $trim
         incr padded
     }
