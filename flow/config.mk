@@ -137,8 +137,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export PLACE_ROUTE_SETTINGS
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 40
+# Release 1.7's tree filled leaves with up to 53 registers where the rows had no room for another
+# leaf buffer (the staging channel registers that the passage limit pushes into the channels, and
+# the action table's operands among the focus spares), and the clock pins there saw 27 to 33 ps of
+# slew at TT. Leaves of 36, as in release 1.5's tree, gave the same slew as 40 but took the
+# standard cells 10 um2 over their limit.
+export CTS_CLUSTER_SIZE = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-    -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CLOCK_TREE_TOOL_OPTIONS)
+    -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+    $(CLOCK_TREE_TOOL_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
