@@ -112,6 +112,69 @@ foreach {pattern buffers} $::env(CLOCK_DELAY_GATES) {
 detailed_placement
 estimate_parasitics -placement
 
+# Clock gates alone on a leaf buffer
+# A gate whose registers arrive later than the registers' mean by more than half the delay of the
+# leaf buffer that drives it alone moves up to that buffer's input, and the buffer goes. In release
+# 1.7 the map port's response gate left its 64 port registers 22 ps after the port registers' mean
+# this way. The gates behind the useful-skew buffers hang on no tree buffer of their own.
+proc gate_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pins {*}[gate_registers [$output getNet]]
+                }
+            }
+        } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+set register_mean [mean_clock_arrival clk slow]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set moved_gates 0
+foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    if {$leaf_net eq "NULL" || [llength [$leaf_net getITerms]] != 2} continue
+    set leaf ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        }
+    }
+    if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} continue
+    set output [$gate findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set registers [gate_registers [$output getNet]]
+    if {[llength $registers] == 0} continue
+    set arrivals [lsearch -all -inline -not -exact [lmap pin $registers { slow_arrival $pin }] ""]
+    if {[llength $arrivals] == 0} continue
+    set lateness [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $register_mean}]
+    set leaf_delay [expr {[slow_arrival [get_pins [$gate getName]/CLK]] - [slow_arrival [get_pins [$leaf getName]/A]]}]
+    if {$lateness <= $leaf_delay / 2.0} continue
+    set input_net [[$leaf findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $input_net
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    puts [format "clock tree: %s moved up past %s, its %d registers %.1f ps after the mean" \
+        [$gate getName] [$input_net getName] [llength $registers] $lateness]
+    incr moved_gates
+}
+puts "clock tree: $moved_gates clock gates moved up"
+estimate_parasitics -placement
+
 # SRAM clock gates on the register tree
 # Each SRAM gets a clock buffer of its own ahead of its clock gates, fed from the ungated trunk net whose
 # arrival brings the pins closest to SRAM_CLOCK_LEAD before the registers' mean. The early SRAM
