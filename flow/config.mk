@@ -156,6 +156,8 @@ export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_TOLERANCE = 10
 export SRAM_CLOCK_TAP_DELAY = 20
+# Distance (um) of each SRAM's tap buffer from the trunk net's pin, along its feed
+export SRAM_CLOCK_TAP_OFFSET = 10
 export SRAM_CLOCK_BUFFER_DELAY = 70
 export SRAM_CLOCK_GATE_DELAY = 45
 export SRAM_CLOCK_WIRE_COST = 0.37

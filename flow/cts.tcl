@@ -317,6 +317,15 @@ foreach entry [lsort -real -decreasing -index 1 $sram_order] {
             }
         }
     }
+
+    # Each tap stands SRAM_CLOCK_TAP_OFFSET along its own feed. At the trunk net's pin, the taps
+    # of the root's six SRAMs stacked against the sensor window's edge, where no upper strap runs,
+    # and release 1.8's trial build B3 read 1.66% of VSS drop there (release 1.7: 1.05%).
+    lassign [[$sram_buffer findITerm A] getAvgXY] found buffer_x buffer_y
+    set feed_length [expr {abs($buffer_x - $tap_x) + abs($buffer_y - $tap_y)}]
+    set share [expr {$feed_length > 0 ? min(0.5, $::env(SRAM_CLOCK_TAP_OFFSET) * $dbu / double($feed_length)) : 0.0}]
+    set tap_x [expr {$tap_x + $share * ($buffer_x - $tap_x)}]
+    set tap_y [expr {$tap_y + $share * ($buffer_y - $tap_y)}]
     insert_buffer -load_pins [get_pins [$sram_buffer getName]/A] -buffer_cell BUFx12_ASAP7_75t_L \
         -buffer_name sram_clock_tap -net_name sram_feed \
         -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
