@@ -140,8 +140,8 @@ export CTS_CLUSTER_DIAMETER = 40
 # Release 1.7's tree filled leaves with up to 53 registers where the rows had no room for another
 # leaf buffer (the staging channel registers that the passage limit pushes into the channels, and
 # the action table's operands among the focus spares), and the clock pins there saw 27 to 33 ps of
-# slew at TT. Leaves of 36, as in release 1.5's tree, gave the same slew as 40 but took the
-# standard cells 10 um2 over their limit.
+# slew at TT. In release 1.8's trial build B1, leaves of 36 (release 1.5's largest) gave the same
+# slew as 40 but took the standard cells 10 um2 over their limit.
 export CTS_CLUSTER_SIZE = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
     -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
