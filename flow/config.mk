@@ -153,8 +153,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export PLACE_ROUTE_SETTINGS
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 40
+# Release 1.7's tree filled leaves with up to 53 registers where the rows had no room for another
+# leaf buffer (the staging channel registers that the passage limit pushes into the channels, and
+# the action table's operands among the focus spares), and the clock pins there saw 27 to 33 ps of
+# slew at TT. In release 1.8's trial build B1, leaves of 36 (release 1.5's largest) gave the same
+# slew as 40 but took the standard cells 10 um2 over their limit.
+export CTS_CLUSTER_SIZE = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-    -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CLOCK_TREE_TOOL_OPTIONS)
+    -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+    $(CLOCK_TREE_TOOL_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
@@ -165,6 +172,8 @@ export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_TOLERANCE = 10
 export SRAM_CLOCK_TAP_DELAY = 20
+# Distance (um) of each SRAM's tap buffer from the trunk net's pin, along its feed
+export SRAM_CLOCK_TAP_OFFSET = 10
 export SRAM_CLOCK_BUFFER_DELAY = 70
 export SRAM_CLOCK_GATE_DELAY = 45
 export SRAM_CLOCK_WIRE_COST = 0.37
@@ -173,8 +182,10 @@ export SRAM_CLOCK_WIRE_COST = 0.37
 # padded here and trimmed after the global route (flow/sram_clock_trim.tcl).
 export SRAM_CLOCK_CHOICE_MARGIN = 20
 # Feeds longer than this (um) get a repeater of about this delay (ps) halfway, since the staging
-# banks 240 um from the root came out 20 ps behind their lead on a single tap
-export SRAM_CLOCK_REPEATER_REACH = 150
+# banks 240 um from the root came out 20 ps behind their lead on a single tap. The descriptor
+# queue's feeds of 136 and 145 um to the east edge had none in release 1.7, ended in 64 to 71 ps
+# of slew, and came out 5 ps later once extracted than the global route's estimate (others 0 to 3).
+export SRAM_CLOCK_REPEATER_REACH = 120
 export SRAM_CLOCK_REPEATER_DELAY = 20
 # Counted with the gate, the staging banks 160 to 260 um from the clock port reach the lead only
 # from the root net, so the farthest SRAMs choose first. Ten feeds on the root also took bank 0,
