@@ -16,10 +16,15 @@ gui::fit
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 save_image -area $area -resolution $resolution $out/layout.png
 
-# Each marker is a gcell edge over its capacity in the router's own congestion report
-set congestion [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(PICTURE_CONGESTION)]
-puts "congested gcell edges: [$congestion getMarkerCount]"
-gui::select_marker_category $congestion
+# Each marker is a gcell edge over its capacity in the router's own congestion report. The router
+# writes no report when nothing overflows, and the picture then has no markers.
+if {[file exists $::env(PICTURE_CONGESTION)]} {
+    set congestion [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(PICTURE_CONGESTION)]
+    puts "congested gcell edges: [$congestion getMarkerCount]"
+    gui::select_marker_category $congestion
+} else {
+    puts "congested gcell edges: 0 (no congestion report)"
+}
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 save_image -area $area -resolution $resolution $out/congestion.png
