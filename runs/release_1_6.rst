@@ -115,7 +115,7 @@ Estimate less extraction, registers    mean (ps)   spread (ps) worst (ps)
 1.6 (R1.6), with the extraction rules  0.3         1.3         5.2
 ====================================== =========== =========== ===========
 
-laypnr's estimate after a global route prices the routed clock trunks by
+The router's estimate after a global route prices the routed clock trunks by
 layer alone unless the extraction rules are read (tools/). On 1.5's tree it
 put the clock gates 15.0 ps late on average and 8.6 ps apart, up to 47.5 ps
 at the staging channels' gates and 31 ps at the overlap table's map and
