@@ -173,6 +173,10 @@ lie within 17.4 ps of their mean, so a top built around release 1.5's views
 must take the new ones. The SRAM clocks inside lead the registers by 28 to
 48 ps, which the chip does not see.
 
+Release 1.8 keeps the same pins, outline and ports with a new layout. Its
+port registers are clocked within 23.2 ps of their mean of 322.1 ps at SS
+(runs, Release 1.8 run, R1.8), so a top must take its views.
+
 Port budgets
 ============
 
@@ -254,11 +258,11 @@ carries it within the figure above.
 Power
 =====
 
-The block draws 93.57 mW at the typical corner on the workload at 1.0 GHz
-in release 1.6 (runs, Release 1.6 run, R1.6), and 98.13 mW at 1.1 GHz
-(F1.6), with the macros at the specification's 1.0 GHz figures. Of the
+The block draws 93.22 mW at the typical corner on the workload at 1.0 GHz
+in release 1.8 (runs, Release 1.8 run, R1.8), and 97.75 mW at 1.1 GHz
+(F1.8), with the macros at the specification's 1.0 GHz figures. Of the
 1.0 GHz figure, 44.5 mW is the specification's macro and sensor power,
-26.1 mW the macros' and the sensor's own views, and 22.9 mW the standard
+26.1 mW the macros' and the sensor's own views, and 22.6 mW the standard
 cells. The activity is that of the testbench's workload run (seed 1) over
 its 24,000-cycle window: hits, writes and trims mixed at one command every
 two cycles and one data beat a cycle, with no backpressure.
@@ -435,3 +439,9 @@ Step 1 is needed because a write to E accepted between the invalidate and
 the end of the relocation could fetch E's old entry before the map manager
 rewrites it. The resolver never changes the map manager's entry for an
 invalidate and sends nothing for it on ``map_req``.
+
+From release 1.8 an invalidate answer that waits while a sensor read
+finishes leaves right after the sensor answer, and invalidate and packet
+answers then take turns. An engine that holds back completions keeps the
+writes' overlap entries busy, and the block waits for nothing else: when
+the completions come, the queued data drain at one beat a cycle.

@@ -2,6 +2,44 @@
 Release notes
 =============
 
+Release 1.8
+===========
+
+Release 1.8 is the commit with its record and documents, on the layout of
+b429c4c. It is a full-layer revision inside release 1.4's pins and
+outline, with one RTL change. A new bench phase found that after a finished sensor read's answer
+the block let a waiting packet answer go before a waiting invalidate
+answer, where the specification gives the invalidate the turn, and the
+sensor answer now hands the turn over. A second new phase walks the write
+released by an invalidate over all 35 overlap entries. Release 1.7 had
+stopped an earlier version of it as a possible deadlock; its binary shows
+that the block was streaming data at full rate when the phase's own
+3,000-cycle limit ran out, so the block never stalled. The interface states
+what the block waits for in that case. With the new phase the sign-off's
+mutant check catches 29 of 30 again. invalidate_random gains a phase in
+which extents share sets.
+
+The flow changes at the causes that release 1.7's traces named. The
+staging write-data registers are placed against the bank pins that they
+write, the tree stage's hold repair mends only the ends under its margin,
+the route stage recovers power after its repairs, a leaf of the clock tree
+takes at most 40 registers, the SRAM clock trim drives the buffer ahead of
+the gates with a repeater on feeds over 120 um, the SRAM clock taps stand
+along their own feeds, and two setup-critical inputs always get a port
+buffer. Hold buffers fell from 1,388 to 1,101, the SLVT share from 6.74%
+to 4.45%, the register clock-pin slew at TT from 32.6 to 27.8 ps, and
+all of the 20 macro clock pins are within 10 ps of their lead.
+
+``make signoff`` from a clean checkout ends in SIGNOFF OPEN at 1.0 GHz with
+29 checks passing and the data-rate goal open (R1.8), and at 1.1 GHz every
+check passes but the record check (F1.8). Power on the workload is
+93.22 mW, the standard cells take 10,627.1 um2, and setup at SS is
++0.117 ns at 1.0 GHz and +0.026 ns at 1.1 GHz. Two of the release's own
+targets stay open: the overflow after the tree is 24 tracks against 20,
+and the sign-off's port skew is 23.2 ps against 19.2 ps, where the own
+check meets its 20 ps with 19.9 ps. The run record (Release 1.8 run) gives
+the stall's trace, the mutants, each layout target's trace and the builds.
+
 Release 1.7
 ===========
 

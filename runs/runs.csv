@@ -75,3 +75,10 @@ T9.7 (marker drop registered),f9dbaeb+flow,final (working tree); sign-off slack 
 T10.7 (passage limit 70%),97ddad2 with PASSAGE_DENSITY=70,final (working tree),-,-,-,6 trial / 33 after the tree,0,-,-,-,-,-
 release-1.7,b2575f2,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.44 mW),+0.125,0,+0.007,8 trial / 37 after the tree,0,"63,559 (1,179 spares)","10,618",1/4/32/0 after,"200, 0","775,947"
 release-1.7-1.1GHz,b2575f2,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 97.99 mW),+0.034,0,+0.007,8 trial / 37 after the tree,0,"63,559 (1,179 spares)","10,618",1/4/32/0 after,"200, 0","775,947"
+P3.8 (write data against the bank pins; tree hold of missed ends; power recovery),af58ae0+flow,final (working tree); sign-off slack/electrical/power/ir at 1.0 GHz (IR drop over 1.7's by 0.8 point),+0.120,0,+0.004,2 trial / 17 after the tree,0,-,"10,607",-,-,-
+P5.8 (P3.8 with the blockage beside the sensor window),8636bae,final; sign-off slack/electrical/power/ir at 1.0 GHz (4 pass; 93.41 mW),+0.119,0,+0.005,0 trial / 45 after the tree,0,-,"10,589",-,-,-
+B7.8 (SRAM trim ahead of the gates' buffer; leaves of 40; taps along their feeds),0b32c39,final; sign-off slack/electrical/power/ir/clocks at 1.0 GHz (93.65 mW),+0.140,0,+0.004,-,0,-,"10,648",-,-,-
+I2.8 (release 1.8 RTL with both lines of flow fixes),985a46c+0b32c39,final; sign-off slack/electrical/power/ir at 1.0 GHz (electrical FAIL: port_buffers map_req_ready),-,-,-,1 trial / 20 after the tree,0,-,-,-,-,-
+I3.8 (I2.8 with the port buffers; 8 threads),09ddb40+0b32c39,final; sign-off slack/electrical/power/ir at 1.0 GHz (4 pass; 93.22 mW),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
+release-1.8,b429c4c,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.22 mW),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
+release-1.8-1.1GHz,b429c4c,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 97.75 mW),+0.026,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
