@@ -5,8 +5,8 @@ Release notes
 Release 1.8
 ===========
 
-Release 1.8 is the commit with its record and documents, on the layout of
-b429c4c. It is a full-layer revision inside release 1.4's pins and
+Release 1.8 is commit fdc1e97 with its record and documents, on the layout
+of b429c4c. It is a full-layer revision inside release 1.4's pins and
 outline, with one RTL change. A new bench phase found that after a finished sensor read's answer
 the block let a waiting packet answer go before a waiting invalidate
 answer, where the specification gives the invalidate the turn, and the
@@ -32,7 +32,9 @@ all of the 20 macro clock pins are within 10 ps of their lead.
 
 ``make signoff`` from a clean checkout ends in SIGNOFF OPEN at 1.0 GHz with
 29 checks passing and the data-rate goal open (R1.8), and at 1.1 GHz every
-check passes but the record check (F1.8). Power on the workload is
+check passes but the record check (F1.8). A second clean run of fdc1e97
+built the same layout and passed the record check as well (30 checks,
+C1.8). Power on the workload is
 93.22 mW, the standard cells take 10,627.1 um2, and setup at SS is
 +0.117 ns at 1.0 GHz and +0.026 ns at 1.1 GHz. Two of the release's own
 targets stay open: the overflow after the tree is 24 tracks against 20,

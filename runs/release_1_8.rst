@@ -641,6 +641,17 @@ Open and weaknesses
 Confirming run
 ==============
 
-C1.8 is ``make signoff TOOL_THREADS=8`` from a clean clone of the commit
-that holds this record, the sign-off's recorded figures and the documents.
-Its result follows in the commit after it.
+C1.8 is ``make signoff TOOL_THREADS=8`` from a clean clone of fdc1e97, the
+commit with this record's runs, the sign-off's recorded figures and the
+documents, 52 minutes. It built the same routed DEF as R1.8 (SHA-256
+be504e305329d991...).
+
+.. code-block:: text
+
+  PASS  faults       11 of 11 items passed, 484 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+
+The own checks pass as in R1.8, and the mutant check caught 29 of 30. CI
+(.ci/run under ``env -i`` with an empty HOME, on a clean clone of fdc1e97)
+passed in 8 minutes 33 seconds, its mutant check at 29 of 30 as well.

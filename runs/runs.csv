@@ -82,3 +82,4 @@ I2.8 (release 1.8 RTL with both lines of flow fixes),985a46c+0b32c39,final; sign
 I3.8 (I2.8 with the port buffers; 8 threads),09ddb40+0b32c39,final; sign-off slack/electrical/power/ir at 1.0 GHz (4 pass; 93.22 mW),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
 release-1.8,b429c4c,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.22 mW),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
 release-1.8-1.1GHz,b429c4c,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 97.75 mW),+0.026,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
+release-1.8-confirm,fdc1e97,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 30 pass),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
