@@ -220,6 +220,50 @@ module staging_buffer
   assign bank_address[2] = bank_write[2] ? stage_address : token_row[2];
   assign bank_address[3] = bank_write[3] ? stage_address : token_row[3];
 
+  // Each bank is a pair of 256x128 macros (low and high half of the beat), or, in the derivative
+  // W256 (STAGING_W256 defined), a single 256x256 macro with the same interface and latency
+`ifdef STAGING_W256
+  sram_256x256 u_bank0 (
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .chip_enable  (bank_enable[0]),
+    .write_enable (bank_write[0]),
+    .address      (bank_address[0]),
+    .write_data   (bank_write_data[0]),
+    .read_data    (bank_read_data[0])
+  );
+
+  sram_256x256 u_bank1 (
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .chip_enable  (bank_enable[1]),
+    .write_enable (bank_write[1]),
+    .address      (bank_address[1]),
+    .write_data   (bank_write_data[1]),
+    .read_data    (bank_read_data[1])
+  );
+
+  sram_256x256 u_bank2 (
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .chip_enable  (bank_enable[2]),
+    .write_enable (bank_write[2]),
+    .address      (bank_address[2]),
+    .write_data   (bank_write_data[2]),
+    .read_data    (bank_read_data[2])
+  );
+
+  sram_256x256 u_bank3 (
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .chip_enable  (bank_enable[3]),
+    .write_enable (bank_write[3]),
+    .address      (bank_address[3]),
+    .write_data   (bank_write_data[3]),
+    .read_data    (bank_read_data[3])
+  );
+
+`else
   sram_256x128 u_bank0_low (
     .clk          (clk),
     .test_enable  (scan_en),
@@ -299,6 +343,8 @@ module staging_buffer
     .write_data   (bank_write_data[3][255:128]),
     .read_data    (bank_read_data[3][255:128])
   );
+
+`endif
 
   // Read data merge, eastward
   // The channel registers hold in the cycle after a stall. No bank was read
