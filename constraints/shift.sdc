@@ -30,8 +30,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The kit macros have a typical view only, and the sensor's views come from its data sheet alone,
-# so these carry 10% at every corner.
-set typical_only [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64 */thermal_voltage_sensor}]
+# so these carry 10% at every corner. The list is every kit memory and the sensor among the loaded
+# libraries, which are those of the configuration's macros: the base's five, or the derivative
+# W256's five with the 256x256 staging macro in place of the 256x128.
+set typical_only [get_lib_cells {*/fakeram* */fakeregfile* */thermal_voltage_sensor}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
