@@ -3,6 +3,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Design: the base (resolver) or the derivative W256 (resolver_w256), each with its design file,
+# sign-off configuration and flow build folder
+DESIGN ?= resolver
+DESIGN_FILE := $(if $(filter resolver,$(DESIGN)),design.json,designs/$(DESIGN).json)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FLOW_BUILD ?= build/$(if $(filter resolver,$(DESIGN)),flow,flow_$(patsubst resolver_%,%,$(DESIGN)))
+
 include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
@@ -11,7 +18,6 @@ include flow/views.mk
 include flow/eco/eco.mk
 include scripts/checks.mk
 
-SIGNOFF_CONFIG := signoff/resolver.toml
 
 .PHONY: help ci signoff-sources signoff
 

@@ -16,7 +16,7 @@ ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 ORFS = CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(ORFS_WORK) SYNTH_DIR=$(abspath $(FLOW_BUILD)/synth) NUM_CORES=$(TOOL_THREADS)
 
-RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
+RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open $(DESIGN_FILE)]]] files]' | tclsh)
 SENSOR_VIEWS := views/thermal_voltage_sensor.lef $(wildcard views/thermal_voltage_sensor_*.lib)
 
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -16,7 +16,7 @@ CHECK_CLOCK_SDC ?= constraints/func.sdc
 
 # Kit views, read where they lie
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
-CHECK_MACROS := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] macros]' | tclsh)
+CHECK_MACROS := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open $(DESIGN_FILE)]]] macros]' | tclsh)
 CHECK_KIT_MACROS := $(filter-out thermal_voltage_sensor,$(CHECK_MACROS))
 CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
