@@ -22,7 +22,14 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
     set_keep_hierarchy -all
 }
 
-read_rtl -top resolver $::env(SYNTH_RTL)
+# Defines of the design's configuration (the derivative W256's staging macros)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top resolver {*}$defines $::env(SYNTH_RTL)
 link_design resolver
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
