@@ -248,3 +248,9 @@ export ROUTE_SLEW_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# Derivative W256: its own staging macros and the settings that follow from them
+FLOW_DESIGN ?= resolver
+ifeq ($(FLOW_DESIGN),resolver_w256)
+include $(FLOW_DIR)/config_w256.mk
+endif

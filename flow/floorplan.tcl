@@ -198,9 +198,16 @@ if {$::env(SENSOR_RING_BLOCKAGE) > 0} {
 #               runs one way into the egress
 #   bank_pairs  each bank's halves as a pair, banks 0 and 1 west, banks 2 and 3 east (release 1.0)
 #   bit_slice   the low halves (bits 0 to 127) west of the sensor and the high halves east of it
+#   single_east one macro a bank (the derivative W256), all four east of the halo in bank order, each
+#               with its pin edge facing a channel on its west side
 set arrangement $::env(STAGING_ARRANGEMENT)
 set channel $::env(STAGING_CHANNEL)
+set single_macros [expr {$arrangement eq "single_east"}]
+set banks_east [expr {$arrangement in {all_east single_east}}]
 proc staging {bank half} {
+    if {$::single_macros} {
+        return [find_macro "u_staging_buffer\\.u_bank${bank}\\.u_macro"]
+    }
     find_macro "u_staging_buffer\\.u_bank${bank}_${half}\\.u_macro"
 }
 switch $arrangement {
@@ -216,8 +223,12 @@ switch $arrangement {
         set west_pairs {}
         set east_pairs [list [list 0 low 0 high] [list 1 low 1 high] [list 2 low 2 high] [list 3 low 3 high]]
     }
+    single_east {
+        set west_pairs {}
+        set east_pairs {}
+    }
     default {
-        error "floorplan: STAGING_ARRANGEMENT $arrangement is not bit_slice, bank_pairs or all_east"
+        error "floorplan: STAGING_ARRANGEMENT $arrangement is not bit_slice, bank_pairs, all_east or single_east"
     }
 }
 
@@ -254,6 +265,22 @@ proc place_pairs {pairs x {dry_run 0}} {
     }
     return [list $x $right]
 }
+
+# One macro a bank: its channel, then the macro with its pins facing the channel
+proc place_singles {x {dry_run 0}} {
+    set right $x
+    foreach bank {0 1 2 3} {
+        set macro [staging $bank {}]
+        set x [grid_x [expr {$x + $::channel}] up]
+        if {!$dry_run} {
+            place $macro $x $::staging_bottom [expr {$::flip ? "MX" : "R0"}]
+        }
+        set right [expr {$x + [width_of $macro]}]
+        set x [grid_x [expr {$right + $::macro_gap}] up]
+    }
+    return [list $x $right]
+}
+
 set x [lindex [place_pairs $west_pairs $core_left] 0]
 if {$x > [lindex $keepout 0]} {
     error "floorplan: the staging macros west of the sensor end at x = $x, inside the sensor halo"
@@ -262,13 +289,21 @@ if {$x > [lindex $keepout 0]} {
 # With all banks east, they end at the core's east edge, and the room left over opens a passage
 # between the halo and bank 0 for wires that pass the sensor on its east side.
 set x [grid_x [lindex $keepout 2] up]
-if {$arrangement eq "all_east"} {
-    set x [grid_x [expr {$x + $core_right - [lindex [place_pairs $east_pairs $x 1] 1]}] down]
-    while {[lindex [place_pairs $east_pairs $x 1] 1] > $core_right} {
+if {$single_macros} {
+    set x [grid_x [expr {$x + $core_right - [lindex [place_singles $x 1] 1]}] down]
+    while {[lindex [place_singles $x 1] 1] > $core_right} {
         set x [grid_x [expr {$x - $site_width}] down]
     }
+    set right [lindex [place_singles $x] 1]
+} else {
+    if {$arrangement eq "all_east"} {
+        set x [grid_x [expr {$x + $core_right - [lindex [place_pairs $east_pairs $x 1] 1]}] down]
+        while {[lindex [place_pairs $east_pairs $x 1] 1] > $core_right} {
+            set x [grid_x [expr {$x - $site_width}] down]
+        }
+    }
+    set right [lindex [place_pairs $east_pairs $x] 1]
 }
-set right [lindex [place_pairs $east_pairs $x] 1]
 if {$right > $core_right} {
     error "floorplan: staging macros end at x = $right, beyond the core"
 }
@@ -311,7 +346,7 @@ if {$map_cache_right > [lindex $keepout 0] && $::env(MAP_CACHE_PLACE) eq "northw
 # every wire that runs east or west below the map cache, since only M6 runs east over the banks. The
 # placer fills it with overlap-table logic, whose pins take its M2 and M4 tracks, so its density is
 # held to PASSAGE_DENSITY percent (0 for no limit).
-if {$::env(PASSAGE_DENSITY) > 0 && $arrangement eq "all_east" && $::env(MAP_CACHE_PLACE) eq "west"} {
+if {$::env(PASSAGE_DENSITY) > 0 && $banks_east && $::env(MAP_CACHE_PLACE) eq "west"} {
     set banks_top 0.0
     foreach inst [$block getInsts] {
         if {[string match "u_staging_buffer.*" [$inst getName]] && [[$inst getMaster] isBlock]} {
@@ -336,7 +371,7 @@ if {$::env(PASSAGE_DENSITY) > 0 && $arrangement eq "all_east" && $::env(MAP_CACH
 # facing an 8 um channel. It draws the densest current of the block, and at the north edge it lay
 # 37 um from the nearest VDD bump (VDD drop 1.58%), so it is centred on the highest row of VDD
 # bumps instead. QUEUE_PLACE stack keeps the 1.0 column of two R0 halves, 12 um in.
-if {$arrangement eq "all_east" && $::env(QUEUE_PLACE) eq "stack"} {
+if {$banks_east && $::env(QUEUE_PLACE) eq "stack"} {
     set y $core_top
     foreach half {high low} {
         set queue [find_macro "u_descriptor_queue\\.u_queue_${half}\\.u_macro"]
@@ -344,7 +379,7 @@ if {$arrangement eq "all_east" && $::env(QUEUE_PLACE) eq "stack"} {
         set x [off_vertical_tracks $queue [grid_x [expr {$core_right - 12.0 - [width_of $queue]}] down]]
         place $queue $x $y R0
     }
-} elseif {$arrangement eq "all_east"} {
+} elseif {$banks_east} {
     source [file join [file dirname [info script]] bumps.tcl]
     set low [find_macro "u_descriptor_queue\\.u_queue_low\\.u_macro"]
     set high [find_macro "u_descriptor_queue\\.u_queue_high\\.u_macro"]

@@ -14,9 +14,14 @@ LAYOUT_GRADE := $(FLOW_BUILD)/grade.txt
 
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 ORFS = CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-    WORK_HOME=$(ORFS_WORK) SYNTH_DIR=$(abspath $(FLOW_BUILD)/synth) NUM_CORES=$(TOOL_THREADS)
+    FLOW_DESIGN=$(DESIGN) WORK_HOME=$(ORFS_WORK) SYNTH_DIR=$(abspath $(FLOW_BUILD)/synth) NUM_CORES=$(TOOL_THREADS)
 
-RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open $(DESIGN_FILE)]]] files]' | tclsh)
+DESIGN ?= resolver
+DESIGN_FILE ?= design.json
+DESIGN_FIELD = $(shell echo 'package require json; set design [json::json2dict [read [open $(DESIGN_FILE)]]]; puts [expr {[dict exists $$design $(1)] ? [dict get $$design $(1)] : ""}]' | tclsh)
+RTL_FILES := $(call DESIGN_FIELD,files)
+RTL_DEFINES := $(call DESIGN_FIELD,defines)
+KIT_MACROS := $(filter-out thermal_voltage_sensor,$(call DESIGN_FIELD,macros))
 SENSOR_VIEWS := views/thermal_voltage_sensor.lef $(wildcard views/thermal_voltage_sensor_*.lib)
 
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -26,7 +31,7 @@ SLOW_CELL_LIBS := $(foreach vt,LVT SLVT,\
     $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
-MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_128x64,\
+MACRO_LIBS := $(foreach macro,$(KIT_MACROS),\
     $(ASAP7_LIBS)/$(macro).lib) views/thermal_voltage_sensor_ss.lib
 SLOW_LIBS := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 
@@ -46,23 +51,23 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/resolver/base
 ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef
 FLOW_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
     $(foreach vt,L SL,$(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_LEFS)/$(macro).lef) \
+    $(foreach macro,$(KIT_MACROS),$(ASAP7_LEFS)/$(macro).lef) \
     views/thermal_voltage_sensor.lef
 
 # Each stage's inputs, the previous stage's result among them
-SYNTH_INPUTS = $(LAYOUT_GRADE) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(SLOW_LIBS)
-FLOORPLAN_INPUTS = $(LAYOUT_GRADE) $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl \
+SYNTH_INPUTS = $(LAYOUT_GRADE) $(DESIGN_FILE) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(SLOW_LIBS)
+FLOORPLAN_INPUTS = $(LAYOUT_GRADE) $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/config_w256.mk flow/scan_swap.tcl flow/floorplan.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/sensor_grid.tcl flow/bumps.tcl flow/export.tcl flow/power_sources.tcl \
     $(SENSOR_VIEWS) $(PIN_TABLE_FILE)
 # Pin table of the floorplan, from flow/config.mk
 PIN_TABLE_FILE := $(shell $(MAKE) --no-print-directory -s -f flow/config.mk FLOW_DIR=flow --eval 'pin-table-file: ; @echo $$(PIN_TABLE)' pin-table-file)
-PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/pins.tcl flow/first_placement.tcl flow/write_data_stages.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
+PLACE_INPUTS = $(LAYOUT_GRADE) $(FLOORPLAN_DEF) flow/config.mk flow/config_w256.mk flow/pins.tcl flow/first_placement.tcl flow/write_data_stages.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
 GROUTE_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/groute.tcl
 # The placement hooks' dont-touch marks travel in the database, not in the DEF
-CTS_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/tools.mk tools/place_route_settings.tcl
-ROUTE_INPUTS = $(LAYOUT_GRADE) $(CTS_DEF) flow/config.mk flow/global_route_prepare.tcl flow/route_hold.tcl flow/sram_clock_trim.tcl constraints/func.sdc \
+CTS_INPUTS = $(LAYOUT_GRADE) $(PLACED_DEF) flow/port_buffers.tcl flow/config.mk flow/config_w256.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc tools/tools.mk tools/place_route_settings.tcl
+ROUTE_INPUTS = $(LAYOUT_GRADE) $(CTS_DEF) flow/config.mk flow/config_w256.mk flow/global_route_prepare.tcl flow/route_hold.tcl flow/sram_clock_trim.tcl constraints/func.sdc \
     tools/tools.mk tools/global_route_estimates.tcl tools/global_route_settings.tcl
-FINAL_INPUTS = $(LAYOUT_GRADE) $(ROUTED_DEF) flow/config.mk flow/layer_rc.tcl flow/gds_pins.py
+FINAL_INPUTS = $(LAYOUT_GRADE) $(ROUTED_DEF) flow/config.mk flow/config_w256.mk flow/layer_rc.tcl flow/gds_pins.py
 
 # The layout's period as a stamp, rewritten only when it changes, so that each stage that reads the
 # constraints reruns for a new grade
@@ -96,7 +101,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.hash
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(STAGE_START); \
-	CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	CORE_CLOCK_PERIOD_PS=$(LAYOUT_CLOCK_PERIOD_PS) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=constraints/func.sdc \
 	    $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
 	$(call STAGE_END,synth)
 
@@ -209,7 +214,7 @@ flow-ci: $(PLACED_DEF)
 	TOOL_THREADS=$(TOOL_THREADS) $(EQUIVALENCE_CHECK) $(FLOW_BUILD)/equivalence $(PLACED_NETLIST) \
 	    $(FLOW_BUILD)/synth/stages "$(SLOW_LIBS)" $(RTL_FILES) > $(FLOW_BUILD)/checks/equivalence.log 2>&1 \
 	    || { tail -5 $(FLOW_BUILD)/checks/equivalence.log; exit 1; }
-	signoff run signoff/resolver.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early
 	FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_CONFIG=flow/config.mk \
 	    $(PLACE_ROUTE) scripts/check_floorplan.tcl
 

@@ -38,7 +38,7 @@ proc macro_edges {pattern} {
 
 # West: host front end and test, above the staging banks, or along the whole edge with none there
 set staging_top [lindex [macro_edges u_staging_buffer.*] 1]
-set west_bottom [expr {$::env(STAGING_ARRANGEMENT) eq "all_east" ? 2.0 : $staging_top + 2.0}]
+set west_bottom [expr {$::env(STAGING_ARRANGEMENT) in {all_east single_east} ? 2.0 : $staging_top + 2.0}]
 set_io_pin_constraint -region "left:$west_bottom-$die_height" \
     -pin_names [port_names {host_* scan_* test_mode}]
 
@@ -70,7 +70,7 @@ if {$::env(MAP_PINS) eq "between"} {
 
 # East: compression engine, below the descriptor queue, or above the staging macros where they
 # reach the east edge
-if {$::env(STAGING_ARRANGEMENT) eq "all_east"} {
+if {$::env(STAGING_ARRANGEMENT) in {all_east single_east}} {
     set_io_pin_constraint -region "right:[expr {$staging_top + 2.0}]-[expr {$die_height - 2.0}]" \
         -pin_names [port_names {eng_*}]
 } else {

@@ -20,8 +20,11 @@ proc row_at {x y} {
     return ""
 }
 
+# A bank is a pair of 128-bit halves, or one macro of the whole beat (STAGING_BANK_MACROS = 1)
+set ::bank_macros [expr {[info exists ::env(STAGING_BANK_MACROS)] ? $::env(STAGING_BANK_MACROS) : 2}]
 proc bank_macro {bank half} {
-    set inst [[ord::get_db_block] findInst "u_staging_buffer.u_bank${bank}_${half}.u_macro"]
+    set name [expr {$::bank_macros == 1 ? "u_staging_buffer.u_bank${bank}.u_macro" : "u_staging_buffer.u_bank${bank}_${half}.u_macro"}]
+    set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
         error "write data stages: no macro for bank $bank, $half half"
     }
@@ -37,14 +40,14 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set taken [dict create]
 set placed 0
 foreach {pattern bank side} $::env(WRITE_DATA_STAGES) {
-    set per_row [expr {$side eq "west" ? 2 : 1}]
+    set per_row [expr {$side eq "west" || $::bank_macros == 1 ? 2 : 1}]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string first $pattern $name] != 0} continue
         if {![regexp {^\\?\[([0-9]+)\\?\]} [string range $name [string length $pattern] end] -> bit]} continue
         set half [expr {$bit < 128 ? "low" : "high"}]
         set macro [bank_macro $bank $half]
-        set pin [$macro findITerm "wd_in\[[expr {$bit % 128}]\]"]
+        set pin [$macro findITerm "wd_in\[[expr {$::bank_macros == 1 ? $bit : $bit % 128}]\]"]
         lassign [$pin getAvgXY] found pin_x pin_y
         set macro_box [$macro getBBox]
         if {$side eq "west"} {

@@ -1,0 +1,17 @@
+# Derivative W256 on ASAP7: settings that differ from the base's (flow/config.mk includes this file
+# last, for FLOW_DESIGN = resolver_w256)
+
+# Each staging bank is one 256x256 macro, with all of its pins on one edge
+SRAM_MACROS = fakeram7_256x32 fakeram_256x64 fakeram7_256x256 fakeregfile_128x64
+export STAGING_BANK_MACROS = 1
+
+# Staging macros: the four banks in bank order east of the sensor, flush with the east edge, each
+# with its pin edge facing a channel on its west side, turned upside down so the read data pins
+# face the band above the banks
+export STAGING_ARRANGEMENT = single_east
+export STAGING_CHANNEL = 10
+export STAGING_FLIP = 1
+
+# Write-data stages: the port register against bank 0's pins and the second stage against bank 2's,
+# both in the bank's channel, two registers to a row, since the pins stand at twice the base's density
+export WRITE_DATA_STAGES = u_write_ingress.port_data 0 channel u_staging_buffer.stage_data 2 channel
