@@ -6,12 +6,17 @@ SRAM_MACROS = fakeram7_256x32 fakeram_256x64 fakeram7_256x256 fakeregfile_128x64
 export STAGING_BANK_MACROS = 1
 
 # Staging macros: the four banks in bank order east of the sensor, flush with the east edge, each
-# with its pin edge facing a channel on its west side, turned upside down so the read data pins
-# face the band above the banks
+# with its pin edge facing a channel on its west side. Upright, their address, enable and clock pins
+# face the staging control logic above the banks. Turned upside down as in the base, those pins sat
+# at the core's south edge, and the trial route overflowed by 14 tracks along bank 0's pin edge and
+# under it, with -7.3 ps of slack at 909 ps, against 6 tracks and +18.8 ps upright (runs record).
 export STAGING_ARRANGEMENT = single_east
 export STAGING_CHANNEL = 10
-export STAGING_FLIP = 1
+export STAGING_FLIP = 0
 
 # Write-data stages: the port register against bank 0's pins and the second stage against bank 2's,
 # both in the bank's channel, two registers to a row, since the pins stand at twice the base's density
 export WRITE_DATA_STAGES = u_write_ingress.port_data 0 channel u_staging_buffer.stage_data 2 channel
+
+# Router gcell (um) that each staging macro's pin edge is aligned to (flow/floorplan.tcl)
+export STAGING_GCELL = 0.57

@@ -266,12 +266,26 @@ proc place_pairs {pairs x {dry_run 0}} {
     return [list $x $right]
 }
 
-# One macro a bank: its channel, then the macro with its pins facing the channel
+# One macro a bank: its channel, then the macro with its pins facing the channel. All 525 pins of a
+# 256x256 macro lie on that edge, four to a router gcell, so the gcell column that holds the edge
+# must not also lie over the macro, where it loses the layers below M5. Each macro therefore moves
+# west to the nearest site whose x lies less than a site past a gcell boundary (STAGING_GCELL, um).
+proc gcell_edge {x} {
+    if {![info exists ::env(STAGING_GCELL)] || $::env(STAGING_GCELL) <= 0} {
+        return $x
+    }
+    set step $::env(STAGING_GCELL)
+    while {fmod($x + 1e-6, $step) >= $::site_width} {
+        set x [grid_x [expr {$x - $::site_width}] down]
+    }
+    return $x
+}
+
 proc place_singles {x {dry_run 0}} {
     set right $x
     foreach bank {0 1 2 3} {
         set macro [staging $bank {}]
-        set x [grid_x [expr {$x + $::channel}] up]
+        set x [gcell_edge [grid_x [expr {$x + $::channel}] up]]
         if {!$dry_run} {
             place $macro $x $::staging_bottom [expr {$::flip ? "MX" : "R0"}]
         }

@@ -203,7 +203,9 @@ flow-pictures: $(FLOW_BUILD)/groute/resolver.def
 	    openroad -gui -no_init flow/picture.tcl > $(FLOW_BUILD)/pictures/picture.log 2>&1
 	test -s $(FLOW_BUILD)/pictures/layout.png -a -s $(FLOW_BUILD)/pictures/congestion.png
 
-# CI: synthesis and the flow through placement, then the checks of the placed design
+# CI: synthesis and the flow through placement, then the checks of the placed design. The floorplan
+# check reads the settings files in order, the derivative's after the base's.
+FLOORPLAN_SETTINGS = flow/config.mk $(if $(filter resolver_w256,$(DESIGN)),flow/config_w256.mk)
 flow-ci: $(PLACED_DEF)
 	mkdir -p $(FLOW_BUILD)/checks
 	for mode in func shift; do \
@@ -215,7 +217,7 @@ flow-ci: $(PLACED_DEF)
 	    $(FLOW_BUILD)/synth/stages "$(SLOW_LIBS)" $(RTL_FILES) > $(FLOW_BUILD)/checks/equivalence.log 2>&1 \
 	    || { tail -5 $(FLOW_BUILD)/checks/equivalence.log; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early
-	FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_CONFIG=flow/config.mk \
+	FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_CONFIG="$(FLOORPLAN_SETTINGS)" \
 	    $(PLACE_ROUTE) scripts/check_floorplan.tcl
 
 # The floorplan check must fail on a placed DEF whose sensor has moved
@@ -224,7 +226,7 @@ flow-check-test: $(PLACED_DEF)
 	mkdir -p $(FLOW_BUILD)/tests
 	FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(PLACED_DEF) MOVED_DEF=$(FLOW_BUILD)/tests/moved_sensor.def \
 	    $(PLACE_ROUTE) tests/cases/floorplan/moved_sensor.tcl > $(FLOW_BUILD)/tests/moved_sensor.log 2>&1
-	if FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(FLOW_BUILD)/tests/moved_sensor.def FLOORPLAN_CONFIG=flow/config.mk \
+	if FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(FLOW_BUILD)/tests/moved_sensor.def FLOORPLAN_CONFIG="$(FLOORPLAN_SETTINGS)" \
 	    $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/check_moved_sensor.log 2>&1; then \
 	    echo "check_floorplan passed a DEF with the sensor moved"; exit 1; fi
 	grep "FAIL: sensor centre" $(FLOW_BUILD)/tests/check_moved_sensor.log

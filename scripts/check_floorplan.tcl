@@ -41,16 +41,19 @@ if {[catch {read_def $::env(FLOORPLAN_DEF)} message] || [ord::get_db_block] eq "
     stop "cannot read $::env(FLOORPLAN_DEF)"
 }
 
+# Settings files in order, a later one overriding an earlier one (the derivative's after the base's)
 set settings {}
-if {[catch {open $::env(FLOORPLAN_CONFIG)} file]} {
-    stop "cannot read $::env(FLOORPLAN_CONFIG)"
-}
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
+foreach path $::env(FLOORPLAN_CONFIG) {
+    if {[catch {open $path} file]} {
+        stop "cannot read $path"
     }
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+            dict set settings $key $value
+        }
+    }
+    close $file
 }
-close $file
 foreach key {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER SENSOR_HALO SENSOR_WINDOW_MARGIN} {
     if {![dict exists $settings $key]} {
         stop "$::env(FLOORPLAN_CONFIG) sets no $key"
@@ -261,10 +264,14 @@ switch $arrangement {
     all_east {
         set pairs {{0 low 0 high east} {1 low 1 high east} {2 low 2 high east} {3 low 3 high east}}
     }
+    single_east {
+        set pairs {}
+    }
     default {
         stop "STAGING_ARRANGEMENT $arrangement is not a plan of the specification"
     }
 }
+set banks_east [expr {$arrangement in {all_east single_east}}]
 
 # Staging pairs: west and east macro facing their channel, on the south edge
 set staging_top 0.0
@@ -294,7 +301,35 @@ foreach pair $pairs {
     set staging_top [expr {max($staging_top, $west_top, $east_top)}]
     set staging_right [expr {max($staging_right, $east_right)}]
 }
-if {$arrangement eq "all_east"} {
+
+# Single macros (derivative W256): each bank east of the sensor on the south edge, its pin edge
+# facing a channel of STAGING_CHANNEL um on its west side, less at most a router gcell
+# (STAGING_GCELL) where the pin edge moved west onto a gcell boundary, and more by at most the
+# macros' spacing and a site
+if {$arrangement eq "single_east"} {
+    set gcell [expr {[dict exists $settings STAGING_GCELL] ? [dict get $settings STAGING_GCELL] : 0.0}]
+    set previous_right [lindex $keepout 2]
+    foreach bank {0 1 2 3} {
+        set inst [macro u_staging_buffer.u_bank${bank}.u_macro]
+        expect_orient $inst $east_orient
+        lassign [box_of $inst] left bottom right top
+        set gap [expr {$left - $previous_right}]
+        if {$gap < $staging_channel - $gcell - 0.06 || ($bank > 0 && $gap > $staging_channel + 0.072 + 0.054 + 0.01)} {
+            fail [format "staging bank %d has a channel of %.3f um" $bank $gap]
+        }
+        if {abs($bottom - $core_bottom) > 0.1} {
+            fail "staging bank $bank is not on the south edge of the core"
+        }
+        if {$left < [lindex $keepout 2]} {
+            fail "staging bank $bank is not east of the sensor"
+        }
+        set staging_top [expr {max($staging_top, $top)}]
+        set staging_right [expr {max($staging_right, $right)}]
+        set previous_right $right
+    }
+    set staging_right [expr {$staging_right + $gcell}]
+}
+if {$banks_east} {
     if {$core_right - $staging_right > 0.2} {
         fail "the staging macros end [format %.2f [expr {$core_right - $staging_right}]] um short of the core's east edge"
     }
@@ -327,7 +362,7 @@ foreach way {0 1 2 3} {
 foreach half {low high} {
     set queue [macro u_descriptor_queue.u_queue_${half}.u_macro]
     lassign [box_of $queue] left bottom right top
-    if {$arrangement eq "all_east"} {
+    if {$banks_east} {
         expect_orient $queue [expr {$half eq "low" ? "MY" : "R0"}]
         if {$core_right - $right > 40.0 || $bottom < $die_height / 2} {
             fail "[$queue getName] is not within 40 um of the east edge in the upper half"

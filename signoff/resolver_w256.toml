@@ -1,5 +1,6 @@
-# Derivative W256: the base's RTL with STAGING_W256 defined, each staging bank one 256x256 macro
-include = ["signoff/resolver_w256.limits.toml", "signoff/power_sources_w256.toml"]
+# Derivative W256: the base's RTL with STAGING_W256 defined, each staging bank one 256x256 macro. Its
+# floorplan gives the base's bump feed points.
+include = ["signoff/resolver_w256.limits.toml", "signoff/power_sources.toml"]
 design = "designs/resolver_w256.json"
 
 # The flow's build folder (FLOW_BUILD), and that of release 1.4's layout, rebuilt from its commit
