@@ -44,16 +44,19 @@ ci: signoff-sources flow-ci flow-check-test checks-selftest
 # signoff/, so they must be the ones that the floorplan gives (make signoff-power-sources).
 # SIGNOFF_PERIOD_PS picks the grade that the layout is timed at: 1000 (1.0 GHz, the specification's,
 # the default) or 909 (1.1 GHz, into a folder of its own). SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv, which holds the 1.0 GHz grade's alone.
+# figures to runs/signoff.csv, which holds the 1.0 GHz grade's alone. The derivative W256 has the
+# 1.0 GHz grade only.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PERIOD_PS ?= 1000
 SIGNOFF_PERIOD_NS = $(shell awk 'BEGIN { printf "%g", $(SIGNOFF_PERIOD_PS) / 1000 }')
-SIGNOFF_OUT = $(FLOW_BUILD)/signoff/resolver$(if $(filter 1000,$(SIGNOFF_PERIOD_PS)),,_$(SIGNOFF_PERIOD_PS)ps)
+SIGNOFF_OUT = $(FLOW_BUILD)/signoff/$(DESIGN)$(if $(filter 1000,$(SIGNOFF_PERIOD_PS)),,_$(SIGNOFF_PERIOD_PS)ps)
 signoff: final eco
 	cmp -s $(POWER_SOURCES) signoff/power_sources.toml \
 	    || { echo "signoff/power_sources.toml differs from $(POWER_SOURCES): make signoff-power-sources"; exit 1; }
 	if [ "$(SIGNOFF_PERIOD_PS)" != 1000 ] && echo " $(SIGNOFF_FLAGS) " | grep -q -- ' --record '; then \
 	    echo "runs/signoff.csv holds the 1.0 GHz grade: --record only with SIGNOFF_PERIOD_PS=1000"; exit 1; fi
+	if [ "$(SIGNOFF_PERIOD_PS)" != 1000 ] && [ "$(DESIGN)" != resolver ]; then \
+	    echo "$(DESIGN) has the 1.0 GHz grade only"; exit 1; fi
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -D released=$(RELEASED_BUILD) \
 	    -D period_ps=$(SIGNOFF_PERIOD_PS) -D period_ns=$(SIGNOFF_PERIOD_NS) --out $(SIGNOFF_OUT) \

@@ -99,7 +99,9 @@ SRAM_CLOCK = mkdir -p $(9); \
 # SRAM clock check on a sign-off run, with the Liberty files that its timing read at each corner
 SRAM_CLOCK_RUN ?= build/flow/signoff/resolver
 SRAM_CLOCK_SLEW_LIMIT_PS ?= 60
-SRAM_CLOCK_PINS ?= 20
+# Macro clock pins: eight staging halves, four tag and four entry banks, and the queue's read and
+# write clocks in the base; four staging macros in the derivative W256
+SRAM_CLOCK_PINS ?= $(if $(filter resolver_w256,$(DESIGN)),16,20)
 SRAM_CLOCK_PLAN = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/config.mk FLOW_DIR=flow \
     --eval 'sram-clock-plan: ; @echo $$(SRAM_CLOCK_$(1))' sram-clock-plan)
 SRAM_CLOCK_LEAD_PS ?= $(call SRAM_CLOCK_PLAN,LEAD)
