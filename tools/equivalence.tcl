@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
 # Equivalence of a placed netlist with the RTL (gatesyn ref, eqcheck), with scan held off
 #   equivalence.tcl WORK NETLIST STAGES "LIBERTY FILES" RTL_FILE...
+# EQUIVALENCE_DEFINES names the design's defines (the derivative W256's).
 
 lassign $argv work netlist stages libraries
 set libraries [lmap library $libraries { file normalize $library }]
@@ -18,7 +19,13 @@ set libraries_args {}
 foreach library $libraries {
     lappend libraries_args --lib $library
 }
-exec gatesyn ref --top $top {*}$libraries_args --remove-port scan_out \
+set defines {}
+if {[info exists env(EQUIVALENCE_DEFINES)]} {
+    foreach name $env(EQUIVALENCE_DEFINES) {
+        lappend defines -D $name
+    }
+}
+exec gatesyn ref --top $top {*}$libraries_args --remove-port scan_out {*}$defines \
     -o [file join $work in reference.v] {*}$sources >@ stdout 2>@ stderr
 
 # The netlist's scan outputs become inner wires
