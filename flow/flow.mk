@@ -213,7 +213,7 @@ flow-ci: $(PLACED_DEF)
 	        CHECK_MODE=$$mode CHECK_SDC=$(abspath constraints/$$mode.sdc) \
 	        > $(FLOW_BUILD)/checks/$$mode.log 2>&1 || { grep -E "^FAIL|Error" $(FLOW_BUILD)/checks/$$mode.log; exit 1; }; \
 	done
-	TOOL_THREADS=$(TOOL_THREADS) $(EQUIVALENCE_CHECK) $(FLOW_BUILD)/equivalence $(PLACED_NETLIST) \
+	TOOL_THREADS=$(TOOL_THREADS) EQUIVALENCE_DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_CHECK) $(FLOW_BUILD)/equivalence $(PLACED_NETLIST) \
 	    $(FLOW_BUILD)/synth/stages "$(SLOW_LIBS)" $(RTL_FILES) > $(FLOW_BUILD)/checks/equivalence.log 2>&1 \
 	    || { tail -5 $(FLOW_BUILD)/checks/equivalence.log; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early

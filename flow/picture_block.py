@@ -58,8 +58,8 @@ if die.empty():
 
 # Macro groups by instance name, as the floorplan places them
 macro_groups = [
-    ("staging banks 0-1", "u_staging_buffer.u_bank[01]_*"),
-    ("staging banks 2-3", "u_staging_buffer.u_bank[23]_*"),
+    ("staging banks 0-1", "u_staging_buffer.u_bank[01][._]*"),
+    ("staging banks 2-3", "u_staging_buffer.u_bank[23][._]*"),
     ("map cache: tag and entry banks", "u_map_cache.*"),
     ("descriptor queue", "u_descriptor_queue.*"),
     ("sensor", "u_sensor"),
