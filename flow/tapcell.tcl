@@ -99,10 +99,20 @@ foreach row [$block getRows] {
         }
     }
 }
+# Where no macro stands beside the window below the banks' top (the derivative W256's bank 0 channel),
+# those rows start at the window too, and the clearance reaches down to the window's bottom.
+set clearance_bottom $banks_top
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$row_start ne "" && [$box xMin] == $row_start && [$box yMin] < $banks_top && [$box yMax] > $window_bottom} {
+        set clearance_bottom [expr {min($clearance_bottom, max([$box yMin], $window_bottom))}]
+    }
+}
 if {$row_start ne "" && $::env(SENSOR_WINDOW_CLEARANCE) > 0} {
-    odb::dbBlockage_create $block [expr {$row_start + $tap_width}] $banks_top \
+    odb::dbBlockage_create $block [expr {$row_start + $tap_width}] $clearance_bottom \
         [expr {$row_start + round($::env(SENSOR_WINDOW_CLEARANCE) * $dbu)}] $window_top
-    puts [format "tapcell: no cells from %.2f to %.2f um east of the sensor window" \
-        [expr {($row_start + $tap_width) / double($dbu)}] [expr {$row_start / double($dbu) + $::env(SENSOR_WINDOW_CLEARANCE)}]]
+    puts [format "tapcell: no cells from %.2f to %.2f um east of the sensor window, from y = %.2f um" \
+        [expr {($row_start + $tap_width) / double($dbu)}] [expr {$row_start / double($dbu) + $::env(SENSOR_WINDOW_CLEARANCE)}] \
+        [expr {$clearance_bottom / double($dbu)}]]
 }
 
