@@ -50,7 +50,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PERIOD_PS ?= 1000
 SIGNOFF_PERIOD_NS = $(shell awk 'BEGIN { printf "%g", $(SIGNOFF_PERIOD_PS) / 1000 }')
 SIGNOFF_OUT = $(FLOW_BUILD)/signoff/$(DESIGN)$(if $(filter 1000,$(SIGNOFF_PERIOD_PS)),,_$(SIGNOFF_PERIOD_PS)ps)
-signoff: final eco
+signoff: final eco eco-w256-start
 	cmp -s $(POWER_SOURCES) signoff/power_sources.toml \
 	    || { echo "signoff/power_sources.toml differs from $(POWER_SOURCES): make signoff-power-sources"; exit 1; }
 	if [ "$(SIGNOFF_PERIOD_PS)" != 1000 ] && echo " $(SIGNOFF_FLAGS) " | grep -q -- ' --record '; then \

@@ -18,9 +18,11 @@ synth = "$build/synth/resolver.v"
 def = "$build/final/resolver.def"
 gds = "$build/final/resolver.gds"
 
-# The chip top is built around release 1.4's pins and outline
+# The chip top is built around release 1.4's pins and outline. Release 1.4's DEF names the base's
+# 256x128 staging macro, which the derivative's views lack, so the check starts from that DEF with
+# those eight macros removed (make eco-w256-start), which keeps its pins, rows and die.
 [frozen]
-start = "$released/source/build/eco/final/resolver.def"
+start = "$released/w256_start.def"
 keep = ["pins", "outline"]
 reason = "a full-layer revision, placed and routed afresh inside release 1.4's outline and pins"
 

@@ -26,3 +26,18 @@ $(RELEASED_DEF): $(RELEASED_BUILD)/commit.txt
 	    $(MAKE) --no-print-directory -C $(RELEASED_SOURCE) eco TOOL_THREADS=$(RELEASED_THREADS) \
 	    > $(RELEASED_BUILD)/eco.log 2>&1 || { tail -20 $(RELEASED_BUILD)/eco.log; exit 1; }
 	echo "$(RELEASED_DEF_SHA256)  $@" | sha256sum -c
+
+# The same DEF without its 256x128 staging macros, the start of the derivative's frozen check, whose
+# views lack that macro; the check compares pins and outline alone
+RELEASED_W256_START := $(RELEASED_BUILD)/w256_start.def
+RELEASED_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
+    $(foreach vt,L SL,$(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_LEFS)/$(macro).lef) \
+    views/thermal_voltage_sensor.lef
+.PHONY: eco-w256-start
+eco-w256-start: $(RELEASED_W256_START)
+$(RELEASED_W256_START): $(RELEASED_DEF) flow/eco/drop_macros.tcl
+	DROP_LEFS="$(RELEASED_LEFS)" DROP_DEF=$(RELEASED_DEF) DROP_MASTERS=fakeram_256x128 DROP_OUTPUT=$@.new \
+	    $(PLACE_ROUTE) flow/eco/drop_macros.tcl > $(RELEASED_BUILD)/w256_start.log 2>&1 \
+	    || { tail -5 $(RELEASED_BUILD)/w256_start.log; exit 1; }
+	mv $@.new $@
