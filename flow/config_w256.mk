@@ -20,3 +20,8 @@ export WRITE_DATA_STAGES = u_write_ingress.port_data 0 channel u_staging_buffer.
 
 # Router gcell (um) that each staging macro's pin edge is aligned to (flow/floorplan.tcl)
 export STAGING_GCELL = 0.57
+
+# SRAM clocks: a clock more than half a trim buffer's step (about 15 ps) ahead of its lead on the
+# global routes takes another buffer. Trimmed only to the tolerance's edge, three of the 16 clocks
+# stood 48 to 50 ps ahead at the trim and 50.5 to 51.5 ps once extracted (trial build W7).
+export SRAM_CLOCK_TRIM_AIM = 7.5

@@ -44,6 +44,9 @@ if {[dict size $sram_pins] == 0} {
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 set tolerance $::env(SRAM_CLOCK_TOLERANCE)
+# A clock further ahead of its lead than this (ps) takes another buffer: the tolerance, or half a
+# buffer's step where the clock should end nearer the lead than the window's edge
+set aim [expr {[info exists ::env(SRAM_CLOCK_TRIM_AIM)] ? $::env(SRAM_CLOCK_TRIM_AIM) : $tolerance}]
 puts [format "SRAM clock trim: register mean %.1f ps, target %.1f ps" $register_mean $target]
 
 # Trim buffers, one a round, ahead of the buffer that drives the gates
@@ -58,7 +61,7 @@ for {set round 0} {$round < 6} {incr round} {
     set padded 0
     dict for {inst_name pin_names} $sram_pins {
         set arrival [slow_arrival [get_pins $inst_name/[lindex $pin_names 0]]]
-        if {$arrival eq "" || $arrival >= $target - $tolerance} continue
+        if {$arrival eq "" || $arrival >= $target - $aim} continue
         set gate_names [lsort -unique [dict get $sram_gates $inst_name]]
         set driver ""
         foreach iterm [[[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet] getITerms] {
