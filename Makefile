@@ -12,6 +12,7 @@ FLOW_BUILD ?= build/$(if $(filter resolver,$(DESIGN)),flow,flow_$(patsubst resol
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/bench_w256.mk
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
