@@ -52,13 +52,18 @@ set timeout [setting CHECK_TIMEOUT]
 set root [file normalize [file join [file dirname [info script]] ..]]
 set harness [file join $root scripts check_four_state.sv]
 
-# Design sources
+# Design sources and defines
+set design_file [setting CHECK_DESIGN]
 if {[catch {
-    set handle [open [file join $root design.json]]
+    set handle [open [file join $root $design_file]]
     set design [json::json2dict [read $handle]]
     close $handle
 } message]} {
-    fail "cannot read design.json: $message"
+    fail "cannot read $design_file: $message"
+}
+set defines {}
+if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
+    set defines [dict get $design defines]
 }
 if {[dict get $design top] ne "resolver"} {
     fail "the harness is written for resolver, not [dict get $design top]"
@@ -94,6 +99,12 @@ if {[dict size $replacements] > 0} {
 set file_list [file join $build_dir check_four_state.f]
 file mkdir $build_dir
 set handle [open $file_list w]
+foreach define $defines {
+    if {![regexp {^[A-Za-z_][A-Za-z0-9_]*(=\S*)?$} $define]} {
+        fail "cannot pass the define '$define' of $design_file"
+    }
+    puts $handle "+define+$define"
+}
 foreach source $sources {
     if {![file readable $source]} {
         fail "cannot read $source"
@@ -114,7 +125,7 @@ foreach line $lines {
         puts $line
     }
 }
-set subject [expr {$netlist eq "" ? "the RTL" : $netlist}]
+set subject [expr {$netlist eq "" ? "the RTL of $design_file" : $netlist}]
 if {$status != 0} {
     set code [lindex [dict get $options -errorcode] 2]
     if {$code eq "124"} {

@@ -3,12 +3,12 @@
 CHECK_OPENROAD ?= openroad -no_init -threads 4 -exit
 CHECK_TIMEOUT ?= 600
 
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= build/checks$(patsubst resolver%,%,$(DESIGN))
 CHECKS_SELFTEST := $(CHECKS_BUILD)/selftest
 CHECK_CASES := tests/cases/checks
 
 # Netlist and layouts; the clock skew check needs a layout with its clock tree built
-CHECK_NETLIST ?= build/flow/place/resolver.v
+CHECK_NETLIST ?= $(FLOW_BUILD)/place/resolver.v
 CHECK_VT_INPUT ?= $(CHECK_NETLIST)
 CHECK_CLOCK_LAYOUT ?=
 CHECK_CLOCK_SPEF ?=
@@ -42,7 +42,7 @@ CHECK_MACRO_MODELS := tb/sensor_stimulus_pkg.sv $(sort $(wildcard tb/models/fake
 
 CHECK_ENVIRONMENT = CHECK_SIMULATOR='$(CHECK_SIMULATOR)' CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
     CHECK_CELL_MODELS='$(CHECK_CELL_MODELS)' CHECK_MACRO_MODELS='$(CHECK_MACRO_MODELS)' \
-    CHECK_MACROS='$(CHECK_MACROS)'
+    CHECK_MACROS='$(CHECK_MACROS)' CHECK_DESIGN=$(DESIGN_FILE)
 
 # Clock skew run: $(1) layout, $(2) SDC, $(3) top, $(4) SPEF or none, $(5) log
 CLOCK_SKEW = mkdir -p $(dir $(5)); \
