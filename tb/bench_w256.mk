@@ -59,3 +59,41 @@ bench-w256-four-state: $(BENCH_SOURCES)
 	) \
 	exit $$status
 
+# Bench figures and end-of-phase counts of the derivative against the base's, run by run. They
+# must be equal, since the derivative differs from the base in the staging macros alone.
+BENCH_COMPARE_RUNS ?= $(BENCH_RUNS)
+BENCH_COMPARE_OUTPUT ?= $(W256_BENCH_BUILD)/bench_compare.txt
+BENCH_COMPARE = python3 scripts/compare_bench_figures.py $(1) $(2) $(3) $(if $(4),--output $(4))
+
+.PHONY: bench-compare bench-compare-selftest
+
+bench-compare: bench-verilator bench-w256-verilator
+	@$(call BENCH_COMPARE,$(BENCH_BUILD)/logs,$(W256_BENCH_BUILD)/logs,$(BENCH_COMPARE_RUNS),$(BENCH_COMPARE_OUTPUT))
+
+# Self-test: the comparison must fail on the workload's log with one figure changed, with one
+# count line reworded, with its counts and figures deleted, and with the log missing
+BENCH_COMPARE_SELFTEST := $(W256_BENCH_BUILD)/compare_selftest
+BENCH_COMPARE_CASES := tests/cases/bench_compare
+BENCH_COMPARE_EXPECT_figure_changed := FIGURE hit_latency_cycles .* DIFFER
+BENCH_COMPARE_EXPECT_count_unparsed := unparsed count line
+BENCH_COMPARE_EXPECT_counts_deleted := 0 complete phases
+BENCH_COMPARE_EXPECT_log_missing := missing log
+
+bench-compare-selftest: bench-compare
+	@rm -rf $(BENCH_COMPARE_SELFTEST)
+	@status=0; \
+	$(foreach case,figure_changed count_unparsed counts_deleted log_missing, \
+		dir=$(BENCH_COMPARE_SELFTEST)/$(case); \
+		mkdir -p $$dir; \
+		edit=$(wildcard $(BENCH_COMPARE_CASES)/$(case).sed); \
+		if [ -n "$$edit" ]; then \
+			sed -f $$edit $(BENCH_BUILD)/logs/verilator_workload.log > $$dir/verilator_workload.log; fi; \
+		if [ -n "$$edit" ] && cmp -s $(BENCH_BUILD)/logs/verilator_workload.log $$dir/verilator_workload.log; then \
+			echo "$(case): the edit no longer applies to the workload's log"; status=1; \
+		elif $(call BENCH_COMPARE,$(BENCH_BUILD)/logs,$$dir,workload) > $$dir/compare.txt 2>&1; then \
+			echo "$(case): the comparison passed"; status=1; \
+		elif ! grep -q -e '$(BENCH_COMPARE_EXPECT_$(case))' $$dir/compare.txt; then \
+			echo "$(case): failed without '$(BENCH_COMPARE_EXPECT_$(case))'"; tail -n 3 $$dir/compare.txt; status=1; \
+		else echo "$(case): failed as expected: $$(grep -m 1 -e '$(BENCH_COMPARE_EXPECT_$(case))' $$dir/compare.txt)"; fi; \
+	) \
+	exit $$status
