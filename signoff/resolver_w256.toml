@@ -130,4 +130,85 @@ to = ["reset_stage"]
 modes = ["func"]
 reason = "the reset pipeline's first stage samples the synchronizer's output, which asserts asynchronously by design; a metastable assertion still gives an asserted reset a cycle later, and release is synchronous"
 
-# FAULTS: the derivative's faults follow here
+# Mutants of the split rule's sector limit, each caught by the split runs of the derivative's bench
+[[fault]]
+name = "split_limit_3"
+build = "sed -i \"s/SPLIT_SECTOR_LIMIT = 4'd4;/SPLIT_SECTOR_LIMIT = 4'd3;/\" rtl/action_resolver.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='split_rule split_random'"
+says = "FAIL"
+
+[[fault]]
+name = "split_limit_5"
+build = "sed -i \"s/SPLIT_SECTOR_LIMIT = 4'd4;/SPLIT_SECTOR_LIMIT = 4'd5;/\" rtl/action_resolver.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='split_rule split_random'"
+says = "FAIL"
+
+[[fault]]
+name = "split_limit_inverted"
+build = "sed -i 's/mask_count <= SPLIT_SECTOR_LIMIT/mask_count > SPLIT_SECTOR_LIMIT/' rtl/action_resolver.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='split_rule split_random'"
+says = "FAIL"
+
+[[fault]]
+name = "split_limit_dropped"
+build = "sed -i 's/ && mask_count <= SPLIT_SECTOR_LIMIT//' rtl/action_resolver.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='split_rule split_random'"
+says = "FAIL"
+
+# Macro clock gates stuck closed, each caught by the derivative's bench: the workload reads and
+# writes every SRAM, and the backpressure run fills the descriptor queue, which the workload only writes
+[[fault]]
+name = "tag_gate_stuck_closed"
+build = "sed -i \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" rtl/sram_256x32.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='workload'"
+says = "FAIL"
+
+# The same tag gate with the wrapper's assertion deleted: the bench's own hit prediction fails
+# the workload, whose extents stay cached once warm
+[[fault]]
+name = "tag_gate_stuck_closed_unasserted"
+build = "sed -i -e \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" -e '/access_finds_edge: assert/d' rtl/sram_256x32.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='workload'"
+says = "was predicted to hit, but it fetched"
+
+[[fault]]
+name = "entry_gate_stuck_closed"
+build = "sed -i \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" rtl/sram_256x64.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='workload'"
+says = "FAIL"
+
+[[fault]]
+name = "queue_read_gate_stuck_closed"
+build = "sed -i \"s/assign read_clock_enable = read_enable;/assign read_clock_enable = 1'b0;/\" rtl/regfile_128x64.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='backpressure'"
+says = "FAIL"
+
+[[fault]]
+name = "queue_write_gate_stuck_closed"
+build = "sed -i \"s/assign write_clock_enable = write_enable;/assign write_clock_enable = 1'b0;/\" rtl/regfile_128x64.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='backpressure'"
+says = "FAIL"
+
+# The answer turn after a finished sensor read reverted to the turn before it: the answer-turn phase
+# of invalidate_cases sees a packet's answer where an invalidate's must go
+[[fault]]
+name = "turn_kept_after_sensor"
+build = "sed -i 's/end else if (execute || sensor_answer_load) begin/end else if (execute) begin/' rtl/config_registers.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='invalidate_cases'"
+says = "FAIL"
+
+# The 256x256 staging macro's clock gate held closed, as staging_gate_stuck_closed does to the
+# base's 256x128 halves: the wrapper's assertion fires at bank 0's first access
+[[fault]]
+name = "staging_w256_gate_stuck_closed"
+build = "sed -i \"s/assign clock_enable = chip_enable;/assign clock_enable = 1'b0;/\" rtl/sram_256x256.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='workload'"
+says = "u_staging_buffer.u_bank0.access_finds_edge"
+
+# The upper half of every staged beat lost: the macro writes zeros to bits 255:128, which hold
+# the bench's command tag, so the first beat out names the wrong command
+[[fault]]
+name = "staging_w256_upper_half_dropped"
+build = "sed -i \"s/(write_data),/({128'd0, write_data[127:0]}),/\" rtl/sram_256x256.sv"
+command = "make bench-w256-verilator W256_BENCH_RUNS='workload'"
+says = "eng_data beat carries command"
