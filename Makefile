@@ -20,10 +20,12 @@ include flow/eco/eco.mk
 include scripts/checks.mk
 
 
-.PHONY: help ci signoff-sources signoff
+.PHONY: help ci signoff-sources signoff-sources-w256 signoff
 
 help:
 	@echo "make bench           testbench runs in both simulators"
+	@echo "make bench-w256      the same runs on the derivative W256"
+	@echo "make bench-compare   the derivative's bench figures against the base's"
 	@echo "make model           protocol models (outside CI)"
 	@echo "make synth place     flow stages into build/"
 	@echo "make ci              what CI runs"
@@ -36,8 +38,13 @@ signoff-sources:
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
+# The same checks on the derivative W256's sources
+signoff-sources-w256:
+	mkdir -p build/signoff
+	signoff run signoff/resolver_w256.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources_w256
+
 # The flow's CI target also runs the early sign-off on the placed DEF
-ci: signoff-sources flow-ci flow-check-test checks-selftest
+ci: signoff-sources signoff-sources-w256 bench-compare bench-compare-selftest flow-ci flow-check-test checks-selftest
 
 # The whole sign-off on the layout rebuilt from the sources, then the own checks on it. Both run even
 # when the first fails, and the target fails if either did. Release 1.4's layout is rebuilt too,

@@ -11,7 +11,7 @@ W256_BENCH_VERILATOR := $(W256_BENCH_BUILD)/verilator/Vresolver_tb
 
 bench-w256: bench-w256-verilator bench-w256-four-state
 
-$(W256_BENCH_VERILATOR): $(BENCH_SOURCES) tb/bench_w256.mk
+$(W256_BENCH_VERILATOR): $(BENCH_SOURCES)
 	@mkdir -p $(W256_BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(W256_BENCH_THREADS) \
 		$(addprefix +define+,$(W256_BENCH_DEFINES)) \
