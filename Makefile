@@ -43,8 +43,18 @@ signoff-sources-w256:
 	mkdir -p build/signoff
 	signoff run signoff/resolver_w256.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources_w256
 
-# The flow's CI target also runs the early sign-off on the placed DEF
-ci: signoff-sources signoff-sources-w256 bench-compare bench-compare-selftest flow-ci flow-check-test checks-selftest
+# CI: each design's sources checks and its flow through placement with the flow's checks (the early
+# sign-off among them), and the bench comparison, as three lines of work side by side
+CI_JOBS ?= 3
+.PHONY: ci-base ci-w256 ci-bench
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-base ci-w256 ci-bench
+ci-base:
+	$(MAKE) --no-print-directory -j1 signoff-sources flow-ci flow-check-test checks-selftest DESIGN=resolver
+ci-w256:
+	$(MAKE) --no-print-directory -j1 signoff-sources-w256 flow-ci flow-check-test DESIGN=resolver_w256
+ci-bench:
+	$(MAKE) --no-print-directory -j1 bench-compare bench-compare-selftest
 
 # The whole sign-off on the layout rebuilt from the sources, then the own checks on it. Both run even
 # when the first fails, and the target fails if either did. Release 1.4's layout is rebuilt too,
