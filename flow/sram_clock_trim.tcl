@@ -21,9 +21,25 @@ proc slow_arrival {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# The buffer that drives an SRAM's clock gates
+proc gate_driver {inst_name} {
+    set block [ord::get_db_block]
+    set gate_names [lsort -unique [dict get $::sram_gates $inst_name]]
+    set driver ""
+    foreach iterm [[[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "sram_clock_trim: no buffer drives the clock gates of $inst_name"
+    }
+    return $driver
+}
+
 # Each SRAM with its clock pins and the gates in front of them
 set sram_pins {}
-set sram_gates {}
+set ::sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_sensor"} continue
     foreach iterm [$inst getITerms] {
@@ -32,7 +48,7 @@ foreach inst [$block getInsts] {
         foreach pin [$net getITerms] {
             if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
                 dict lappend sram_pins [$inst getName] [[$iterm getMTerm] getName]
-                dict lappend sram_gates [$inst getName] [[$pin getInst] getName]
+                dict lappend ::sram_gates [$inst getName] [[$pin getInst] getName]
             }
         }
     }
@@ -62,16 +78,7 @@ for {set round 0} {$round < 6} {incr round} {
     dict for {inst_name pin_names} $sram_pins {
         set arrival [slow_arrival [get_pins $inst_name/[lindex $pin_names 0]]]
         if {$arrival eq "" || $arrival >= $target - $aim} continue
-        set gate_names [lsort -unique [dict get $sram_gates $inst_name]]
-        set driver ""
-        foreach iterm [[[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            error "sram_clock_trim: no buffer drives the clock gates of $inst_name"
-        }
+        set driver [gate_driver $inst_name]
         lassign [[$driver findITerm A] getAvgXY] found buffer_x buffer_y
         set trim [insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(SRAM_CLOCK_TRIM_CELL) \
             -buffer_name sram_clock_trim -net_name sram_clock \
@@ -84,10 +91,41 @@ for {set round 0} {$round < 6} {incr round} {
     detailed_placement
     estimate_parasitics -global_routing
 }
+
+# Fine trim: a trim buffer moves a clock by about 17 ps, nearly the tolerance window's width. Where
+# SRAM_CLOCK_TRIM_DRIVERS lists buffers, the buffer that drives each SRAM's gates takes the one of
+# them, or keeps its own, that brings the clock nearest its target; the sizes differ by 3 to 9 ps.
+set resized 0
+if {[info exists ::env(SRAM_CLOCK_TRIM_DRIVERS)] && [llength $::env(SRAM_CLOCK_TRIM_DRIVERS)] > 0} {
+    dict for {inst_name pin_names} $sram_pins {
+        set pin [get_pins $inst_name/[lindex $pin_names 0]]
+        set driver [gate_driver $inst_name]
+        set own [[$driver getMaster] getName]
+        set best_master $own
+        set best_miss [expr {abs([slow_arrival $pin] - $target)}]
+        foreach cell $::env(SRAM_CLOCK_TRIM_DRIVERS) {
+            if {$cell eq $own} continue
+            $driver swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -global_routing
+            set miss [expr {abs([slow_arrival $pin] - $target)}]
+            if {$miss < $best_miss - 0.5} {
+                set best_miss $miss
+                set best_master $cell
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $best_master]
+        set_dont_touch [get_cells [$driver getName]]
+        if {$best_master ne $own} {
+            incr resized
+        }
+    }
+    detailed_placement
+    estimate_parasitics -global_routing
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram_clock_trim.rpt
 estimate_parasitics -global_routing
-puts "SRAM clock trim: $trimmed buffers"
+puts "SRAM clock trim: $trimmed buffers, $resized gate drivers resized"
 dict for {inst_name pin_names} $sram_pins {
     set arrival [slow_arrival [get_pins $inst_name/[lindex $pin_names 0]]]
     puts [format "  %s clock at %.1f ps, lead %.1f ps" $inst_name $arrival [expr {$register_mean - $arrival}]]
