@@ -230,6 +230,15 @@ flow-check-test: $(PLACED_DEF)
 	    $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/check_moved_sensor.log 2>&1; then \
 	    echo "check_floorplan passed a DEF with the sensor moved"; exit 1; fi
 	grep "FAIL: sensor centre" $(FLOW_BUILD)/tests/check_moved_sensor.log
+	$(if $(filter resolver_w256,$(DESIGN)),$(MOVED_BANK_TEST))
+
+# The derivative's check must also fail on a placed DEF whose staging bank 1 has moved
+MOVED_BANK_TEST = FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(PLACED_DEF) MOVED_DEF=$(FLOW_BUILD)/tests/moved_bank.def \
+	    $(PLACE_ROUTE) tests/cases/floorplan/moved_bank.tcl > $(FLOW_BUILD)/tests/moved_bank.log 2>&1; \
+	if FLOORPLAN_LEFS="$(FLOW_LEFS)" FLOORPLAN_DEF=$(FLOW_BUILD)/tests/moved_bank.def FLOORPLAN_CONFIG="$(FLOORPLAN_SETTINGS)" \
+	    $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/check_moved_bank.log 2>&1; then \
+	    echo "check_floorplan passed a DEF with staging bank 1 moved"; exit 1; fi; \
+	grep "FAIL: staging bank 2 has a channel" $(FLOW_BUILD)/tests/check_moved_bank.log
 
 # Pin table from release 1.4's routed DEF, which the floorplan places every pin from
 .PHONY: pin-table
