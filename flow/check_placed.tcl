@@ -97,8 +97,8 @@ if {$mode eq "func"} {
         }
         lappend macros $inst
     }
-    if {[llength $macros] != 19} {
-        fail "[llength $macros] macros placed, expected 18 memories and the sensor"
+    if {[llength $macros] != $::env(CHECK_MACRO_COUNT)} {
+        fail "[llength $macros] macros placed, expected $::env(CHECK_MACRO_COUNT) memories and the sensor"
     }
 
     # Supplies

@@ -206,11 +206,13 @@ flow-pictures: $(FLOW_BUILD)/groute/resolver.def
 # CI: synthesis and the flow through placement, then the checks of the placed design. The floorplan
 # check reads the settings files in order, the derivative's after the base's.
 FLOORPLAN_SETTINGS = flow/config.mk $(if $(filter resolver_w256,$(DESIGN)),flow/config_w256.mk)
+# Macros that the placed design must hold: 18 memories and the sensor, or the derivative's 14 and the sensor
+PLACED_MACRO_COUNT = $(if $(filter resolver_w256,$(DESIGN)),15,19)
 flow-ci: $(PLACED_DEF)
 	mkdir -p $(FLOW_BUILD)/checks
 	for mode in func shift; do \
 	    $(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_$$mode \
-	        CHECK_MODE=$$mode CHECK_SDC=$(abspath constraints/$$mode.sdc) \
+	        CHECK_MODE=$$mode CHECK_SDC=$(abspath constraints/$$mode.sdc) CHECK_MACRO_COUNT=$(PLACED_MACRO_COUNT) \
 	        > $(FLOW_BUILD)/checks/$$mode.log 2>&1 || { grep -E "^FAIL|Error" $(FLOW_BUILD)/checks/$$mode.log; exit 1; }; \
 	done
 	TOOL_THREADS=$(TOOL_THREADS) EQUIVALENCE_DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_CHECK) $(FLOW_BUILD)/equivalence $(PLACED_NETLIST) \

@@ -97,7 +97,7 @@ SRAM_CLOCK = mkdir -p $(9); \
         echo "SRAM CLOCK FAIL: exit $$slew_status at TT and $$arrival_status at SS, logs in $(9)"; exit 1; fi
 
 # SRAM clock check on a sign-off run, with the Liberty files that its timing read at each corner
-SRAM_CLOCK_RUN ?= build/flow/signoff/resolver
+SRAM_CLOCK_RUN ?= $(FLOW_BUILD)/signoff/$(DESIGN)
 SRAM_CLOCK_SLEW_LIMIT_PS ?= 60
 # Macro clock pins: eight staging halves, four tag and four entry banks, and the queue's read and
 # write clocks in the base; four staging macros in the derivative W256
@@ -162,7 +162,7 @@ checks-selftest: $(CHECK_CELL_MODELS)
 
 # Report (not a check): power of a sign-off run by group, and each macro clock pin's enable duty
 # and clock edges a cycle on the workload, e.g. POWER_RUN=build/flow/signoff/resolver
-POWER_RUN ?= build/flow/signoff/resolver
+POWER_RUN ?= $(FLOW_BUILD)/signoff/$(DESIGN)
 .PHONY: report-power-groups
 report-power-groups:
 	@python3 scripts/power_groups.py $(POWER_RUN)
