@@ -391,3 +391,74 @@ These findings came from phases that release 1.8 added to the bench.
        block waits for when held completions are released together.
      - phase released write in every entry of ``invalidate_cases``
 
+
+Release 1.9: derivative W256
+============================
+
+The derivative's plan was worked through with the 256x256 macro's pin map
+and the base's floorplan before its layout, and its trial builds added the
+rest. Each row names the case that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The constraints derated a fixed list of typical-only macros that
+       named ``fakeram_256x128``. On the derivative the list matches no
+       such cell and leaves ``fakeram7_256x256`` at its typical view
+       without the 10%.
+     - medium
+     - The list is every kit memory and the sensor among the loaded
+       libraries.
+     - the sign-off's constraint check on both designs; the base's routed
+       DEF unchanged
+   * - 2
+     - Bank 0 carries bank 1's write data and the second stage's input
+       across its 37 um write-data band on M6, which has about 390 tracks
+       there. With the stage at bank 2's pins the repairs made these 512
+       wires, and the trial route overflowed by 23 tracks along bank 0's
+       pin edge (W9).
+     - medium
+     - The second stage stands in bank 1's channel, so each bit crosses
+       bank 0 once (2 tracks, W10).
+     - the trial route and the route after the tree of every build
+   * - 3
+     - Bank 0's channel has rows beside the sensor halo, where the base
+       has a macro. They start at the sensor's supply window, which the
+       digital M8 and M9 leave, and are fed from one end. A clock-tree
+       buffer there dropped 1.29% on ``VDD`` and 1.31% on ``VSS`` (W6),
+       over the derivative's 1.2% bound.
+     - medium
+     - The cell clearance east of the window reaches down to the
+       window's bottom where rows start at it.
+     - the sign-off's drop check; 0.83% and 0.85% in W10
+   * - 4
+     - A trim buffer moves an SRAM clock by about 17 ps against a 20 ps
+       window, and extraction moves a clock by up to 3 ps after the trim.
+       No trim threshold keeps 15 of 16 clocks in the window: W7 had 13
+       and W8 14.
+     - low
+     - A fine step: the buffer that drives each SRAM's gates takes the
+       size that brings the clock nearest its lead.
+     - the own SRAM clock check (16 of 16 in W9 and W10)
+   * - 5
+     - The frozen check reads release 1.4's routed DEF with the
+       configuration's views, and that DEF names eight 256x128 macros
+       that the derivative's views lack, so the check ended in an error.
+     - low (flow)
+     - The check starts from that DEF without those eight instances;
+       pins, rows and die are unchanged.
+     - the sign-off's frozen check on the derivative
+   * - 6
+     - Upside down as in the base, the macros put their address, enable
+       and clock pins at the core's south edge, and the router took
+       wires under bank 0 (14 tracks at the trial route, W1).
+     - low
+     - Upright macros, each pin edge on a router gcell boundary.
+     - the trial route of every build

@@ -445,3 +445,43 @@ finishes leaves right after the sensor answer, and invalidate and packet
 answers then take turns. An engine that holds back completions keeps the
 writes' overlap entries busy, and the block waits for nothing else: when
 the completions come, the queued data drain at one beat a cycle.
+
+Derivative W256 (release 1.9)
+=============================
+
+The derivative ``resolver_w256`` builds each staging bank from one
+``fakeram7_256x256`` and is otherwise the base. The chip team can count on
+the same outline (330 x 157 um), the same 1,206 pins with the same names,
+layers and places (both are held to release 1.4's by the sign-off's frozen
+check), the same ports, registers and behaviour cycle for cycle (the
+bench's figures and end-of-run counts are equal run by run, runs/bench_w256_compare.txt),
+the same clocks, modes, port budgets, bump map and sensor window, and the
+same hand-off set, built by ``make views DESIGN=resolver_w256`` into
+build/flow_w256/views.
+
+What differs:
+
+=========================== ============================ ============================
+Item                        Base (R1.8)                  Derivative (R1.9W)
+=========================== ============================ ============================
+SRAM macros                 18 (8 ``fakeram_256x128``)   14 (4 ``fakeram7_256x256``)
+macro area with the sensor  16,911 um2                   16,847 um2
+power at TT, workload       93.22 mW                     87.45 mW
+static drop VDD / VSS       0.83% / 0.78%                0.83% / 0.85%
+clock insertion at SS       322 ps                       338 ps
+=========================== ============================ ============================
+
+The power differs in the staging macros' Liberty part alone, since each
+256x256 macro's view charges one clock pin per access where a pair charged
+two. The specification's assumed power, 6 mW a macro, is the pair's
+24 mW in all, and is included in both figures.
+
+The ports' Liberty timing differs too, because the clock tree and the
+placement differ. At SS, at the tables' first point, the derivative's
+clock-to-output times lie up to 41 ps later (``eng_data_tdata`` 562 ps
+against 521 ps), and its input hold times up to 55 ps longer
+(``map_rsp_valid`` 218 ps against 163 ps). Its setup times are mostly
+shorter, by up to 64 ps, and ``eng_cpl_valid``'s is 41 ps longer (-76 ps
+against -116 ps). Both designs meet the same port budgets, which the
+sign-off checks, but the chip must be timed with the views of the design
+that it instantiates.

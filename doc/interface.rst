@@ -6,6 +6,11 @@ This page gives what is seen at the resolver's ports and registers, and the
 outcome wherever requests meet on one extent or resource. The formats of the
 packets are in the specification (doc/plan.rst, Formats).
 
+The page holds for both products of the RTL. The derivative W256, whose
+staging banks are single 256x256 macros, has the same ports, registers,
+timing and ordering, cycle for cycle, so nothing here differs between the
+two (the specification, Derivative W256).
+
 Ports
 =====
 

@@ -775,3 +775,146 @@ pipeline before their RTL. A SystemVerilog reference model is the
 testbench's scoreboard. The testbench has at most 12 runs, under 40 s in
 all, each with a watchdog; the workload run prints the rates and the hit
 latency. The runs and what each covers are listed in tb/README.rst.
+
+Derivative W256
+===============
+
+The derivative W256 (``resolver_w256``) is the same block for chips whose
+memory set has a 256-bit-wide staging macro. Its RTL, function, ports, pins,
+outline, clocks, modes and budgets are the base's, and it is cycle for cycle
+the base. Only the staging buffer's memories and the layout that follows
+from them differ, so the chip team can put either block in the same slot.
+
+Memories
+--------
+
+Each staging bank is one ``fakeram7_256x256`` behind a wrapper of its own,
+``sram_256x256``, in place of the two ``sram_256x128`` halves. The wrapper
+has one clock gate and a bank pair's interface and read latency.
+rtl/staging_buffer.sv picks the wrapper per bank with the define
+``STAGING_W256``, which only the derivative's design file
+(designs/resolver_w256.json) sets. Without it the base's eight instances
+are compiled exactly as before, so the base's netlist and layout do not
+change.
+
+=================== ============================ ============================
+Item                Base (``resolver``)          Derivative (``resolver_w256``)
+=================== ============================ ============================
+staging macros      8 ``fakeram_256x128``        4 ``fakeram7_256x256``
+staging clock gates 8                            4
+SRAM macros, clock  18, 20                       14, 16
+pins
+macro area with the 16,911 um2                   16,847 um2
+sensor
+staging macro power 3 mW each, 24 mW             6 mW each, 24 mW
+(assumed)
+=================== ============================ ============================
+
+The macro area is 4 x 33.25 x 84 (staging) + 4 x 16.72 x 42 (entries) +
+4 x 8.36 x 42 (tags) + 2 x 8.36 x 33.6 (queue) + 30 x 30 (sensor) =
+16,847 um2. The 256x256 macro's Liberty gives one clock pin with the clock
+energy and leakage of one 256x128 macro, so a bank access costs half the
+base's in the Liberty part of the power. The specification's assumed power
+(6 mW a macro) is the two halves' that it replaces.
+
+Floorplan
+---------
+
+The 256x256 macro is 33.25 x 84 um, with all 525 pins on its west edge on
+M4: read data from 0.05 to 36.8 um, write data from 39.7 to 76.5 um, and
+address, enables and clock above them. Data pins stand at 0.144 um, three
+M4 tracks apart and twice the base macro's density, so each bank's 256
+write-data and 256 read-data nets meet one edge instead of two.
+
+=========================== ===================================================
+Object                      Place
+=========================== ===================================================
+staging banks               south edge east of the sensor halo, ending at the
+                            core's east edge, banks 0 to 3 from west to east;
+                            each macro upright (R0), its pin edge facing a
+                            10 um channel on its west side
+write-data stages           the port register in bank 0's channel and the
+                            second stage in bank 1's, each register level with
+                            the pin of that bank that it writes, two to a row
+read-data merge             each bank's channel register at the bank's read
+                            pins, merged eastward through the channels
+sensor window clearance     no cells in the first 4 um east of the sensor's
+                            supply window, from the window's bottom up, which
+                            now includes bank 0's channel beside the halo
+=========================== ===================================================
+
+The channels take their width from the room that is left. From the halo's
+east edge (152.0 um) to the core's east edge (327.84 um) there are 175.8 um,
+and the four macros take 133 um, so four channels can be 10.6 um at most.
+Each channel holds what a base channel held: the 512 data nets of one bank,
+a register at each read pin, and in banks 0 and 1 a register at each
+write pin. At two registers a row (2.7 um of SDFHx1) beside the pins, a
+10 um channel keeps about 7 um of each row for the hold buffers, the bank's
+address and enable logic and the clock tree, and 208 M5 tracks for the
+wires that leave the channel upward. The wires that cross a bank run on
+M6, the one horizontal layer above its M1 to M4 blockage, and a bank's
+37 um write-data band holds about 390 of them after the power straps and
+the router's margin. The second write stage therefore stands in bank 1's
+channel, where the port register's wires to bank 1 arrive anyway, so each
+write-data bit crosses bank 0 once. With the stage at bank 2's pins, as in
+the base, bank 1's data and the stage's input crossed bank 0's band as
+512 wires.
+
+All other objects are placed as in the base. Three further choices differ
+from the base's staging plan, each from a trial build (runs, Release 1.9
+run):
+
+- The macros stand upright. Turned upside down, as the base's are, their
+  address, enable and clock pins sat at the core's south edge, far from
+  the staging control logic above the banks, and the trial route
+  overflowed along bank 0's pin edge and under the bank.
+- Each macro's pin edge moves west onto a router gcell boundary (0.57 um),
+  so that the gcell column at the pins lies wholly outside the macro and
+  keeps its lower layers.
+- The clearance east of the sensor window reaches down beside the halo,
+  because bank 0's channel now has rows there, fed from their east end
+  only. A clock-tree buffer in those rows set the first trial's drop.
+
+Clock plan
+----------
+
+The base's SRAM clock plan holds for the 16 macro clock pins: each aims
+40 ps ahead of the registers' mean arrival at SS, within 10 ps, and at
+least 15 of the 16 must be. The trim after the global route is finer
+than the base's. A trim buffer moves a clock by about 17 ps, nearly the
+width of the 20 ps window, so the derivative trims each clock until it is
+at most 2 ps early and then gives the buffer that drives its gates the size
+(BUFx2, BUFx3, BUFx4 or BUFx6f) that brings it nearest its lead. The sizes
+differ by 3 to 9 ps.
+
+Power grid
+----------
+
+The grid is the base's. The macro grid is defined over every ``fakeram``
+cell, so the 256x256 macros get the same M5 straps every 1.08 um, with a
+via into every M4 supply pin, and their own M7 pair every 5.4 um. The
+static drop limit stays 2% on each rail, with no digital rail above 1.2%.
+The derivative drops 0.83% on ``VDD``, 0.85% on ``VSS`` and 0.24% and
+0.25% on the sensor's rails (runs, Release 1.9 run, R1.9W), against the
+base's 0.83% and 0.78%. Its first routed trial dropped 1.29% and 1.31%,
+at a clock buffer in bank 0's channel beside the halo, before the
+clearance reached down there.
+
+Power
+-----
+
+The derivative reads 87.45 mW at TT on the workload (R1.9W), 5.77 mW under
+the base. The staging macros' Liberty power halves (5.98 mW), since each
+bank access clocks one macro instead of two, and the specification's
+assumed 24 mW for the staging macros is the same in both designs.
+
+Verification
+------------
+
+The derivative runs the base's locked testbench unchanged, built with the
+define (``make bench-w256``), and all fourteen runs pass in both
+simulators. ``make bench-compare`` holds every FIGURE line and end-of-phase
+count equal to the base's, run by run. Its sign-off configuration
+(signoff/resolver_w256.toml) carries the base's faults that apply to it
+and two of its own, a staging clock gate held closed and a beat's upper
+half not written, each built and run on the derivative's sources.

@@ -2,6 +2,44 @@
 Release notes
 =============
 
+Release 1.9
+===========
+
+Release 1.9 is the commit with its record and documents, on the derivative's
+layout of a4c7ddf. It adds
+the block's first derivative, W256 (``resolver_w256``), for chips whose
+memory set has a 256-bit-wide staging macro. The derivative is the base's
+RTL with ``STAGING_W256`` defined, which builds each staging bank from one
+``fakeram7_256x256`` behind a new ``sram_256x256`` wrapper instead of two
+``fakeram_256x128`` halves. It has the base's ports, pins, outline, clocks,
+modes, budgets and function, cycle for cycle, so the chip team can put
+either block in the same slot. The base is unchanged: its sources build
+release 1.8's routed DEF bit for bit and keep its sign-off.
+
+The derivative's layout follows from its macros, whose 525 pins all lie on
+one edge at twice the base macro's density. The four banks stand upright
+in bank order east of the sensor, each facing a 10 um channel, with each
+pin edge on a router gcell boundary. The port write-data register stands
+in bank 0's channel and the second write stage in bank 1's, so each
+write-data bit crosses bank 0 once. The cell clearance east of the sensor's
+supply window reaches down beside the halo, where bank 0's channel has
+rows, and the SRAM clock trim has a fine step that sizes the buffer ahead
+of each macro's gates. The constraints' list of typical-only macros
+follows the configuration.
+
+The derivative's ``make signoff`` from a clean checkout of a4c7ddf ends in
+SIGNOFF OPEN with 29 checks passing, ``frozen`` and its 12 faults among
+them, and the data-rate goal open as in the base (R1.9W). Its own checks
+pass. Setup at SS is +0.114 ns, power on the workload 87.45 mW (87.24 mW
+worked out before the runs), the standard cells take 10,621.0 um2 with
+1,106 hold buffers, the drop is 0.83% and 0.85%, all 16 macro clocks lie
+within 4.6 ps of their lead, and the trial route overflows by 2 tracks.
+The bench's figures and end-of-phase counts on the derivative equal the
+base's in all fourteen runs, and the sign-off's mutant check catches 29 of
+30. The derivative has no 1.1 GHz grade. The run record (Release 1.9 run)
+gives the trial builds and what each taught.
+
+
 Release 1.8
 ===========
 

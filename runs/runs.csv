@@ -83,3 +83,15 @@ I3.8 (I2.8 with the port buffers; 8 threads),09ddb40+0b32c39,final; sign-off sla
 release-1.8,b429c4c,full-layer revision; sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.22 mW),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
 release-1.8-1.1GHz,b429c4c,full-layer revision; sign-off at 909 ps in the same build (SIGNOFF FAIL: record alone; 29 pass; 97.75 mW),+0.026,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
 release-1.8-confirm,fdc1e97,sign-off at 1.0 GHz (SIGNOFF OPEN; record within tolerance; 30 pass),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
+w256-W1,c257c4d,derivative trial global route (macros upside down as the base's),-0.0073 (909 ps),-,-,14 trial,-,-,-,0/2/12/0,"160, 0","873,894"
+w256-W2,c257c4d,derivative trial global route (STAGING_FLIP=0: macros upright),+0.0188 (909 ps),-,-,6 trial,-,-,-,0/0/5/1,"160, 40","883,878"
+w256-W3,c257c4d,derivative trial global route (W1 with STAGING_LIFT=2),-0.0032 (909 ps),-,-,5 trial,-,-,-,1/0/3/1,"160, 80","869,319"
+w256-W4,c257c4d,derivative trial global route (upright with STAGING_LIFT=2),+0.0190 (909 ps),-,-,5 trial,-,-,-,0/0/5/0,"160, 60","893,097"
+w256-W5,3d48bd2,derivative trial global route (upright; pin edges on gcell boundaries),+0.0218 (909 ps),-,-,5 trial,-,-,-,1/0/3/1,"160, 60","891,910"
+w256-W6,3d48bd2,derivative routed; sign-off slack/electrical/power/ir/clocks (drop 1.29%/1.31%),+0.118,0,+0.007,5 trial / 14 after the tree,0,"63,732","10,621",0/2/7/5 after,"140, 60","940,805"
+w256-W7,3b28546,derivative routed with the window clearance; whole sign-off before the faults landed (frozen error; drop 0.82%/0.77%; 13 of 16 SRAM clocks),+0.110,0,+0.006,23 trial / 28 after the tree,0,"63,697","10,602",1/2/16/9 after,"160, 60","948,834"
+w256-W8,9c00dd1,derivative routed; trim to half a step (14 of 16 SRAM clocks),+0.111,0,+0.005,23 trial,0,-,-,-,-,-
+w256-W9,a4c7ddf with the second stage at bank 2,derivative routed; fine SRAM clock trim (16 of 16),+0.110,0,+0.007,23 trial / 28 after the tree,0,"63,780","10,607",0/1/20/2 trial,"160, 40","898,198 trial"
+w256-W10,a4c7ddf,derivative routed; second stage in bank 1's channel (last trial build; 87.45 mW; drop 0.83%/0.85%),+0.114,0,+0.007,2 trial / 8 after the tree,0,"63,907","10,621",0/1/7/0 after,"40, 40","938,377"
+release-1.9-W256,a4c7ddf,derivative W256 sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 87.45 mW; W10's routed DEF),+0.114,0,+0.007,2 trial / 8 after the tree,0,"63,907 (1,179 spares)","10,621",0/1/7/0 after,"40, 40","788,836"
+release-1.9-base,a4c7ddf,base sign-off at 1.0 GHz in the same clone (SIGNOFF OPEN; record within tolerance; 30 pass; release 1.8's routed DEF),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
