@@ -5,8 +5,8 @@ Release notes
 Release 1.9
 ===========
 
-Release 1.9 is the commit with its record and documents, on the derivative's
-layout of a4c7ddf. It adds
+Release 1.9 is commit 105fd93 with its record and documents, on the
+derivative's layout of a4c7ddf. It adds
 the block's first derivative, W256 (``resolver_w256``), for chips whose
 memory set has a 256-bit-wide staging macro. The derivative is the base's
 RTL with ``STAGING_W256`` defined, which builds each staging bank from one
@@ -36,8 +36,11 @@ worked out before the runs), the standard cells take 10,621.0 um2 with
 within 4.6 ps of their lead, and the trial route overflows by 2 tracks.
 The bench's figures and end-of-phase counts on the derivative equal the
 base's in all fourteen runs, and the sign-off's mutant check catches 29 of
-30. The derivative has no 1.1 GHz grade. The run record (Release 1.9 run)
-gives the trial builds and what each taught.
+30. The derivative has no 1.1 GHz grade. Clean runs of 105fd93 built the
+same layouts: the derivative's passed its record check too (30 checks,
+C1.9W), and the base's rebuilt release 1.8's routed DEF and passed 30
+checks with the record (C1.9B). The run record (Release 1.9 run) gives the
+trial builds and what each taught.
 
 
 Release 1.8

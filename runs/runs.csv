@@ -95,3 +95,5 @@ w256-W9,a4c7ddf with the second stage at bank 2,derivative routed; fine SRAM clo
 w256-W10,a4c7ddf,derivative routed; second stage in bank 1's channel (last trial build; 87.45 mW; drop 0.83%/0.85%),+0.114,0,+0.007,2 trial / 8 after the tree,0,"63,907","10,621",0/1/7/0 after,"40, 40","938,377"
 release-1.9-W256,a4c7ddf,derivative W256 sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 87.45 mW; W10's routed DEF),+0.114,0,+0.007,2 trial / 8 after the tree,0,"63,907 (1,179 spares)","10,621",0/1/7/0 after,"40, 40","788,836"
 release-1.9-base,a4c7ddf,base sign-off at 1.0 GHz in the same clone (SIGNOFF OPEN; record within tolerance; 30 pass; release 1.8's routed DEF),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
+release-1.9-base-confirm,105fd93,base sign-off at 1.0 GHz from a clean clone of the release commit (SIGNOFF OPEN; record 24 of 24; 30 pass; release 1.8's routed DEF),+0.117,0,+0.005,0 trial / 24 after the tree,0,"63,918 (1,179 spares)","10,627",1/0/22/1 after,"140, 40","781,636"
+release-1.9-W256-confirm,105fd93,derivative W256 sign-off at 1.0 GHz in the same clone (SIGNOFF OPEN; record 24 of 24; 30 pass; R1.9W's routed DEF),+0.114,0,+0.007,2 trial / 8 after the tree,0,"63,907 (1,179 spares)","10,621",0/1/7/0 after,"40, 40","788,836"
