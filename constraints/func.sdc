@@ -54,8 +54,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_multicycle_path -setup -start 16 -from [get_clocks clk] -to [get_pins {u_sensor/start u_sensor/select}]
 set_multicycle_path -hold -start 15 -from [get_clocks clk] -to [get_pins {u_sensor/start u_sensor/select}]
 
-# The core captures result and done 8 core cycles after the sensor edge that launched them, through
-# a capture enable that the testbench asserts. Hold stays at the core edge before the sensor edge.
+# The core captures result and done at the eighth rising edge of clk after the sensor edge that
+# launched them (count 15), 7.5 core cycles after it, since that edge falls on a falling edge of clk,
+# through a capture enable that the testbench asserts. Hold stays at the core edge before the sensor
+# edge.
 set_multicycle_path -setup -end 8 -from [get_cells u_sensor] -to [get_clocks clk]
 set_multicycle_path -hold -end 7 -from [get_cells u_sensor] -to [get_clocks clk]
 

@@ -44,8 +44,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M6 is the one horizontal signal layer over the macros and the most congested, so its straps are
-# the narrowest width above the minimum that the layer allows. With M7 every 10.8 um no M6 strap
-# carries current further than 5.4 um.
+# the narrowest width above the minimum that the layer allows. With the M7 pairs below every 5.4 um
+# no M6 strap carries current further than 2.7 um.
 add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M8 and M9 mesh, aligned to the bumps

@@ -287,10 +287,15 @@ module overlap_table
     assign entry_action[i] = action_q;
 
     assign fetch_wait[i] = state_q.fetch_wait;
-    assign action_wait[i] = state_q.action;
     assign issue_wait[i] = state_q.resolved;
     assign completion_wait[i] = state_q.issued;
-    assign update_wait[i] = state_q.update;
+
+    // An entry that a retire releases into its action or its update waits
+    // already in the retire's update cycle, in which the picks for the next
+    // update cycle are made. Its map entry, way and pin are loaded at the end
+    // of that cycle and read after it, as for any other pick.
+    assign action_wait[i] = state_q.action || (release_here && !invalidate_q && !trim_q && !retire_invalidate);
+    assign update_wait[i] = state_q.update || (release_here && (invalidate_q || (trim_q && !retire_invalidate)));
 
     // Events match the state
     assert property (@(posedge clk) disable iff (reset_q)

@@ -1668,6 +1668,8 @@ module resolver_tb;
     logic [31:0] extent;
     logic [31:0] stream_extent;
     int rate;
+    logic [15:0] trim_ids[$];
+    longint trim_span;
     watchdog_cycles = 60000;
     default_knobs();
     descriptor_ready_percent = 90;
@@ -1724,6 +1726,22 @@ module resolver_tb;
     $display("one-extent stream: %0d beats in %0d cycles", 32 * BEATS_PER_SECTOR,
              last_beat_out - first_beat_out + 1);
     $display("FIGURE one_extent_beats_per_kcycle %0d", rate);
+
+    // Trims streamed to one cached extent, each chained on the one before
+    default_knobs();
+    stream_extent = new_extent(45);
+    place_entry(stream_extent, random_entry());
+    void'(send_trim(stream_extent, 8'h80));
+    wait_quiet(3000);
+    for (int i = 0; i < 300; i++) begin
+      trim_ids.push_back(send_trim(stream_extent, random_mask(random_range(1, 2))));
+    end
+    wait_quiet(20000);
+    trim_span = accept_cycle_of(trim_ids[299]) - accept_cycle_of(trim_ids[99]);
+    $display("chained trims of one extent: 200 accepted in %0d cycles", trim_span);
+    check(trim_span <= 2 * 200 + 8,
+          $sformatf("chained trims of one extent took %0d cycles for 200 acceptances, against one every two cycles",
+                    trim_span));
   endtask
 
   // A write to the extent, offset cycles after the held map response is let go (before it when
