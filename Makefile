@@ -13,6 +13,8 @@ FLOW_BUILD ?= build/$(if $(filter resolver,$(DESIGN)),flow,flow_$(patsubst resol
 include tools/tools.mk
 include tb/bench.mk
 include tb/bench_w256.mk
+include tb/measure.mk
+include tb/fill_victim.mk
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
@@ -54,7 +56,7 @@ ci-base:
 ci-w256:
 	$(MAKE) --no-print-directory -j1 signoff-sources-w256 flow-ci flow-check-test DESIGN=resolver_w256
 ci-bench:
-	$(MAKE) --no-print-directory -j1 bench-compare bench-compare-selftest
+	$(MAKE) --no-print-directory -j1 bench-compare bench-compare-selftest fill-victim fill-victim-mutant
 
 # The whole sign-off on the layout rebuilt from the sources, then the own checks on it. Both run even
 # when the first fails, and the target fails if either did. Release 1.4's layout is rebuilt too,
