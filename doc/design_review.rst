@@ -199,8 +199,9 @@ These cases came from reading the specification against the requirements.
      - run ``reset_traffic`` (late replies dropped by the models, idle-entry
        completion counted)
    * - 4
-     - Sequential 4 KiB writes to one extent reach about 550 beats per
-       1,000 cycles, because each waits for the previous completion.
+     - Sequential 4 KiB writes to one extent reach 518 beats per 1,000
+       cycles when every completion comes 100 cycles after the write's last
+       beat, because each waits for the previous completion.
      - medium
      - None yet. The specification states that the rate of one beat per
        cycle assumes other extents' writes, and the limit is listed as open.

@@ -177,6 +177,11 @@ Release 1.8 keeps the same pins, outline and ports with a new layout. Its
 port registers are clocked within 23.2 ps of their mean of 322.1 ps at SS
 (runs, Release 1.8 run, R1.8), so a top must take its views.
 
+Release 1.10 keeps them again, with new layouts of both designs. The
+base's port registers are clocked within 16.9 ps of their mean of 323.1 ps
+at SS (runs, Release 1.10 run, R1.10), and the derivative's within 34.8 ps
+of 315.2 ps (R1.10W), so a top must take the new views.
+
 Port budgets
 ============
 
@@ -258,12 +263,11 @@ carries it within the figure above.
 Power
 =====
 
-The block draws 93.22 mW at the typical corner on the workload at 1.0 GHz
-in release 1.8 (runs, Release 1.8 run, R1.8), and 97.75 mW at 1.1 GHz
-(F1.8), with the macros at the specification's 1.0 GHz figures. Of the
-1.0 GHz figure, 44.5 mW is the specification's macro and sensor power,
-26.1 mW the macros' and the sensor's own views, and 22.6 mW the standard
-cells. The activity is that of the testbench's workload run (seed 1) over
+The block draws 93.20 mW at the typical corner on the workload at 1.0 GHz
+(runs, Release 1.10 run, R1.10), and 97.73 mW at 1.1 GHz (F1.10), with the
+macros at the specification's 1.0 GHz figures. Of the 1.0 GHz figure,
+44.5 mW is the specification's macro and sensor power, 26.1 mW the macros'
+and the sensor's own views, and 22.6 mW the standard cells. The activity is that of the testbench's workload run (seed 1) over
 its 24,000-cycle window: hits, writes and trims mixed at one command every
 two cycles and one data beat a cycle, with no backpressure.
 
@@ -462,13 +466,14 @@ build/flow_w256/views.
 What differs:
 
 =========================== ============================ ============================
-Item                        Base (R1.8)                  Derivative (R1.9W)
+Item                        Base (R1.10)                 Derivative (R1.10W)
 =========================== ============================ ============================
 SRAM macros                 18 (8 ``fakeram_256x128``)   14 (4 ``fakeram7_256x256``)
 macro area with the sensor  16,911 um2                   16,847 um2
-power at TT, workload       93.22 mW                     87.45 mW
-static drop VDD / VSS       0.83% / 0.78%                0.83% / 0.85%
-clock insertion at SS       322 ps                       338 ps
+power at TT, workload       93.20 mW                     87.15 mW
+static drop VDD / VSS       0.83% / 0.82%                0.92% / 0.91%
+clock insertion at SS       323 ps                       315 ps
+port register skew at SS    16.9 ps                      34.8 ps
 =========================== ============================ ============================
 
 The power differs in the staging macros' Liberty part alone, since each
@@ -477,11 +482,12 @@ two. The specification's assumed power, 6 mW a macro, is the pair's
 24 mW in all, and is included in both figures.
 
 The ports' Liberty timing differs too, because the clock tree and the
-placement differ. At SS, at the tables' first point, the derivative's
-clock-to-output times lie up to 41 ps later (``eng_data_tdata`` 562 ps
-against 521 ps), and its input hold times up to 55 ps longer
-(``map_rsp_valid`` 218 ps against 163 ps). Its setup times are mostly
-shorter, by up to 64 ps, and ``eng_cpl_valid``'s is 41 ps longer (-76 ps
-against -116 ps). Both designs meet the same port budgets, which the
-sign-off checks, but the chip must be timed with the views of the design
-that it instantiates.
+placement differ. At SS, at the tables' first point (the later of rise and
+fall) of the views that ``make views`` wrote from R1.10 and R1.10W, the
+derivative's clock-to-output times lie from 72 ps earlier to 122 ps later
+than the base's (``eng_desc_data[80]`` 535 ps against 414 ps), its input
+hold times from 123 ps shorter to 61 ps longer (``eng_cpl_valid`` 219 ps
+against 159 ps), and its setup times from 70 ps shorter to 143 ps longer
+(``host_wdata_tdata[215]`` -35 ps against -178 ps). Both designs meet the
+same port budgets, which the sign-off checks, but the chip must be timed
+with the views of the design that it instantiates.

@@ -4,7 +4,7 @@ Overwrite resolver: interface
 
 This page gives what is seen at the resolver's ports and registers, and the
 outcome wherever requests meet on one extent or resource. The formats of the
-packets are in the specification (doc/plan.rst, Formats).
+packets are in the specification (Formats).
 
 The page holds for both products of the RTL. The derivative W256, whose
 staging banks are single 256x256 macros, has the same ports, registers,
@@ -17,8 +17,11 @@ Ports
 Every handshake is valid/ready: a transfer happens in a cycle in which both
 are high at the rising edge of ``clk``. A valid, once high, stays high with
 its data unchanged until the transfer. Every data port is registered at the
-pin. All outputs are low while the block is in reset and until the tag sweep
-has ended.
+pin. Every valid and ready output is low while the block is in reset and
+until the tag sweep has ended, and the data outputs hold any value while
+their valid is low. The data outputs keep their power-up or last values
+through a reset and the sweep, and ``scan_out`` carries the last flop of
+each chain.
 
 ==================== ===== ====== ==========================================
 Port                 Dir   Width  Meaning
@@ -82,9 +85,10 @@ What each neighbour must do
   accepted.
 - The map manager answers fetches in request order, one response per fetch,
   and applies write-throughs in request order.
-- The engine completes each descriptor once, naming its entry, within
-  100 cycles of the write's last beat for the stated data rate. Completions
-  may come in any order.
+- The engine completes each descriptor once, naming its entry, at the
+  earliest in the cycle of the write's last beat on ``eng_data`` and within
+  100 cycles after it for the stated data rate. Completions may come in any
+  order.
 - All three drop every outstanding transfer with the resolver when
   ``rst_n`` is asserted, before the resolver's ready outputs rise again.
 
@@ -130,9 +134,11 @@ Address Name               Access Reset      Meaning
 ======= ================== ====== ========== ====================================
 
 Writing bits of a register outside its field has no effect. A write to a
-read-only register answers status 2 and changes nothing; a read of
-COUNTER_CLEAR answers 0 with status 0. Any other address answers status 1.
-The answer to a configuration write carries the register's new value.
+read-only register (IDENTITY included) answers status 2 with value 0 and
+changes nothing, and a write of COUNTER_CLEAR answers value 0. The answer to
+a write of one of the two threshold registers carries the register's new
+value. A read of COUNTER_CLEAR answers 0 with status 0. Any other address
+answers status 1.
 
 A sensor read (opcode 5) starts a conversion of the selected quantity and is
 answered when it ends, with bit 10 the select and bits 9:0 the result.
@@ -166,7 +172,12 @@ after the invalidate fetches the extent's entry from the map manager, or
 starts from the entry of a command to the extent that did. Invalidates are
 answered in acceptance order, and at most four are outstanding: a fifth
 stays in the command port register, with ``host_cmd_ready`` low, until the
-oldest has been answered. Their answers may pass the answers of
+oldest has been answered. An invalidate is answered, and stops counting
+among the four, once its answer is loaded into the response register
+(``host_rsp_valid`` high), before the host takes it. So with
+``host_rsp_ready`` low, one answer can stand on ``host_rsp`` while four more
+invalidates are outstanding, and a sixth then waits in the port register.
+Their answers may pass the answers of
 configuration and sensor packets accepted earlier (the specification,
 Configuration and sensor packets). Reset drops an invalidate that has not
 been answered.

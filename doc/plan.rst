@@ -160,13 +160,13 @@ Cycle Work
       issued.
 5     Issue check: in order, or passing older waiting writes under the
       reservation rule below. The descriptor is built from the entry.
-6     The descriptor enters the queue, or bypasses it when the queue is
-      empty, into the ``eng_desc`` output register.
-7     ``eng_desc_valid`` is high.
+      When the queue is empty, it bypasses the queue into the ``eng_desc``
+      output register in the same cycle.
+6     ``eng_desc_valid`` is high.
 ===== ==================================================================
 
-A hit therefore gives its descriptor 7 cycles after the handshake, 8 when it
-waits for a lookup cycle. A hit that passes older waiting writes takes one
+A lone hit therefore gives its descriptor 6 cycles after the handshake, 7
+when it waits for a lookup cycle. A hit that passes older waiting writes takes one
 cycle more, because the sum over the older writes is registered and the
 grant is given when the request has stood unchanged for a cycle. The requirement is 10 cycles, with the port
 registers and the map read included, also when older writes wait for a fetch
@@ -188,7 +188,10 @@ ways 2 and 3) and the older way of each pair (bit 1 for ways 0 and 1, bit 2
 for ways 2 and 3, set for the higher way). The fill takes the older pair
 unless both of its ways are pinned, and in the chosen pair the older way
 unless it is pinned. So with way 1 named and pinned, the fill takes way 0,
-and with ways 0 and 1 both pinned it goes to the older way of ways 2 and 3. If all four ways are pinned, the fill is skipped and the
+and with ways 0 and 1 both pinned it goes to the older way of ways 2 and 3. A
+fill counts as a use: it points its set's tree bits away from the way that it
+wrote, as a hit does. A skipped fill, the update of a completion or trim, and
+an invalidate's lookup leave the bits alone. If all four ways are pinned, the fill is skipped and the
 command goes on uncached: its completion is then written through only. Either
 way the fetched entry is handed straight to the command, which goes to its
 action without a second lookup. ``map_rsp_ready`` is high whenever the block
@@ -258,7 +261,8 @@ command_id, and its number travels in the entry's sector-mask field, which
 an invalidate does not use. So the update cycle names the slot without a
 new read port on the overlap table, whose entries lie on both sides of the
 sensor. A fifth invalidate waits in the command port register, which holds
-the port, until the oldest answer has left. Answers leave in acceptance
+the port, until the oldest answer has been loaded into the response
+register. Answers leave in acceptance
 order, each once its invalidate has taken effect, and share the response
 register with the answers of configuration and sensor packets
 (Configuration and sensor packets, below).
@@ -276,7 +280,9 @@ written into the pinned way (unless the command went uncached) and sent to
 the map manager as a write-through, and the entry retires. If another entry
 is chained behind it, that entry receives the new map entry, set, way and
 pin, and goes straight to its action (a write) or its update (a trim),
-without a lookup. A completion that names an entry that is not waiting for a
+without a lookup. It is picked for that in the retire's own update cycle, as
+an entry released by any retire is, so a chain of trims on one extent
+retires one trim every two cycles. A completion that names an entry that is not waiting for a
 completion is dropped and counted in ``ERROR_COUNT``.
 
 Update cycles are shared in this priority: fills, then completions and
@@ -426,7 +432,12 @@ Configuration and sensor packets
 Configuration writes and reads and sensor reads are executed in packet order
 and answered on ``host_rsp`` in that order, together with the answers to bad
 commands. They are executed one at a time, so every packet behind a sensor
-read waits until the sensor read has been answered, about 100 cycles. Packets
+read waits until the sensor read has been answered, about 100 cycles. A
+packet starts to execute only when the response register is empty, so a
+packet, and a sensor read's conversion, wait while any answer, a packet's or
+an invalidate's, stands untaken on ``host_rsp``. A sensor read accepted
+behind a held answer therefore starts converting only once that answer is
+taken, and its own answer comes about 100 cycles later. Packets
 wait in a queue of four, so writes and trims behind them keep flowing; the
 command port holds a packet only when that queue is full. A configuration write takes
 effect in the cycle after it is executed; a write whose action is chosen
@@ -460,7 +471,9 @@ The sensor's inputs (``start``, ``select``) come from ``clk`` flops that
 change only in the core cycle that starts half a cycle after a sensor rising
 edge (the *enable cycle*), so they have 15.5 ns to the next sensor edge. The
 sensor's outputs change within 3 ns after its rising edge and are captured by
-``clk`` flops 8 core cycles after that edge. Both are multicycle paths in
+``clk`` flops at the eighth rising edge of ``clk`` after that edge (count 15).
+Because the sensor edge falls on a falling edge of ``clk``, that is 7.5 core
+cycles after it. Both are multicycle paths in
 ``func``, and testbench assertions check the enables. In ``shift`` the half
 cycle alone meets 2 ns setup, 0.3 ns hold and the 3 ns output delay.
 
@@ -470,7 +483,7 @@ specification, whose 1.0 GHz stays the grade that every target here is
 stated for. Every cycle count stays the same at that grade; only the
 times follow the clock: ``sensor_clk`` runs at 68.75 MHz, the sensor's
 inputs have 14.1 ns to the next sensor edge, and its outputs are captured
-7.3 ns after the edge that launched them, still more than their 3 ns. The
+6.8 ns after the edge that launched them, still more than their 3 ns. The
 port budgets stay in nanoseconds (400 ps, and 550 ps on the map port), so
 the block's share of each port path shrinks by 91 ps. The scan clock
 stays at 100 MHz.
@@ -548,7 +561,8 @@ and margin. There is one reset, so both clocks are reset together.
 After reset the tag banks hold anything, so the block writes valid = 0 into
 all 256 sets of the four tag banks and clears the pseudo-LRU bits of each
 set, one set per cycle (256 cycles), before ``host_cmd_ready`` rises. The
-ready outputs rise 261 cycles after ``rst_n`` rises.
+ready outputs rise 261 cycles after ``rst_n`` rises in ``func``, and 259
+cycles after it in test mode, where the synchronizer is bypassed.
 
 Everything in flight is lost at reset: commands, staged data, fetches and
 descriptors. The host front end, the map manager and the engine share
@@ -581,14 +595,22 @@ fetches its extent, so like any miss it is not held to the 10-cycle hit
 latency.
 
 Sequential writes to one extent are chained on completions, so they do not
-reach one beat per cycle: each write waits for the previous write's
-completion (up to 100 cycles after its last beat) and about five cycles of
-release, action and issue before its first beat can leave. A stream of 4 KiB
-writes to one extent therefore runs at about 128 / 233, or 550 beats per
-1,000 cycles. The rate of one beat per cycle applies to traffic in which
-other extents' writes can fill that gap. This limit is listed as open
-(review table, second round, case 4); the workload run measures the
-one-extent stream separately.
+reach one beat per cycle, because each write waits for the previous write's
+completion. Take 4 KiB writes to one extent, each with its data staged long
+before, and every completion exactly 100 cycles after the write's last beat.
+The next write's ``eng_desc_valid`` then rises 9 or 10 cycles after the
+completion's handshake: the completion register, the update cycle of the
+retire, which releases the next write and picks it for its action, then the
+operand read, the action and the issue. Its first beat leaves 10 cycles
+after the descriptor's handshake, while the egress finds the slot and the
+read passes the banks and the port register, or 11 when a host beat being
+written into the bank holds the first read for a cycle. A write then takes
+246 to 248 cycles, and the stream runs at 518 beats per 1,000 cycles (runs,
+Release 1.10 run). The rate of one beat per cycle applies to traffic in
+which other extents' writes can fill that gap. This limit is listed as open
+(review table, second round, case 4). The same_extent testbench run
+measures the stream with its own completion times of 1 to 100 cycles, at
+614 beats per 1,000 cycles.
 
 Floorplan
 =========
@@ -776,6 +798,13 @@ testbench's scoreboard. The testbench has at most 12 runs, under 40 s in
 all, each with a watchdog; the workload run prints the rates and the hit
 latency. The runs and what each covers are listed in tb/README.rst.
 
+Two benches of the project's own sit beside it. The fill victim test
+(``make fill-victim``) fills a set whose older pair has both ways pinned and
+checks at the ports that the fill takes the low pair, and it must fail on a
+mutant of the victim rule that the testbench's random runs do not reach.
+The gap bench (``make measure-gap``) measures the one-extent gap and the
+lone hit latency that Rates and A write that hits give.
+
 Derivative W256
 ===============
 
@@ -894,17 +923,18 @@ The grid is the base's. The macro grid is defined over every ``fakeram``
 cell, so the 256x256 macros get the same M5 straps every 1.08 um, with a
 via into every M4 supply pin, and their own M7 pair every 5.4 um. The
 static drop limit stays 2% on each rail, with no digital rail above 1.2%.
-The derivative drops 0.83% on ``VDD``, 0.85% on ``VSS`` and 0.24% and
-0.25% on the sensor's rails (runs, Release 1.9 run, R1.9W), against the
-base's 0.83% and 0.78%. Its first routed trial dropped 1.29% and 1.31%,
+The derivative drops 0.92% on ``VDD``, 0.91% on ``VSS`` and 0.24% and
+0.25% on the sensor's rails (runs, Release 1.10 run, R1.10W), against the
+base's 0.83% and 0.82%. Its first routed trial dropped 1.29% and 1.31%,
 at a clock buffer in bank 0's channel beside the halo, before the
 clearance reached down there.
 
 Power
 -----
 
-The derivative reads 87.45 mW at TT on the workload (R1.9W), 5.77 mW under
-the base. The staging macros' Liberty power halves (5.98 mW), since each
+The derivative reads 87.15 mW at TT on the workload (runs, Release 1.10
+run, R1.10W), 6.05 mW under the base. The staging macros' Liberty power
+halves (6.07 mW), since each
 bank access clocks one macro instead of two, and the specification's
 assumed 24 mW for the staging macros is the same in both designs.
 

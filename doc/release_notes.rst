@@ -2,6 +2,52 @@
 Release notes
 =============
 
+Release 1.10
+============
+
+Release 1.10 is the commit with its record and documents, on the layouts
+of 7a52196. It has one RTL change. A retire releases the next command of its
+chain, but the update and action picks of that update cycle did not see the
+released command yet, so it was picked only in the update cycle after
+next. Trims or invalidates chained on one extent therefore retired one
+every four cycles and filled the overlap table, and a released write
+reached its action two cycles late. The released command now waits for its
+update or action already in the retire's cycle, so chained trims run at
+one every two cycles, as the specification's rates ask, and the next write
+of a one-extent stream gives its descriptor 9 or 10 cycles after the
+previous completion instead of 11 or 12. The locked testbench's new
+``same_extent`` phase failed with 800 cycles for 200 chained trims and
+passes with 400. No port, register, pin or outline changes.
+
+Both designs are laid out again with the flow of release 1.9. ``make
+signoff`` from a clean checkout of 7a52196 ends in SIGNOFF OPEN with 29
+checks passing and the data-rate goal open, for the base at 1.0 GHz
+(R1.10) and for the derivative (R1.10W). At 1.1 GHz every check of the
+base passes but the record check (F1.10). Setup at SS is
++0.121 ns (base, 1.0 GHz), +0.030 ns (base, 1.1 GHz) and +0.114 ns
+(derivative). Power on the workload is 93.20 mW and 87.15 mW. The base's
+sign-off port skew fell to 16.9 ps, which meets release 1.8's target of
+19.2 ps, and its overflow after the tree rose to 35 tracks against 20. The
+derivative's port skew rose to 34.8 ps, within the 50 ps limit.
+
+The sign-off's mutant check catches 28 of 30 in both designs. The new
+survivor is a stuck term in the fill's victim choice, which the testbench
+killed before the mend and no longer reaches. A new directed test (``make
+fill-victim``, in CI) kills it. An own bench (``make measure-gap``)
+measures the one-extent gap: 4 KiB writes streamed to one extent run at
+518 beats per 1,000 cycles when every completion comes 100 cycles after the
+write's last beat.
+
+The specification and the interface specification are corrected in ten
+places: the outputs in reset, the one-extent gap, the hit latency (6
+cycles for a lone hit, 7 when it waits for a lookup cycle), the sensor
+capture (7.5 core cycles after the sensor edge), the fill as a use of the
+tree bits, when an invalidate stops counting among the four outstanding,
+the ready outputs in test mode (259 cycles), the answers to writes that
+change no register, the earliest completion, and when a packet starts to
+execute. The run record (Release 1.10 run) gives the runs and figures.
+
+
 Release 1.9
 ===========
 
