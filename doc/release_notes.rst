@@ -5,8 +5,8 @@ Release notes
 Release 1.10
 ============
 
-Release 1.10 is the commit with its record and documents, on the layouts
-of 7a52196. It has one RTL change. A retire releases the next command of its
+Release 1.10 is commit 7f99add with its record and documents, on the
+layouts of 7a52196. It has one RTL change. A retire releases the next command of its
 chain, but the update and action picks of that update cycle did not see the
 released command yet, so it was picked only in the update cycle after
 next. Trims or invalidates chained on one extent therefore retired one
@@ -23,7 +23,9 @@ Both designs are laid out again with the flow of release 1.9. ``make
 signoff`` from a clean checkout of 7a52196 ends in SIGNOFF OPEN with 29
 checks passing and the data-rate goal open, for the base at 1.0 GHz
 (R1.10) and for the derivative (R1.10W). At 1.1 GHz every check of the
-base passes but the record check (F1.10). Setup at SS is
+base passes but the record check (F1.10). Clean runs of 7f99add built the
+same layouts and passed the record check as well (30 checks, C1.10B and
+C1.10W). Setup at SS is
 +0.121 ns (base, 1.0 GHz), +0.030 ns (base, 1.1 GHz) and +0.114 ns
 (derivative). Power on the workload is 93.20 mW and 87.15 mW. The base's
 sign-off port skew fell to 16.9 ps, which meets release 1.8's target of

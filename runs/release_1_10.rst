@@ -245,3 +245,32 @@ Open and weaknesses
   and the power and drop figures rest on the kit's typical-only macro views
   and the specification's assumed macro power, so they are estimates.
 
+Confirming runs
+===============
+
+C1.10B and C1.10W are ``make signoff`` and ``make signoff
+DESIGN=resolver_w256``, both ``TOOL_THREADS=8``, from one clean clone of
+7f99add, the commit with this record, the recorded figures of both designs
+and the documents. The base ran first (49 minutes, with release 1.4's
+layout for the frozen check's start), then the derivative (46
+minutes). Each built its layout again: the base's routed DEF is R1.10's
+(SHA-256 efd87d5407bfbf33...), the derivative's R1.10W's
+(5d2524d3a8f8b68a...). Both passed the record check, and the own checks
+pass in both with R1.10's and R1.10W's figures.
+
+.. code-block:: text
+
+  C1.10B:
+  PASS  faults       11 of 11 items passed, 820 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+
+  C1.10W:
+  PASS  faults       12 of 12 items passed, 856 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN resolver_w256 (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+
+CI (.ci/run under ``env -i`` with an empty HOME, on a clean clone of
+7f99add) passed in 703 s. It ran both designs' lock, design, bench,
+coverage and mutant checks, the bench comparison, the fill victim test and
+its mutant, and the flow through placement with its checks.

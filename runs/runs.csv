@@ -100,3 +100,5 @@ release-1.9-W256-confirm,105fd93,derivative W256 sign-off at 1.0 GHz in the same
 release-1.10-base,7a52196,base sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 93.20 mW),+0.121,0,+0.006,2 trial / 35 after the tree,0,"63,034 (1,179 spares)","10,596",-,-,"789,662"
 release-1.10-W256,7a52196,derivative W256 sign-off at 1.0 GHz with --record (SIGNOFF OPEN; 29 pass; 87.15 mW),+0.114,0,+0.006,0 trial / 29 after the tree,0,"63,016 (1,179 spares)","10,604",-,-,"788,014"
 release-1.10-base-1.1GHz,7a52196,base sign-off at 909 ps on R1.10's layout (SIGNOFF FAIL on the record check alone; 29 pass; 97.73 mW),+0.030,0,+0.006,2 trial / 35 after the tree,0,"63,034 (1,179 spares)","10,596",-,-,"789,662"
+release-1.10-base-confirm,7f99add,base sign-off at 1.0 GHz from a clean clone of the release commit (SIGNOFF OPEN; record 24 of 24; 30 pass; R1.10's routed DEF),+0.121,0,+0.006,2 trial / 35 after the tree,0,"63,034 (1,179 spares)","10,596",-,-,"789,662"
+release-1.10-W256-confirm,7f99add,derivative W256 sign-off at 1.0 GHz in the same clone (SIGNOFF OPEN; record 24 of 24; 30 pass; R1.10W's routed DEF),+0.114,0,+0.006,0 trial / 29 after the tree,0,"63,016 (1,179 spares)","10,604",-,-,"788,014"
